@@ -1,0 +1,71 @@
+// Bank input skid buffer
+
+module l2c_bank_skid
+  import l2c_bank_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // bank input port
+  input  logic port_valid,
+  input  bank_op_t port_op,
+
+  // stage 0 takes an op at the coming edge
+  input  logic advance,
+
+  // op entering stage 0
+  output logic enter_valid,
+  output bank_op_t enter_op,
+
+  // occupancy after the coming edge
+  output logic [1:0] count_next
+);
+
+  logic [1:0] count_q;
+  bank_op_t head_q;
+  bank_op_t tail_q;
+  logic stored;
+  logic push;
+  logic pop;
+  logic head_load;
+  logic tail_load;
+  bank_op_t head_d;
+
+  assign stored = count_q != 2'd0;
+
+  // the oldest op enters first, so the port goes straight through only when empty
+  assign enter_valid = advance & (stored | port_valid);
+  assign enter_op = stored ? head_q : port_op;
+
+  assign pop = advance & stored;
+  assign push = port_valid & ~(advance & ~stored);
+  assign count_next = count_q + {1'b0, push} - {1'b0, pop};
+
+  // refill head and tail
+  assign head_load = ((count_q == 2'd0) & push) | ((count_q == 2'd1) & pop & push) | ((count_q == 2'd2) & pop);
+  assign head_d = (count_q == 2'd2) ? tail_q : port_op;
+  assign tail_load = ((count_q == 2'd1) & ~pop & push) | ((count_q == 2'd2) & pop & push);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= 2'd0;
+    end else begin
+      count_q <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      tail_q <= '0;
+    end else begin
+      if (head_load) begin
+        head_q <= head_d;
+      end
+      if (tail_load) begin
+        tail_q <= port_op;
+      end
+    end
+  end
+
+endmodule
