@@ -1,0 +1,173 @@
+Tapaculo-L2C design review
+==========================
+
+The plan was reviewed before design work by engineers who had no part in it,
+each working concrete cases through it. A second reading of the plan found
+four more cases (R12 to R15). The specification carries every fix below.
+Testbench cases are named as ``tb case name``, which is the ``+test=`` value of
+the run, and runs by the record that holds their result.
+
+.. list-table:: Serious findings
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With bank pins at the inner corners and the crossbar at the centre,
+       about 1,720 nets crossed a 300 um band with 1,428 tracks (120%).
+     - serious
+     - Banks shrink to 1300 x 870 um, the band grows to 480 um, and bank pins
+       and a local crossbar half sit at each band end. About 2W + 349 nets
+       cross the cut (38% of 2,285 tracks).
+     - top global route with no overflow and its congestion map,
+       runs/top_route.rst
+   * - R2
+     - One in-order head for each cluster starts 1.5 requests a cycle at best
+       (1.37 with 10% state changes), which uses the whole margin.
+     - serious
+     - One head for each pair in each cluster, in order within a pair.
+     - ``tb case sustained`` and its ``line_transfers_per_kcycle`` goal
+   * - R3
+     - A snoop of victim V a cycle after the miss that evicts it saw I through
+       the tag bypass and took stale memory data. A write to a clean victim
+       was lost at the fill, and a whole-word tag write undid a fill.
+     - serious
+     - One transaction at a time on each set of a pair until its answers
+       (read hit) or its fill (read miss or any write). Tags are written one way at a time through
+       the bit mask, and the bypass is removed.
+     - pipeline model, ``tb case victim_race``, ``tb case
+       write_clean_victim``, ``tb case fill_vs_state_change``
+   * - R4
+     - A tag-write hold in bank 0 made two lines reach one cluster port in
+       the same cycle. For W below 256, back-to-back hits overwrote a beat in
+       the outbound register.
+     - serious
+     - An outbound queue in each bank, one source a cycle at each
+       destination, and bank flow control of the queue through ``ready``.
+     - ``tb case back_to_back_hits`` at W = 256 and W = 128
+   * - R5
+     - An owner intervention had no path into the requester's own bank for
+       its fill as S.
+     - serious
+     - The intervention line is taken in one beat by the cluster port and by
+       the own bank's inbound link, and the own bank's ``FILL`` writes it.
+     - ``tb case intervention_then_hit``
+   * - R6
+     - With the fetch queue full and the peer in E, the read queued no fetch
+       and blocked its line for ever.
+     - serious
+     - A fetch is queued whenever there is no own hit and no M or O answer.
+     - message model, ``tb case fetch_full_peer_e`` (peer in E and in S)
+   * - R7
+     - The APB toggle handshake replayed or lost a write when one side was
+       reset alone.
+     - serious
+     - Four-phase request and acknowledge, both low in reset, with held
+       address and data. The core acts only on a request that rises after its
+       reset, and an access while the core is in reset or sweeping fails with
+       PSLVERR.
+     - ``tb case apb_reset_phase``
+   * - R8
+     - AXI4 transactions stayed open across ``rst_core_n``, so a reused ARID got
+       old data and a W beat completed an old AW.
+     - serious
+     - ``rst_core_n`` also resets the memory controller's port and the
+       clusters' link ends. The testbench resets its models with it.
+     - ``tb case core_reset_axi``
+   * - R9
+     - Eight request credits against four write-line buffers let a fifth
+       write arrive with no buffer.
+     - serious
+     - A separate write-line credit, so a write needs both.
+     - ``tb case eight_writes_head_held``
+   * - R10
+     - When ``ready`` first went low, the issue register already drove the next
+       op into the held input register.
+     - serious
+     - A two-entry skid buffer at the bank input.
+     - pipeline model, ``tb case skid_back_to_back``
+   * - R11
+     - A write miss with a dirty victim needed the data port twice in its one
+       cycle-3 slot.
+     - serious
+     - Every miss reads its victim in its own slot, and a ``FILL`` writes the
+       new line later.
+     - pipeline model, ``tb case write_miss_dirty_victim``
+   * - R12
+     - With all victim buffers waiting for B, a dirty victim waited in the
+       outbound queue where no compare saw it. The write's fill released the
+       set, and the other cluster's read of the victim's line got stale
+       memory data.
+     - serious
+     - The set stays held until the victim is in a victim buffer, whose line
+       compare then holds the line until its write response.
+     - message model, ``tb case victim_in_outbound``
+   * - R13
+     - An outbound entry reserved from issue to drain (about 7 cycles) let
+       each bank start 2/7 data ops a cycle, about 1.14 lines a cycle in all
+       against 1.5.
+     - serious
+     - The top reserves nothing. The bank drops ``ready`` while its free
+       entries could not take every possible line, and ``OUT_DEPTH`` is set
+       from the sustained figure.
+     - pipeline model, ``tb case sustained``, ``tb case outbound_burst``
+   * - R14
+     - A cluster's data write to pair 0 waited behind a busy set while its
+       flag write to pair 1 issued, so the other cluster read the new flag and
+       then the old data. The link gave no way to wait.
+     - serious
+     - Order between pairs is specified as free. A credit returns 2 cycles
+       after issue, and a cluster that needs a write seen first waits until
+       it holds all its request credits.
+     - ``tb case cross_pair_order``
+   * - R15
+     - ``rst_apb_n`` at the edge where the core captured a write cleared the
+       address and data flops, so the core wrote zero or mixed bits, possibly
+       to another register. ``rst_core_n`` had the same hazard on read data.
+     - serious
+     - The holding flops are in neither reset and change only while the
+       handshake is idle on both sides. An interrupted write happens
+       completely or not at all.
+     - ``tb case apb_reset_phase``, with each reset in each ``clk_core`` cycle
+       of the handshake
+
+.. list-table:: Minor findings
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - Seven macros in one column over 40 um corridors need 1,003 um in a
+       960 um bank.
+     - minor
+     - Six macros in the column (844 um), the 256x32 in the northwest corner.
+     - bank floorplan and the floorplan check in CI,
+       runs/bank_floorplan.rst
+   * - M2
+     - At 1300 x 960 um a bank reaches 62% only at 19.5 um2 a cell, against
+       an estimate of about 48%.
+     - minor
+     - Bank outline 1300 x 870 um (62% at 16.4 um2 a cell), confirmed from
+       trial synthesis.
+     - trial synthesis of both levels, runs/trial_synthesis.rst
+   * - M3
+     - W = 64 gives 12 cycles of read latency against 11.
+     - minor
+     - W stays at 128 or more. If synthesis calls for less, the size estimate
+       is revisited instead.
+     - ``tb case read_hit_latency``, ``tb case intervention_latency``
+   * - M4
+     - A hold that delays the own bank's hit behind the peer's answer lets the
+       issue gate send an unneeded fetch.
+     - minor
+     - None. The fetch's data is accepted and dropped, so only memory
+       bandwidth is lost.
+     - ``tb case hold_unneeded_fetch``
