@@ -1,0 +1,23 @@
+# Tool command lines
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis: $(SYNTH) top=T files=LIST sdc=SDC netlist=OUT reports=DIR libs=... lefs=... dont_use=...
+SYNTH = gatesyn $(TOOLS_DIR)/synth.tcl
+
+# reference of the RTL for the equivalence check
+SYNTH_REFERENCE = gatesyn ref
+
+# place and route: the stock flow runs with this binary in place of openroad
+ROUTER_EXE = /usr/local/bin/laypnr
+ROUTER = $(ROUTER_EXE) -exit -no_init
+
+# pictures and sessions that need openroad itself
+VIEWER = openroad -exit -no_init
+
+# simulation: $(SIM) -f FILES --top TB --seed N
+SIM = poppy sim
+SIM_VERILATE = poppy verilate
+
+# equivalence: $(EQUIV) JOB
+EQUIV = eqcheck --config
