@@ -1,0 +1,10 @@
+# Port budgets after the clock tree
+
+# Read the constraints again now that the tree is built, so that the port delays count from the
+# registers' mean clock arrival, then repair against them.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

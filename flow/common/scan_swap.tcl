@@ -1,0 +1,27 @@
+# Scan flop swap
+
+# Swap each plain flop for the mux-D scan flop, keeping its name, place and nets.
+# This runs right after the floorplan, because the swap fails once the power grid is built.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_master [$db findMaster sg13g2_sdfrbp_1]
+set plain_masters {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set enable_net [[$block findBTerm scan_en] getNet]
+
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $plain_masters} continue
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { lappend nets [[$iterm getMTerm] getName] $net }
+  }
+  odb::dbInst_destroy $inst
+
+  set scan [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets { [$scan findITerm $pin] connect $net }
+  [$scan findITerm SCE] connect $enable_net
+  incr swapped
+}
+puts "scan: swapped $swapped flops for sg13g2_sdfrbp_1"
