@@ -22,6 +22,7 @@ module l2c_bank
   input  logic [1:0] op_way,
   input  logic [2:0] op_state,
   output logic ready,
+  output logic line_ready,
   output logic init_done,
 
   // answers
@@ -65,7 +66,7 @@ module l2c_bank
   logic advance;
   logic enter_valid;
   bank_op_t enter_op;
-  logic [1:0] skid_count_next;
+  logic [1:0] skid_count;
   logic hold;
 
   logic sweep_active;
@@ -73,8 +74,8 @@ module l2c_bank
 
   logic snoop_in_stage0;
   logic snoop_in_stage1;
-  logic snoop_entering;
-  logic line_accept;
+  logic snoop_in_stage2;
+  logic line_arrival;
   logic line_resolved_free;
   logic line_pop;
 
@@ -126,7 +127,7 @@ module l2c_bank
     .advance     (advance),
     .enter_valid (enter_valid),
     .enter_op    (enter_op),
-    .count_next  (skid_count_next)
+    .count       (skid_count)
   );
 
   l2c_bank_tag_init u_tag_init (
@@ -137,9 +138,10 @@ module l2c_bank
     .init_done    (init_done)
   );
 
-  // ready
-  assign snoop_entering = enter_valid & ((enter_op.kind == OP_SNOOP_READ) | (enter_op.kind == OP_SNOOP_INVAL));
-  assign line_accept = op_valid & ((op_kind == OP_LOOKUP_READ) | (op_kind == OP_LOOKUP_WRITE) | (op_kind == OP_SNOOP_READ));
+  // ready and line_ready
+  // FILL and SNOOP_INVAL need skid room only, so a full outbound queue never
+  // blocks the op that frees the inbound register.
+  assign line_arrival = op_valid & ((op_kind == OP_LOOKUP_READ) | (op_kind == OP_LOOKUP_WRITE) | (op_kind == OP_SNOOP_READ));
 
   l2c_bank_ready #(
     .OUT_DEPTH (OUT_DEPTH)
@@ -147,14 +149,16 @@ module l2c_bank
     .clk                (clk_core),
     .rst_n              (rst_n),
     .sweep_active       (sweep_active),
-    .skid_count_next    (skid_count_next),
+    .skid_count         (skid_count),
+    .hold               (hold),
+    .snoop_in_stage2    (snoop_in_stage2),
     .snoop_in_stage1    (snoop_in_stage1),
     .snoop_in_stage0    (snoop_in_stage0),
-    .snoop_entering     (snoop_entering),
-    .line_accept        (line_accept),
+    .line_arrival       (line_arrival),
     .line_resolved_free (line_resolved_free),
     .line_pop           (line_pop),
-    .ready              (ready)
+    .ready              (ready),
+    .line_ready         (line_ready)
   );
 
   // tag pipeline
@@ -177,6 +181,7 @@ module l2c_bank
     .tag_rdata          (tag_rdata),
     .snoop_in_stage0    (snoop_in_stage0),
     .snoop_in_stage1    (snoop_in_stage1),
+    .snoop_in_stage2    (snoop_in_stage2),
     .line_resolved_free (line_resolved_free),
     .request            (request),
     .ans_valid          (ans_valid),

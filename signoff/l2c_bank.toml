@@ -33,6 +33,15 @@ output_ns = [0.0, 2.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# scan shift keeps the functional share of 40% outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

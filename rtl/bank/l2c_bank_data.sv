@@ -116,6 +116,8 @@ module l2c_bank_data
   assign check_wdata = check_q;
 
   // carry the line record to stage 5
+  // Stage 3 holds the victim way's tag, and the line's own tag is chosen from it
+  // one stage later to keep the victim choice out of this register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_meta_q <= '0;
@@ -130,8 +132,9 @@ module l2c_bank_data
       stage3_meta_q.txn <= request.txn;
       stage3_meta_q.set <= request.set;
       stage3_meta_q.op_tag <= request.op_tag;
-      stage3_meta_q.line_tag <= request.line_tag;
+      stage3_meta_q.line_tag <= request.victim_tag;
       stage4_meta_q <= stage3_meta_q;
+      stage4_meta_q.line_tag <= stage3_meta_q.victim ? stage3_meta_q.line_tag : stage3_meta_q.op_tag;
       stage5_meta_q <= stage4_meta_q;
       stage3_fill_q <= request.fill;
       in_free_q <= stage3_fill_q;

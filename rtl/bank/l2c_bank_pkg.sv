@@ -24,7 +24,7 @@ package l2c_bank_pkg;
     logic tag_error;
     logic [3:0] txn;
     logic [19:0] op_tag;
-    logic [19:0] line_tag;
+    logic [19:0] victim_tag;
   } data_request_t;
 
   // line and event record of stages 3 to 5

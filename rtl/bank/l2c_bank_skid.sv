@@ -17,11 +17,12 @@ module l2c_bank_skid
   output logic enter_valid,
   output bank_op_t enter_op,
 
-  // occupancy after the coming edge
-  output logic [1:0] count_next
+  // occupancy
+  output logic [1:0] count
 );
 
   logic [1:0] count_q;
+  logic [1:0] count_next;
   bank_op_t head_q;
   bank_op_t tail_q;
   logic stored;
@@ -40,11 +41,13 @@ module l2c_bank_skid
   assign pop = advance & stored;
   assign push = port_valid & ~(advance & ~stored);
   assign count_next = count_q + {1'b0, push} - {1'b0, pop};
+  assign count = count_q;
 
-  // refill head and tail
-  assign head_load = ((count_q == 2'd0) & push) | ((count_q == 2'd1) & pop & push) | ((count_q == 2'd2) & pop);
+  // Refill head and tail whether or not an op arrives, because the count alone
+  // marks them valid. This keeps op_valid off the register enables.
+  assign head_load = (count_q == 2'd0) | pop;
   assign head_d = (count_q == 2'd2) ? tail_q : port_op;
-  assign tail_load = ((count_q == 2'd1) & ~pop & push) | ((count_q == 2'd2) & pop & push);
+  assign tail_load = ((count_q == 2'd1) & ~pop) | ((count_q == 2'd2) & pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

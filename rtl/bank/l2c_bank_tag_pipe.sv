@@ -32,6 +32,7 @@ module l2c_bank_tag_pipe
   // ready lookahead
   output logic snoop_in_stage0,
   output logic snoop_in_stage1,
+  output logic snoop_in_stage2,
   output logic line_resolved_free,
 
   // stage 2 result for the data path
@@ -107,8 +108,13 @@ module l2c_bank_tag_pipe
   logic [1:0] line_way;
   logic tag_error;
   logic plru_update;
-  logic [1:0] plru_way;
   logic unused_entry_bits;
+
+  // stage 3 tag write and line release
+  logic write_pending_q;
+  logic [2:0] write_state_q;
+  logic line_kind_q;
+  logic plru_update_q;
 
   // answer registers
   logic ans_valid_q;
@@ -153,6 +159,8 @@ module l2c_bank_tag_pipe
   end
 
   // choose the tag port access: sweep, then state change, then the entering op
+  // The state change waits in stage 3 registers, so that no compare result
+  // reaches the port registers or the skid buffer in the cycle of the compare.
   always_comb begin
     tag_cs_d = 2'b00;
     tag_we_d = 2'b00;
@@ -165,12 +173,12 @@ module l2c_bank_tag_pipe
       tag_set_d = sweep_set;
       tag_half_d = 2'b11;
       tag_entry_d = 32'd0;
-    end else if (state_change) begin
-      tag_cs_d = hit_way[1] ? 2'b10 : 2'b01;
+    end else if (write_pending_q) begin
+      tag_cs_d = ans_way_q[1] ? 2'b10 : 2'b01;
       tag_we_d = tag_cs_d;
-      tag_set_d = stage2_op_q.set;
-      tag_half_d = hit_way[0] ? 2'b10 : 2'b01;
-      tag_entry_d = tag_entry(stage2_op_q.tag, new_state, 1'b0);
+      tag_set_d = ans_line_q[5:0];
+      tag_half_d = ans_way_q[0] ? 2'b10 : 2'b01;
+      tag_entry_d = tag_entry(ans_line_q[25:6], write_state_q, 1'b0);
     end else if (enter_valid && enter_op.kind == OP_FILL) begin
       tag_cs_d = enter_op.way[1] ? 2'b10 : 2'b01;
       tag_we_d = tag_cs_d;
@@ -224,14 +232,16 @@ module l2c_bank_tag_pipe
     end
   end
 
+  // The update is applied from the stage 3 registers. The next op of the set
+  // reads the bits two cycles later at the earliest.
   l2c_bank_plru u_plru (
     .clk          (clk),
     .rst_n        (rst_n),
     .read_set     (stage1_op_q.set),
     .read_bits    (plru_bits),
-    .update_valid (plru_update),
-    .update_set   (stage2_op_q.set),
-    .update_way   (plru_way)
+    .update_valid (plru_update_q),
+    .update_set   (ans_line_q[5:0]),
+    .update_way   (ans_way_q)
   );
 
   // Compare the four ways. A way with a parity error counts as I.
@@ -288,20 +298,37 @@ module l2c_bank_tag_pipe
   assign state_change = (is_snoop_read & hit & ((hit_state == STATE_M) | (hit_state == STATE_E))) | (is_snoop_inval & hit);
   assign new_state = is_snoop_inval ? STATE_I : ((hit_state == STATE_M) ? STATE_O : STATE_S);
 
-  // The tag write takes the read slot of the op three behind, which waits one cycle.
-  assign hold = state_change;
+  // The tag write takes the read slot of the op four behind, which waits one cycle.
+  assign hold = write_pending_q;
 
   assign plru_update = (is_read & hit) | is_fill;
-  assign plru_way = is_fill ? stage2_op_q.way : hit_way;
 
   // ready lookahead
   assign snoop_in_stage0 = stage0_valid_q & ((stage0_op_q.kind == OP_SNOOP_READ) | (stage0_op_q.kind == OP_SNOOP_INVAL));
   assign snoop_in_stage1 = stage1_valid_q & ((stage1_op_q.kind == OP_SNOOP_READ) | (stage1_op_q.kind == OP_SNOOP_INVAL));
-  assign line_resolved_free = (is_lookup | is_snoop_read) & ~line;
+  assign snoop_in_stage2 = stage2_valid_q & ((stage2_op_q.kind == OP_SNOOP_READ) | (stage2_op_q.kind == OP_SNOOP_INVAL));
+  assign line_resolved_free = line_kind_q & ~ans_data_q & ~ans_victim_q;
+
+  // register the state change and the line release for stage 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending_q <= 1'b0;
+      write_state_q <= STATE_I;
+      line_kind_q <= 1'b0;
+      plru_update_q <= 1'b0;
+    end else begin
+      write_pending_q <= state_change;
+      write_state_q <= new_state;
+      line_kind_q <= is_lookup | is_snoop_read;
+      plru_update_q <= plru_update;
+    end
+  end
 
   // hand the data access to the data path
+  // Every lookup and SNOOP_READ reads its way whether or not a line leaves, so
+  // that the macro enables do not wait for the compare.
   always_comb begin
-    request.access = line | is_fill;
+    request.access = is_lookup | is_snoop_read | is_fill;
     request.write = is_fill;
     request.set = stage2_op_q.set;
     request.way = is_fill ? stage2_op_q.way : line_way;
@@ -311,7 +338,7 @@ module l2c_bank_tag_pipe
     request.tag_error = tag_error;
     request.txn = stage2_op_q.txn;
     request.op_tag = stage2_op_q.tag;
-    request.line_tag = victim_dirty ? victim_tag : stage2_op_q.tag;
+    request.victim_tag = victim_tag;
   end
 
   // register the answer
