@@ -3,9 +3,7 @@
 module l2c_bank
   import l2c_pkg::*;
   import l2c_bank_pkg::*;
-#(
-  parameter int OUT_DEPTH = 8
-) (
+(
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,

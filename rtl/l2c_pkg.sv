@@ -24,6 +24,9 @@ package l2c_pkg;
   parameter int FETCH_ENTRIES = 8;
   parameter int LINE_BUFFERS = 4;
 
+  // outbound queue of a bank, in lines
+  parameter int OUT_DEPTH = 8;
+
   typedef enum logic [2:0] {
     STATE_I = 3'd0,
     STATE_S = 3'd1,

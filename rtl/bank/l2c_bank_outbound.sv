@@ -2,7 +2,7 @@
 
 module l2c_bank_outbound #(
   parameter int WIDTH = 256,
-  parameter int DEPTH = 8
+  parameter int DEPTH = l2c_pkg::OUT_DEPTH
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -1,7 +1,7 @@
 // Bank ready
 
 module l2c_bank_ready #(
-  parameter int OUT_DEPTH = 8
+  parameter int OUT_DEPTH = l2c_pkg::OUT_DEPTH
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -1,0 +1,242 @@
+// Cluster request queue
+
+module l2c_request_queue (
+  input  logic clk,
+  input  logic rst_n,
+
+  // request link, registered here
+  input  logic req_valid,
+  input  logic [39:0] req,
+  input  logic [1:0] req_buffer,
+
+  // the two oldest requests of each pair, [pair][rank]
+  output logic [1:0][1:0] head_valid,
+  output logic [1:0][1:0] head_write,
+  output logic [1:0][1:0][25:0] head_line,
+
+  // the oldest request of each pair with pop set leaves at the coming edge
+  input  logic [1:0] pop,
+  output logic [1:0][11:0] pop_id,
+  output logic [1:0][1:0] pop_buffer
+);
+
+  localparam int ENTRIES = 8;
+
+  // request input register
+  logic input_valid_q;
+  logic input_write_q;
+  logic [11:0] input_id_q;
+  logic [26:0] input_line_q;
+  logic [1:0] input_buffer_q;
+
+  // entries
+  logic [ENTRIES-1:0] valid_q;
+  logic [ENTRIES-1:0] write_q;
+  logic [11:0] id_q [ENTRIES];
+  logic [26:0] line_q [ENTRIES];
+  logic [1:0] buffer_q [ENTRIES];
+
+  // older_q[i][j] is set when entry i arrived before entry j
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_q;
+
+  // registered heads of each pair, [pair][rank]
+  logic [1:0][1:0] rank_valid_q;
+  logic [1:0][1:0][2:0] rank_slot_q;
+  logic [1:0][1:0] rank_write_q;
+  logic [1:0][1:0][25:0] rank_line_q;
+  logic [1:0][1:0] rank_valid_d;
+  logic [1:0][1:0][2:0] rank_slot_d;
+  logic [1:0][1:0] rank_write_d;
+  logic [1:0][1:0][25:0] rank_line_d;
+
+  logic [ENTRIES-1:0] pop_onehot;
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] push_onehot;
+  logic [ENTRIES-1:0] valid_d;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_d;
+  logic [ENTRIES-1:0] write_d;
+  logic [26:0] line_d [ENTRIES];
+
+  // take the request link straight into the input register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid_q <= 1'b0;
+      input_write_q <= 1'b0;
+      input_id_q <= '0;
+      input_line_q <= '0;
+      input_buffer_q <= '0;
+    end else begin
+      input_valid_q <= req_valid;
+      if (req_valid) begin
+        input_write_q <= req[39];
+        input_id_q <= req[38:27];
+        input_line_q <= req[26:0];
+        input_buffer_q <= req_buffer;
+      end
+    end
+  end
+
+  // popped entries
+  always_comb begin
+    pop_onehot = '0;
+    for (int pair = 0; pair < 2; pair++) begin
+      if (pop[pair]) begin
+        pop_onehot[rank_slot_q[pair][0]] = 1'b1;
+      end
+    end
+  end
+
+  assign pop_id[0] = id_q[rank_slot_q[0][0]];
+  assign pop_id[1] = id_q[rank_slot_q[1][0]];
+  assign pop_buffer[0] = buffer_q[rank_slot_q[0][0]];
+  assign pop_buffer[1] = buffer_q[rank_slot_q[1][0]];
+
+  // pick the lowest free entry for the input register
+  assign free = ~valid_q;
+
+  always_comb begin
+    push_onehot = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (free[i]) begin
+        push_onehot = '0;
+        push_onehot[i] = input_valid_q;
+      end
+    end
+  end
+
+  // next state of the entries
+  assign valid_d = (valid_q & ~pop_onehot) | push_onehot;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (push_onehot[i]) begin
+          older_d[i][j] = 1'b0;
+        end else if (push_onehot[j]) begin
+          older_d[i][j] = valid_q[i] & ~pop_onehot[i];
+        end else begin
+          older_d[i][j] = older_q[i][j];
+        end
+      end
+      write_d[i] = push_onehot[i] ? input_write_q : write_q[i];
+      line_d[i] = push_onehot[i] ? input_line_q : line_q[i];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+      older_q <= '0;
+    end else begin
+      valid_q <= valid_d;
+      older_q <= older_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (push_onehot[i]) begin
+        write_q[i] <= input_write_q;
+        id_q[i] <= input_id_q;
+        line_q[i] <= input_line_q;
+        buffer_q[i] <= input_buffer_q;
+      end
+    end
+  end
+
+  // rank the entries of each pair after the coming edge
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [ENTRIES-1:0] member;
+      logic [ENTRIES-1:0] first;
+      logic [ENTRIES-1:0] rest;
+      logic [ENTRIES-1:0] second;
+
+      for (int i = 0; i < ENTRIES; i++) begin
+        member[i] = valid_d[i] & (line_d[i][0] == pair[0]);
+      end
+
+      for (int i = 0; i < ENTRIES; i++) begin
+        first[i] = member[i];
+        for (int j = 0; j < ENTRIES; j++) begin
+          if (member[j] & older_d[j][i]) begin
+            first[i] = 1'b0;
+          end
+        end
+      end
+
+      rest = member & ~first;
+
+      for (int i = 0; i < ENTRIES; i++) begin
+        second[i] = rest[i];
+        for (int j = 0; j < ENTRIES; j++) begin
+          if (rest[j] & older_d[j][i]) begin
+            second[i] = 1'b0;
+          end
+        end
+      end
+
+      rank_valid_d[pair][0] = |first;
+      rank_valid_d[pair][1] = |second;
+      rank_slot_d[pair] = '0;
+      rank_write_d[pair] = '0;
+      rank_line_d[pair] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (first[i]) begin
+          rank_slot_d[pair][0] = 3'(i);
+          rank_write_d[pair][0] = write_d[i];
+          rank_line_d[pair][0] = line_d[i][26:1];
+        end
+        if (second[i]) begin
+          rank_slot_d[pair][1] = 3'(i);
+          rank_write_d[pair][1] = write_d[i];
+          rank_line_d[pair][1] = line_d[i][26:1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rank_valid_q <= '0;
+      rank_slot_q <= '0;
+      rank_write_q <= '0;
+      rank_line_q <= '0;
+    end else begin
+      rank_valid_q <= rank_valid_d;
+      rank_slot_q <= rank_slot_d;
+      rank_write_q <= rank_write_d;
+      rank_line_q <= rank_line_d;
+    end
+  end
+
+  // The input register is the youngest request, so it follows the stored ones.
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      logic input_here;
+      input_here = input_valid_q & (input_line_q[0] == pair[0]);
+      if (rank_valid_q[pair][0]) begin
+        head_valid[pair][0] = 1'b1;
+        head_write[pair][0] = rank_write_q[pair][0];
+        head_line[pair][0] = rank_line_q[pair][0];
+        if (rank_valid_q[pair][1]) begin
+          head_valid[pair][1] = 1'b1;
+          head_write[pair][1] = rank_write_q[pair][1];
+          head_line[pair][1] = rank_line_q[pair][1];
+        end else begin
+          head_valid[pair][1] = input_here;
+          head_write[pair][1] = input_write_q;
+          head_line[pair][1] = input_line_q[26:1];
+        end
+      end else begin
+        head_valid[pair][0] = input_here;
+        head_write[pair][0] = input_write_q;
+        head_line[pair][0] = input_line_q[26:1];
+        head_valid[pair][1] = 1'b0;
+        head_write[pair][1] = 1'b0;
+        head_line[pair][1] = '0;
+      end
+    end
+  end
+
+endmodule
