@@ -24,8 +24,18 @@
     "rtl/l2c_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 6.666, "target_ns": 6.666}],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "l2c_tb",
     "files": [
@@ -35,6 +45,11 @@
       "rtl/top/l2c_request_queue.sv",
       "rtl/top/l2c_line_copy.sv",
       "rtl/top/l2c_cluster_port.sv",
+      "rtl/top/l2c_order_point.sv",
+      "rtl/top/l2c_crossbar_centre.sv",
+      "rtl/top/l2c_fetch_queue.sv",
+      "rtl/top/l2c_victim_buffers.sv",
+      "rtl/top/l2c_memory_if.sv",
       "rtl/l2c_top.sv",
       "model/l2c_ref_pkg.sv",
       "tb/l2c_tb_cluster.sv",
@@ -46,13 +61,30 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=sustained"]
+    "plusargs": [
+      "+test=sustained"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/l2c_ref_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/l2c_bank/config.mk", "sdc": ["constraints/l2c_bank.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/l2c_bank/config.mk",
+    "sdc": [
+      "constraints/l2c_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -3,7 +3,8 @@
 package l2c_pkg;
 
   // transfer width of the internal links
-  parameter int TRANSFER_WIDTH = 256;
+  // Use 128, because at 256 the links overfilled the top's band.
+  parameter int TRANSFER_WIDTH = 128;
   parameter int LINE_BITS = 256;
   parameter int BEATS = LINE_BITS / TRANSFER_WIDTH;
 

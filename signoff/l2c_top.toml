@@ -1,0 +1,44 @@
+include = "signoff/l2c_top.limits.toml"
+design = "designs/l2c_top.json"
+patience = 4
+
+[files]
+synth = "build/l2c_top/synth/l2c_top.v"
+def = "build/l2c_top/final/l2c_top.def"
+gds = "build/l2c_top/final/l2c_top.gds"
+
+[[macro]]
+name = "l2c_bank"
+lef = "build/l2c_bank/views/l2c_bank.lef"
+gds = "build/l2c_bank/final/l2c_bank.gds"
+lib = { slow = "build/l2c_bank/views/l2c_bank_slow.lib", typical = "build/l2c_bank/views/l2c_bank_typ.lib", fast = "build/l2c_bank/views/l2c_bank_fast.lib" }
+report = "build/signoff/l2c_bank/report.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2c_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2c_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous assert, released through each level's own two-flop synchronizers"
