@@ -1,0 +1,111 @@
+# l2c_top flow settings
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+export COMMON_FLOW
+include $(COMMON_FLOW)/ihp.mk
+PYTHON ?= python3
+
+export DESIGN_NAME = l2c_top
+export DESIGN_NICKNAME = l2c_top
+export PLATFORM = ihp-sg13g2
+
+# build folder of this level, given by the calling make
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/l2c_top
+export FLOW_BUILD
+
+# synthesis
+# The netlist comes from the project's own synthesis step, so the flow only copies it.
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/l2c_top.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# constraints
+# Leave scan_en and scan_mode free in the flow, so that the shift paths get hold repair too.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/l2c_top.sdc
+export SCAN_INPUTS_FREE = 1
+
+# banks, as hardened macros from the bank's own flow
+BANK_RESULTS ?= $(PROJECT_ROOT)/build/l2c_bank/orfs/results/ihp-sg13g2/l2c_bank/base
+export ADDITIONAL_LEFS = $(BANK_RESULTS)/l2c_bank.lef
+export ADDITIONAL_GDS = $(BANK_RESULTS)/6_final.gds
+
+# corners and views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(IHP_CELL_SLOW) $(BANK_RESULTS)/l2c_bank_slow.lib
+export FAST_LIB_FILES = $(IHP_CELL_FAST) $(BANK_RESULTS)/l2c_bank_fast.lib
+export LIB_FILES = $(IHP_CELL_TYP) $(BANK_RESULTS)/l2c_bank_slow.lib
+
+# floorplan
+# floorplan_top.py holds the die, the bank sites, the pin sides and the unit regions. It
+# writes the scripts below from the top's RTL, which names the units.
+export DIE_AREA := $(shell $(PYTHON) $(PROJECT_ROOT)/scripts/floorplan_top.py --die-area)
+export CORE_AREA := $(shell $(PYTHON) $(PROJECT_ROOT)/scripts/floorplan_top.py --core-area)
+FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
+TOP_RTL = $(PROJECT_ROOT)/rtl/l2c_top.sv $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACE_HALO = 4 4
+export TAPCELL_TCL = $(COMMON_FLOW)/cut_rows.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+$(FLOORPLAN_DIR)/macros.tcl $(FLOORPLAN_DIR)/pins.tcl $(FLOORPLAN_DIR)/regions.tcl &: \
+    $(PROJECT_ROOT)/scripts/floorplan_top.py $(TOP_RTL)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/floorplan_top.py --rtl $(TOP_RTL) --out $(FLOORPLAN_DIR)
+
+# The rule above must not become the flow's default goal.
+.DEFAULT_GOAL :=
+
+# routing layers
+# Signals route up to TopMetal1, and TopMetal2 carries the supply straps only.
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+
+# pins on the die edges, on both signal layers of each direction
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3 Metal5
+
+# scan
+# The top's own chains are 32 to 39; chains 0 to 31 pass through the banks.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_FIRST_CHAIN = 32
+
+# placement
+# The unit regions are made before the first placement, so that the pins follow them, and
+# hold only through global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOORPLAN_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_regions.tcl
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(COMMON_FLOW)/port_buffers.tcl
+
+# repair
+# Hold into the banks' SRAMs needs a margin.
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# clock tree
+# clock_tree.tcl builds the trunk and the H-tree from placed buffers and leaves the tree
+# builder the nets below the taps. The delay stage and subtree figures are slow-corner
+# estimates that size the taps' delay chains; the bank latency is taken only where the
+# bank's view gives none.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+export CTS_CLUSTER_SIZE = 8
+export CLOCK_TRUNK_SPACING = 300
+export CLOCK_DELAY_STAGE = 0.12
+export CLOCK_SUBTREE_DELAY = 0.5
+export BANK_CLOCK_LATENCY = 1.8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export PROJECT_SDC = $(SDC_FILE)
+
+# finishing
+# Fill cells only, because the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1
