@@ -29,17 +29,12 @@ module l2c_bank_data
   output logic [31:0] check_wdata,
   input  logic [31:0] check_rdata,
 
-  // stage 5 line after correction
+  // stage 4 line after correction
   output line_meta_t line_meta,
   output logic [255:0] line_data,
   output logic line_corrected,
   output logic line_uncorrectable
 );
-
-  // data port registers, one set for each macro
-  logic [4:0] port_cs_q;
-  logic [4:0] port_we_q;
-  logic [4:0][7:0] port_addr_q;
 
   // write data beside the inbound line
   logic [31:0] check_q;
@@ -47,10 +42,9 @@ module l2c_bank_data
   logic [1:0] inject_data_q;
   logic [1:0] injected_bits_q;
 
-  // stages 3 to 5
+  // stages 3 and 4
   line_meta_t stage3_meta_q;
   line_meta_t stage4_meta_q;
-  line_meta_t stage5_meta_q;
   logic stage3_fill_q;
   logic in_free_q;
 
@@ -60,19 +54,6 @@ module l2c_bank_data
   logic [31:0] read_check_q;
   logic [3:0] word_corrected;
   logic [3:0] word_uncorrectable;
-
-  // register the access at the end of stage 2
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_cs_q <= '0;
-      port_we_q <= '0;
-      port_addr_q <= '0;
-    end else begin
-      port_cs_q <= {5{request.access}};
-      port_we_q <= {5{request.write}};
-      port_addr_q <= {5{request.set, request.way}};
-    end
-  end
 
   // Encode the inbound line every cycle. It is stable from the last beat until
   // in_free, so the value in these registers at the write edge is the fill's own.
@@ -93,36 +74,38 @@ module l2c_bank_data
   end
 
   // Give the check bits and data bits 0 and 1 registers of their own, so that an
-  // injected flip follows the encoder and every macro input still comes from a flop.
+  // injected flip follows the encoder and all write data comes from a flop.
   always_ff @(posedge clk) begin
     check_q <= check_d;
     injected_bits_q <= inbound_line[1:0] ^ inject_data_q;
   end
 
-  // drive the macros
+  // Drive the address from the stage 2 compare and the enables from the stage 2
+  // decode, with no register in between, so that the access happens at the end of
+  // stage 2 and the read words are at the pins in stage 3. This fits because the
+  // macros' address setup is negative at the slow corner.
   always_comb begin
     for (int word = 0; word < 4; word++) begin
-      data_cs[word] = port_cs_q[word];
-      data_we[word] = port_we_q[word];
-      data_addr[word] = port_addr_q[word];
+      data_cs[word] = request.access;
+      data_we[word] = request.write;
+      data_addr[word] = {request.set, request.way};
       data_wdata[word] = inbound_line[64 * word +: 64];
     end
     data_wdata[0][1:0] = injected_bits_q;
   end
 
-  assign check_cs = port_cs_q[4];
-  assign check_we = port_we_q[4];
-  assign check_addr = port_addr_q[4];
+  assign check_cs = request.access;
+  assign check_we = request.write;
+  assign check_addr = {request.set, request.way};
   assign check_wdata = check_q;
 
-  // carry the line record to stage 5
+  // carry the line record to stage 4
   // Stage 3 holds the victim way's tag, and the line's own tag is chosen from it
   // one stage later to keep the victim choice out of this register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_meta_q <= '0;
       stage4_meta_q <= '0;
-      stage5_meta_q <= '0;
       stage3_fill_q <= 1'b0;
       in_free_q <= 1'b0;
     end else begin
@@ -135,7 +118,6 @@ module l2c_bank_data
       stage3_meta_q.line_tag <= request.victim_tag;
       stage4_meta_q <= stage3_meta_q;
       stage4_meta_q.line_tag <= stage3_meta_q.victim ? stage3_meta_q.line_tag : stage3_meta_q.op_tag;
-      stage5_meta_q <= stage4_meta_q;
       stage3_fill_q <= request.fill;
       in_free_q <= stage3_fill_q;
     end
@@ -146,7 +128,7 @@ module l2c_bank_data
   // capture the read words at the pins
   l2c_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (stage4_meta_q.line),
+    .enable      (stage3_meta_q.line),
     .test_enable (scan_en),
     .gclk        (read_clk)
   );
@@ -156,7 +138,7 @@ module l2c_bank_data
     read_check_q <= check_rdata;
   end
 
-  // correct each word in stage 5
+  // correct each word in stage 4
   for (genvar word = 0; word < 4; word++) begin : g_decode
     l2c_ecc_decode u_decode (
       .data           (read_word_q[word]),
@@ -167,7 +149,7 @@ module l2c_bank_data
     );
   end
 
-  assign line_meta = stage5_meta_q;
+  assign line_meta = stage4_meta_q;
   assign line_uncorrectable = word_uncorrectable != 4'd0;
   assign line_corrected = (word_corrected != 4'd0) & ~line_uncorrectable;
 

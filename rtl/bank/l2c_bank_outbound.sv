@@ -8,7 +8,7 @@ module l2c_bank_outbound #(
   input  logic rst_n,
   input  logic scan_en,
 
-  // corrected line from stage 5
+  // corrected line from stage 4
   input  logic push,
   input  logic [255:0] push_data,
   input  logic [3:0] push_txn,

@@ -27,7 +27,7 @@ package l2c_bank_pkg;
     logic [19:0] victim_tag;
   } data_request_t;
 
-  // line and event record of stages 3 to 5
+  // line and event record of stages 3 and 4
   typedef struct packed {
     logic line;
     logic victim;

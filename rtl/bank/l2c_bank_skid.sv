@@ -22,6 +22,7 @@ module l2c_bank_skid
 );
 
   logic [1:0] count_q;
+  logic [1:0] count_copy_q;
   logic [1:0] count_next;
   bank_op_t head_q;
   bank_op_t tail_q;
@@ -41,7 +42,10 @@ module l2c_bank_skid
   assign pop = advance & stored;
   assign push = port_valid & ~(advance & ~stored);
   assign count_next = count_q + {1'b0, push} - {1'b0, pop};
-  assign count = count_q;
+
+  // Give the ready lookahead its own copy of the count, so that its path does
+  // not wait behind the buffer tree of the head and port selects.
+  assign count = count_copy_q;
 
   // Refill head and tail whether or not an op arrives, because the count alone
   // marks them valid. This keeps op_valid off the register enables.
@@ -52,8 +56,10 @@ module l2c_bank_skid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= 2'd0;
+      count_copy_q <= 2'd0;
     end else begin
       count_q <= count_next;
+      count_copy_q <= count_next;
     end
   end
 

@@ -59,6 +59,11 @@ module l2c_bank_tag_pipe
   bank_op_t stage1_op_q;
   bank_op_t stage2_op_q;
 
+  // stage 2 data access, decoded in stage 1
+  logic stage2_access_q;
+  logic stage2_write_q;
+  logic stage2_tag_parity_q;
+
   // tag port registers
   logic [1:0] tag_cs_q;
   logic [1:0] tag_we_q;
@@ -84,12 +89,16 @@ module l2c_bank_tag_pipe
   logic [2:0] plru_bits;
   logic [3:0][31:0] way_entry;
   logic [3:0] way_error;
+  logic [3:0] way_tag_equal;
+  logic [3:0] way_match_parity;
   logic [3:0] way_valid;
   logic [3:0] way_match;
   logic [1:0] hit_way;
   logic [2:0] hit_state;
   logic [1:0] victim_way;
   logic victim_free;
+  logic [1:0] plru_way;
+  logic any_match;
   logic [2:0] victim_state;
   logic [19:0] victim_tag;
   logic is_lookup;
@@ -105,7 +114,7 @@ module l2c_bank_tag_pipe
   logic line;
   logic state_change;
   logic [2:0] new_state;
-  logic [1:0] line_way;
+  logic [1:0] access_way;
   logic tag_error;
   logic plru_update;
   logic unused_entry_bits;
@@ -155,6 +164,20 @@ module l2c_bank_tag_pipe
       stage0_op_q <= enter_op;
       stage1_op_q <= stage0_op_q;
       stage2_op_q <= stage1_op_q;
+    end
+  end
+
+  // decode the data access and the tag's parity one stage early
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_access_q <= 1'b0;
+      stage2_write_q <= 1'b0;
+      stage2_tag_parity_q <= 1'b0;
+    end else begin
+      stage2_access_q <= stage1_valid_q & ((stage1_op_q.kind == OP_LOOKUP_READ) | (stage1_op_q.kind == OP_LOOKUP_WRITE)
+                                           | (stage1_op_q.kind == OP_SNOOP_READ) | (stage1_op_q.kind == OP_FILL));
+      stage2_write_q <= stage1_valid_q & (stage1_op_q.kind == OP_FILL);
+      stage2_tag_parity_q <= ^stage1_op_q.tag;
     end
   end
 
@@ -245,12 +268,17 @@ module l2c_bank_tag_pipe
   );
 
   // Compare the four ways. A way with a parity error counts as I.
+  // Where the tags are equal, the stored tag's parity is the op tag's, so a match
+  // checks only the state and parity bits against the registered op tag parity.
+  // This keeps the 24-bit parity tree off the path to the data address.
   always_comb begin
     for (int way = 0; way < 4; way++) begin
       way_entry[way] = tag_word_q[way / 2][32 * (way % 2) +: 32];
       way_error[way] = ^way_entry[way][23:0];
       way_valid[way] = (way_entry[way][22:20] != STATE_I) & ~way_error[way];
-      way_match[way] = way_valid[way] & (way_entry[way][19:0] == stage2_op_q.tag);
+      way_tag_equal[way] = way_entry[way][19:0] == stage2_op_q.tag;
+      way_match_parity[way] = ^way_entry[way][23:20] == stage2_tag_parity_q;
+      way_match[way] = (way_entry[way][22:20] != STATE_I) & way_match_parity[way] & way_tag_equal[way];
     end
   end
 
@@ -272,7 +300,8 @@ module l2c_bank_tag_pipe
     .way_enable  (way_enable_q),
     .plru_bits   (plru_bits),
     .victim_way  (victim_way),
-    .victim_free (victim_free)
+    .victim_free (victim_free),
+    .plru_way    (plru_way)
   );
 
   assign victim_state = way_entry[victim_way][22:20];
@@ -287,12 +316,12 @@ module l2c_bank_tag_pipe
   assign reads_tags = is_lookup | is_snoop_read | is_snoop_inval;
 
   // hit, line and state change
-  assign hit = reads_tags & (way_match != 4'd0);
+  assign any_match = way_match != 4'd0;
+  assign hit = reads_tags & any_match;
   assign owner = hit & ((hit_state == STATE_M) | (hit_state == STATE_O));
   assign send_data = (is_read & hit) | (is_snoop_read & owner);
   assign victim_dirty = is_lookup & ~hit & ~victim_free & ((victim_state == STATE_M) | (victim_state == STATE_O));
   assign line = send_data | victim_dirty;
-  assign line_way = hit ? hit_way : victim_way;
   assign tag_error = reads_tags & (way_error != 4'd0);
 
   assign state_change = (is_snoop_read & hit & ((hit_state == STATE_M) | (hit_state == STATE_E))) | (is_snoop_inval & hit);
@@ -324,14 +353,20 @@ module l2c_bank_tag_pipe
     end
   end
 
+  // choose the data way
+  // The data macros take this way at the end of stage 2. A miss reads the PLRU
+  // way, because a dirty victim exists only when no enabled way is free, and
+  // this keeps the free-way search off the path to the address pins.
+  assign access_way = stage2_write_q ? stage2_op_q.way : (any_match ? hit_way : plru_way);
+
   // hand the data access to the data path
   // Every lookup and SNOOP_READ reads its way whether or not a line leaves, so
   // that the macro enables do not wait for the compare.
   always_comb begin
-    request.access = is_lookup | is_snoop_read | is_fill;
-    request.write = is_fill;
+    request.access = stage2_access_q;
+    request.write = stage2_write_q;
     request.set = stage2_op_q.set;
-    request.way = is_fill ? stage2_op_q.way : line_way;
+    request.way = access_way;
     request.fill = is_fill;
     request.line = line;
     request.victim = victim_dirty;

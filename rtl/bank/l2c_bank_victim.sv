@@ -5,7 +5,8 @@ module l2c_bank_victim (
   input  logic [3:0] way_enable,
   input  logic [2:0] plru_bits,
   output logic [1:0] victim_way,
-  output logic victim_free
+  output logic victim_free,
+  output logic [1:0] plru_way
 );
 
   logic [3:0] enabled;
@@ -14,7 +15,6 @@ module l2c_bank_victim (
   logic left_allowed;
   logic right_allowed;
   logic go_right;
-  logic [1:0] plru_way;
 
   // fall back to way 0 when every way is disabled
   assign enabled = (way_enable == 4'd0) ? 4'b0001 : way_enable;
