@@ -62,7 +62,17 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=sustained"
+      "+test=sustained",
+      "+test=latency",
+      "+test=collide",
+      "+test=buffers",
+      "+test=ecc",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

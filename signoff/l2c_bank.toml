@@ -53,3 +53,8 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "asynchronous assert, released through the bank's own two-flop synchronizer"
+
+[power]
+workload = "test=sustained"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -42,3 +42,8 @@ scheme = "reset"
 from = ["rst_core_n", "rst_apb_n"]
 modes = ["func"]
 reason = "asynchronous assert, released through each level's own two-flop synchronizers"
+
+[power]
+workload = "test=sustained"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
