@@ -12,6 +12,10 @@ SYNTH_REFERENCE = gatesyn ref
 ROUTER_EXE = /usr/local/bin/laypnr
 ROUTER = $(ROUTER_EXE) -exit -no_init
 
+# The router's own command that makes its wire estimates follow the extraction rules, and keeps
+# them when the platform's scripts set layer values. A level's layer script adds the rules file.
+export ROUTER_ESTIMATE_RULES = set_extraction_rules_file -flow
+
 # pictures and sessions that need openroad itself
 VIEWER = openroad -exit -no_init
 
