@@ -17,3 +17,30 @@ route,bank-p10-pin-registers,6a11c97,-0.295,-1.556,0.023,1294,0,383025,15671,"pl
 route,bank-p11-facing-pins,6a11c97,-0.088,-0.161,0.031,283,1,383619,15793,"facing tags and pin registers; placement WNS 0.145 ns; electrical passes; two setup endpoints miss (tag_word_q[111] to tag_addr_q[7]); one router marker"
 route,bank-p12-halo4,6a11c97,-4.987,-198.6,-0.085,3235,0,,,"bank-p10 with MACRO_PLACE_HALO 4 4, as in bank-p1 to bank-p6: no soft blockages beside the macros; 2.3% of the die over 100%; 25 SRAM input slews up to 1.66 ns; rejected"
 route,bank-p13,6a11c97,-0.295,-1.556,0.023,1294,0,383025,15671,"current settings with MACRO_PLACE_HALO 40 40 written out; the same layout as bank-p10"
+synth,top-s1,6a11c97,,,,,,909335,56680,"uncommitted top RTL of 08:47 (blackboxed banks); 9709 flops; plan 31000 cells"
+place,top-p1,6a11c97,-7.958,-10575.742,,,,1263236,76805,"netlist of top-s1; stand-in bank abstract (1.8 ns latency, estimate); all units fenced to the end; ideal bank clock; cut at x=900: 1645 nets"
+place,top-p2,6a11c97,-0.881,-29.736,,,,1214026,70492,"no regions; bank clock pins 1.8 ns early before the tree; east port spreads into the spine south; rejected"
+place,top-p3,6a11c97,-2.705,-3132.995,,,,1249684,74466,"ports, memory interface and registers fenced to the end; rejected"
+place,top-p4,6a11c97,-2.787,-1150.669,,585156,,1237196,73457,"ports fenced to the end; overflow of a global route probe (108% demand); rejected"
+place,top-p5,6a11c97,-2.665,-2707.825,,,,1249677,74465,"ports, memory interface and registers fenced through global placement only; rejected"
+place,top-p6,6a11c97,-2.773,-863.189,-0.708,516323,,1237196,73457,"adopted: ports fenced through global placement; 60.3% of band and spine; global route probe 104% demand, 15.1 m; check_floorplan passes; hold before repair"
+synth,top-s2,2ed2d29,,,,,,993827,60768,"top RTL of 2ed2d29 at W = 128 (blackboxed banks); 10703 flops; 57231 cells and 961797 um2 without synthesis buffers"
+place,top-p7,2ed2d29,-3.516,-749.166,-0.664,443600,,1333152,77236,"netlist of top-s2 with the settings of top-p6; stand-in bank abstract at W = 128 (estimate); 65.0% of band and spine; global route 98.6% demand (Metal2 124%, Metal3 125%); routed nets at x=900: 3027 of 1770 tracks; does not route"
+place,top-p8,2ed2d29,-6.730,-2595.493,-0.690,506922,,1337394,77212,"top-p7 with the ports' line registers fenced at the die edge and the stand-in's pins spread over 10-499 um; engine paths miss by 6.7 ns; rejected"
+place,top-p9,2ed2d29,-4.474,-7063.374,-0.723,301263,,1288910,71423,"spread bank pins, Metal3 adjustment 0.3, GPL_KEEP_OVERFLOW 0 (no placement buffers); 88.4% demand; TNS tenfold; rejected"
+place,top-p10,2ed2d29,-3.075,-905.366,-0.684,367232,,1332334,76946,"adopted: spread bank pins and Metal3 adjustment 0.3 for the top; 89.4% demand (Metal2 119%, Metal3 91%); band cuts 106-148%, spine ends 117-142% of usable tracks"
+place,top-p11,2ed2d29,-4.397,-2552.750,-0.716,388831,,1337554,78376,"top-p10 with the bank's first views (bank run p18, 1.18 ns clock latency, pins over 10-499 um in the placer's order); 90.3% demand; worst crossbar centre to u_port0 read data"
+synth,bank-s2-w256,6258622,0.270,0.000,,,,255494,9916,"RTL with line_ready and the outbound depth from the package, W=256; 9477 cells and 251520 um2 without buffers; 3873 flops; netlist of bank-p14-inbound"
+synth,bank-s2,6183f6d,0.287,0.000,,,,244260,9733,"W=128, data macros driven from stage 2; 9307 cells and 240288 um2 without buffers; 3648 flops; worst path u_data_path.read_word_q[121] to u_outbound.out_err_q"
+route,bank-p14-inbound,6258622,0.602,0.000,0.073,1371,0,389929,15764,"facing tags made the default; slack by the flow's extraction, sign-off not run; 0.8% of the die over 100% at the tag corridor's mouth (in_data, inbound line registers drawn into the corridor) and over u_tag1; 57 antenna violations left"
+grt,bank-p15-pin-buffers,5536e6b,0.209,0.000,,10390,0,357268,14224,"trial: every register at an SRAM pin followed through buffers and moved in front of its pins, input buffers at their pins; 12.2% of the die over 100% at the data corridors' mouths; rejected"
+grt,bank-p16,6183f6d,0.020,0.000,,640,,349566,14015,"trial: inbound line registers in another macro's corridor moved to the west strip; inverter pairs of placement still hid SRAM outputs from the pin step"
+route,bank-p17-parasitics,6183f6d,0.051,0.000,0.038,74,0,366872,14988,"no buffers kept from timing-driven placement; sign-off slack, electrical and clocks pass; the flow's extraction read +0.506 ns (2 ohm vias, estimates at half the wire capacitance)"
+route,bank-p18-layer-rc,6183f6d,0.659,0.000,0.050,184,0,367267,14921,"technology via resistance and wire estimates from the extraction rules; flow's extraction +0.711 ns; sign-off slack, electrical and clocks pass"
+route,bank-p19-anchors,6183f6d,0.456,0.000,0.003,10,0,364762,15075,"pin registers fixed before global placement (434 in front of the pins, 256 beside the corridors); wire 1.249 m against 1.430; placement WNS -1.009 ns before repair; sign-off passes"
+route,bank-p20-hold,6183f6d,0.375,0.000,0.021,13,0,400886,17740,"trial: HOLD_SLACK_MARGIN 0.2; 3487 hold buffers, 69.4% utilization; SRAM hold +0.127 ns; rejected"
+route,bank-p21,6183f6d,0.384,0.000,0.021,8,0,366358,14928,"adopted: bank-p19-anchors with the placement buffers kept; placement WNS +0.234 ns; 63.4% utilization; sign-off slack, electrical and clocks pass in both modes; the clean build of build/l2c_bank gives the same DEF in 57 s; views from 6_final; DRC and LVS pass"
+place,top-p12,2ed2d29,-4.738,-908.938,-0.696,354187,,1391217,77540,"trial of the top RTL being revised (working tree at 10:00, uncommitted; 61710 cells, 11755 flops) with the bank's first views; ordering point paths gone; worst u_crossbar to u_port0 read data through 20 kept placement buffers; 86.2% demand"
+place,top-p13,2ed2d29,-1.016,-15.158,-0.689,236421,,1387383,75857,"top-p12 with a setup repair after repair_design (place_repair.tcl, 7 s); 78.5% demand, 12.6 m; worst u_bank2/out_txn to u_bank2/out_ready; band cuts 128-165%, spine ends 107-126%"
+place,top-p14,2ed2d29,-1.157,-81.115,-0.687,235032,,1382194,75732,"top-p13 with repair_timing -setup called without the flow's margins; hold delay cells still added on setup paths; rejected"
+place,top-p15,2ed2d29,0.241,0.000,-0.690,236223,,1383319,75605,"adopted: setup repair at placement, then the repair's hold delay cells taken out; trial RTL and the bank's first views; 78.6% demand; flow constraints (scan free) -1.317 on 8 shift paths"

@@ -27,17 +27,22 @@ GRID = 0.005
 PIN_START = 10.0
 
 
-def read_areas(config):
-    """Return DIE_AREA and CORE_AREA of a flow config as lists of floats."""
-    areas = {}
+def read_settings(config):
+    """Return DIE_AREA and CORE_AREA of a flow config as lists of floats, and its BANK_TAGS."""
+    settings = {}
     for line in pathlib.Path(config).read_text().splitlines():
-        match = re.match(r"\s*export\s+(DIE_AREA|CORE_AREA)\s*=\s*(.*)$", line)
+        match = re.match(r"\s*export\s+(DIE_AREA|CORE_AREA|BANK_TAGS)\s*=\s*(.*)$", line)
         if match:
-            areas[match.group(1)] = [float(word) for word in match.group(2).split()]
+            settings[match.group(1)] = match.group(2).split()
+    areas = []
     for name in ("DIE_AREA", "CORE_AREA"):
-        if len(areas.get(name, [])) != 4:
+        if len(settings.get(name, [])) != 4:
             sys.exit(f"floorplan: {config} has no {name} of four numbers")
-    return areas["DIE_AREA"], areas["CORE_AREA"]
+        areas.append([float(word) for word in settings[name]])
+    tags = settings.get("BANK_TAGS", ["stacked"])
+    if tags not in (["stacked"], ["facing"]):
+        sys.exit(f"floorplan: BANK_TAGS in {config} must be stacked or facing")
+    return areas[0], areas[1], tags[0]
 
 
 def snap(value, step):
@@ -132,15 +137,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="flow config with DIE_AREA and CORE_AREA")
     parser.add_argument("--out", required=True, help="folder for macros.tcl and pins.tcl")
-    parser.add_argument("--facing-tags", action="store_true",
-                        help="mirror the first tag macro to face the second across a shared corridor")
+    parser.add_argument("--tags", choices=("stacked", "facing"),
+                        help="tag macros stacked, each over its own corridor, or facing across a shared one "
+                             "(default: BANK_TAGS of the config)")
     args = parser.parse_args()
 
-    die, core = read_areas(args.config)
-    print(f"floorplan: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+    die, core, tags = read_settings(args.config)
+    tags = args.tags or tags
+    print(f"floorplan: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, tag macros {tags}")
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    column_x, slots = column_slots(core, args.facing_tags)
+    column_x, slots = column_slots(core, tags == "facing")
     write_macros(out / "macros.tcl", core, column_x, slots)
     write_pins(out / "pins.tcl", column_x)
 

@@ -33,6 +33,19 @@ RTL_l2c_top = $(ROOT)/rtl/l2c_pkg.sv \
 RESETS_l2c_top = rst_core_n rst_apb_n
 BLACKBOXES_l2c_top = l2c_bank
 
+# The top places the bank's views, which the bank's flow writes.
+BANK_VIEWS ?= $(ROOT)/build/l2c_bank/views
+MACRO_LEFS_l2c_bank = $(IHP_SRAM_LEFS)
+MACRO_LEFS_l2c_top = $(BANK_VIEWS)/l2c_bank.lef
+MACRO_SLOW_l2c_bank = $(IHP_SRAM_SLOW)
+MACRO_SLOW_l2c_top = $(BANK_VIEWS)/l2c_bank_slow.lib
+MACRO_FAST_l2c_bank = $(IHP_SRAM_FAST)
+MACRO_FAST_l2c_top = $(BANK_VIEWS)/l2c_bank_fast.lib
+
+# layer parasitics of the levels that set their own, as in their flow settings
+LAYER_RC_l2c_bank = PLATFORM_DIR=$(IHP_PLATFORM) RCX_RULES=$(IHP_PLATFORM)/rcx_patterns.rules \
+  LAYER_RC=$(FLOW_COMMON)/layer_rc.tcl
+
 # parameters of the top module for a trial, such as OUT_DEPTH=8
 SYNTH_PARAMETERS ?=
 
@@ -73,39 +86,45 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/files.f $(SYNTH_RTL) $(ROOT)/constraints/$(LEVEL)
 $(LEVEL)-synth: $(SYNTH_NETLIST)
 
 # floorplan scripts
-# FLOORPLAN_ARGS=--facing-tags mirrors the first tag macro to face the second.
+# BANK_TAGS in the level's config sets the tag macros, and FLOORPLAN_ARGS=--tags=stacked overrides it.
 FLOORPLAN_ARGS ?=
+FLOORPLAN_l2c_bank = $(FLOOR_DIR)/macros.tcl
 $(FLOOR_DIR)/macros.tcl: $(LEVEL_CONFIG) $(ROOT)/scripts/floorplan_bank.py
 	$(PYTHON) $(ROOT)/scripts/floorplan_bank.py --config $(LEVEL_CONFIG) --out $(FLOOR_DIR) $(FLOORPLAN_ARGS)
+
+# The top's config writes its floorplan scripts itself, from the top's RTL, inside the stock flow.
+FLOORPLAN_l2c_top =
 
 # The stock flow, with the router in place of openroad. Once the netlist is copied in, its two
 # files are named as old, or make would run every stage again.
 ORFS_OLD = $(if $(wildcard $(ORFS_RESULTS)/1_2_yosys.v),-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc)
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_OLD) DESIGN_CONFIG=$(LEVEL_CONFIG) \
-  WORK_HOME=$(FLOW_BUILD)/orfs FLOW_VARIANT=$(FLOW_VARIANT) FLOW_BUILD=$(FLOW_BUILD) \
+  WORK_HOME=$(FLOW_BUILD)/orfs FLOW_VARIANT=$(FLOW_VARIANT) FLOW_BUILD=$(FLOW_BUILD) BANK_VIEWS=$(BANK_VIEWS) \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
 
 .PHONY: $(LEVEL)-floorplan $(LEVEL)-place $(LEVEL)-cts $(LEVEL)-route $(LEVEL)-orfs
-$(LEVEL)-floorplan: $(SYNTH_NETLIST) $(FLOOR_DIR)/macros.tcl
+$(LEVEL)-floorplan: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
 	$(ORFS) floorplan
 
-$(LEVEL)-place: $(SYNTH_NETLIST) $(FLOOR_DIR)/macros.tcl
+$(LEVEL)-place: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
 	$(ORFS) place
 
-$(LEVEL)-cts: $(SYNTH_NETLIST) $(FLOOR_DIR)/macros.tcl
+$(LEVEL)-cts: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
 	$(ORFS) cts
 
-$(LEVEL)-route: $(SYNTH_NETLIST) $(FLOOR_DIR)/macros.tcl
+$(LEVEL)-route: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
 	$(ORFS) route
 
 # routed layout for sign-off
 .PHONY: $(LEVEL)-final
-$(LEVEL)-final: $(SYNTH_NETLIST) $(FLOOR_DIR)/macros.tcl
+$(LEVEL)-final: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
 	$(ORFS) finish
 	mkdir -p $(FLOW_BUILD)/final
 	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/final/$(LEVEL).def
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/$(LEVEL).gds
 	cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final/$(LEVEL).v
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(FLOW_BUILD)/final/$(LEVEL).def IMAGE_OUT=$(FLOW_BUILD)/final/$(LEVEL).png \
+	  LEFS="$(IHP_TECH_LEF) $(IHP_CELL_LEF) $(MACRO_LEFS_$(LEVEL))" $(VIEWER) $(FLOW_COMMON)/picture.tcl
 
 # any target of the stock flow, such as do-3_3_place_gp: make LEVEL-orfs ORFS_TARGET=...
 $(LEVEL)-orfs:
@@ -117,33 +136,49 @@ $(FLOW_BUILD)/$(FLOW_VARIANT)/placed.def: $(ORFS_RESULTS)/3_place.odb
 	ORFS_RESULTS=$(ORFS_RESULTS) DEF_OUT=$@ $(ROUTER) $(FLOW_COMMON)/write_def.tcl
 
 $(FLOW_BUILD)/$(FLOW_VARIANT)/placed.png: $(FLOW_BUILD)/$(FLOW_VARIANT)/placed.def
-	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ LEFS="$(IHP_TECH_LEF) $(IHP_CELL_LEF) $(IHP_SRAM_LEFS)" \
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ LEFS="$(IHP_TECH_LEF) $(IHP_CELL_LEF) $(MACRO_LEFS_$(LEVEL))" \
 	  $(VIEWER) $(FLOW_COMMON)/picture.tcl
 
 .PHONY: $(LEVEL)-placed
 $(LEVEL)-placed: $(FLOW_BUILD)/$(FLOW_VARIANT)/placed.def $(FLOW_BUILD)/$(FLOW_VARIANT)/placed.png
 
 # timing of a saved stage with the functional constraints: make LEVEL-timing STAGE=3_place
+# Before the tree the top clocks the bank pins early by the banks' latency, as its flow does.
 STAGE ?= 3_place
+PRE_TREE_TIMING_l2c_top = PRE_TIMING_TCL=$(ROOT)/flow/l2c_top/bank_clock_early.tcl SLOW_LIB_FILES="$(MACRO_SLOW_l2c_top)" \
+  BANK_CLOCK_LATENCY=1.8
 .PHONY: $(LEVEL)-timing
 $(LEVEL)-timing:
 	mkdir -p $(FLOW_BUILD)/$(FLOW_VARIANT)
-	SLOW_LIBS="$(IHP_CELL_SLOW) $(IHP_SRAM_SLOW)" FAST_LIBS="$(IHP_CELL_FAST) $(IHP_SRAM_FAST)" \
+	SLOW_LIBS="$(IHP_CELL_SLOW) $(MACRO_SLOW_$(LEVEL))" FAST_LIBS="$(IHP_CELL_FAST) $(MACRO_FAST_$(LEVEL))" \
 	  DB_IN=$(ORFS_RESULTS)/$(STAGE).odb SDC_IN=$(ROOT)/constraints/$(LEVEL).sdc \
-	  $(if $(filter 3_%,$(STAGE)),,CLOCK_TREE_BUILT=1) \
+	  $(if $(filter 3_%,$(STAGE)),$(PRE_TREE_TIMING_$(LEVEL)),CLOCK_TREE_BUILT=1) \
+	  $(if $(wildcard $(ORFS_RESULTS)/$(STAGE).spef),SPEF_IN=$(ORFS_RESULTS)/$(STAGE).spef) \
+	  $(LAYER_RC_$(LEVEL)) \
 	  $(ROUTER) $(FLOW_COMMON)/report_layout.tcl | tee $(FLOW_BUILD)/$(FLOW_VARIANT)/$(STAGE)_timing.txt
 
 # floorplan and scan targets on the placed layout, and on the routed one where it exists
+.PHONY: $(LEVEL)-check
+ifeq ($(LEVEL),l2c_top)
+TOP_CHECK = $(PYTHON) $(ROOT)/scripts/check_floorplan.py --level l2c_top --lef $(MACRO_LEFS_l2c_top) \
+  --settings $(LEVEL_CONFIG) --limits $(ROOT)/signoff/l2c_top.limits.toml
+$(LEVEL)-check: $(FLOW_BUILD)/$(FLOW_VARIANT)/placed.def
+	$(TOP_CHECK) --def $<
+	$(if $(wildcard $(FLOW_BUILD)/final/l2c_top.def),$(TOP_CHECK) --def $(FLOW_BUILD)/final/l2c_top.def)
+else
 # The placed bank starts at the plan's 62% outside the macros, within 5 points.
 CHECK_UTILIZATION_l2c_bank = 57 67
-.PHONY: $(LEVEL)-check
 $(LEVEL)-check: $(ORFS_RESULTS)/3_place.odb
 	DB_IN=$< UTILIZATION_RANGE="$(CHECK_UTILIZATION_$(LEVEL))" SCAN_CHAINS=8 MAX_ROUTING_LAYER=TopMetal1 \
 	  $(ROUTER) $(FLOW_COMMON)/check_layout.tcl
 	$(if $(wildcard $(ORFS_RESULTS)/6_final.odb),DB_IN=$(ORFS_RESULTS)/6_final.odb DEF_IN=$(ORFS_RESULTS)/6_final.def \
 	  UTILIZATION_RANGE="0 100" SCAN_CHAINS=8 MAX_ROUTING_LAYER=TopMetal1 $(ROUTER) $(FLOW_COMMON)/check_layout.tcl)
+endif
 
 # early sign-off on the placed DEF
 .PHONY: $(LEVEL)-early
 $(LEVEL)-early: $(FLOW_BUILD)/$(FLOW_VARIANT)/placed.def
 	cd $(ROOT) && signoff run signoff/$(LEVEL).toml --early $< --out $(FLOW_BUILD)/early
+
+# targets of the level's own, such as the bank's views for the top
+-include $(ROOT)/flow/$(LEVEL)/views.mk

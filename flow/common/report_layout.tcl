@@ -10,8 +10,21 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_IN)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PRE_TIMING_TCL)]} {
+  source $::env(PRE_TIMING_TCL)
+}
+if {[info exists ::env(LAYER_RC)]} {
+  source $::env(LAYER_RC)
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Read the extracted parasitics of a finished layout, and estimate them from the placement before.
+if {[info exists ::env(SPEF_IN)]} {
+  read_spef $::env(SPEF_IN)
+} else {
+  estimate_parasitics -placement
+}
 
 # utilization of the area outside the macros
 set block [ord::get_db_block]

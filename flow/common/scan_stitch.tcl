@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set band 30.0
 
+# The top's own chains follow the banks' on its scan ports.
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+
 # collect the scan flops and their places
 set flops {}
 foreach inst [$block getInsts] {
@@ -83,14 +86,15 @@ proc q_net {inst} {
 }
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [dict get $chain_flops $chain]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_chain [expr {$chain + $first_chain}]
+  set net [[$block findBTerm "scan_in\[$port_chain\]"] getNet]
   foreach inst $members {
     [$inst findITerm SCD] connect $net
     set net [q_net $inst]
   }
 
   # Detach scan_out from its tie cell and hang it on the last flop's Q net.
-  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port [$block findBTerm "scan_out\[$port_chain\]"]
   set old [$port getNet]
   $port disconnect
   $port connect $net
@@ -101,5 +105,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     odb::dbNet_destroy $old
   }
-  puts "scan: chain $chain has [llength $members] flops"
+  puts "scan: chain $port_chain has [llength $members] flops"
 }

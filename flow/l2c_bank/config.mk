@@ -37,6 +37,12 @@ export DIE_AREA = 0 0 1300 870
 export CORE_AREA = 5.76 7.56 1294.08 861.84
 export MACRO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/macros.tcl
 
+# u_tag0 is mirrored (MX) to face u_tag1 across one corridor of 80 um, so that the compare logic of
+# all four ways sits between the two and no net crosses u_tag0 on TopMetal1. This cut the global-route
+# overflow from 1,294 to 283 tracks (runs bank-p10 and bank-p11). The data macros and the corner
+# macro keep R0, with their pins south.
+export BANK_TAGS = facing
+
 # The macro step puts soft blockages of up to this much around the macros, which the placer
 # shrinks to fit (to about 14 um). They keep the logic off the corridors' rows next to the macro
 # pins, where only the pin registers go, so that the corridors keep their tracks for the wires.
@@ -50,6 +56,9 @@ export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+
+# parasitics
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
 
 # pins on the south edge at the west end, on both vertical signal layers
 export IO_PLACER_V = Metal2 Metal4
@@ -65,7 +74,8 @@ export SCAN_CHAINS = 8
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/pin_registers.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/pin_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/pin_cells.tcl
 export PRE_RESIZE_TCL = $(COMMON_FLOW)/port_buffers.tcl
 
 # repair
