@@ -65,11 +65,13 @@ module l2c_bank_data
   end
 
   // register the injection setting
+  // Bit 1 makes a double error on its own, so it flips data bit 0 as well.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_data_q <= 2'b00;
     end else begin
-      inject_data_q <= inject_data;
+      inject_data_q[0] <= inject_data[0] | inject_data[1];
+      inject_data_q[1] <= inject_data[1];
     end
   end
 
