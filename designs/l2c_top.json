@@ -32,6 +32,8 @@
     "rtl/top/l2c_crossbar_centre.sv",
     "rtl/top/l2c_fetch_queue.sv",
     "rtl/top/l2c_victim_buffers.sv",
+    "rtl/top/l2c_fill_buffers.sv",
+    "rtl/top/l2c_axi_slice.sv",
     "rtl/top/l2c_memory_if.sv",
     "rtl/l2c_top.sv"
   ],

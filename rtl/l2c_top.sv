@@ -126,8 +126,7 @@ module l2c_top
   logic [15:0] drop;
   logic [3:0] cmd_valid;
   logic [3:0][3:0] cmd_txn;
-  logic [3:0] drop_valid;
-  logic [3:0][3:0] drop_txn;
+  logic [1:0][15:0] dropped;
   logic [3:0] in_done;
 
   // line buses, [port]
@@ -137,6 +136,7 @@ module l2c_top
   logic [1:0] tx_last;
   logic [1:0] tx_err;
   logic [1:0] tx_victim;
+  logic [1:0] tx_pair;
   logic [1:0] rx_valid;
   logic [1:0][W-1:0] rx_data;
   logic [1:0][3:0] rx_txn;
@@ -145,9 +145,10 @@ module l2c_top
   logic [1:0] rx_pair;
   logic [1:0] intervention_ok;
   logic [1:0] victim_ok;
+  logic [1:0] victim_seq;
+  logic [1:0] victim_want;
 
   // crossbar centre and the ordering point
-  logic [15:0] txn_pair;
   logic [1:0] intervention_done;
   logic [1:0][3:0] intervention_txn;
   logic [1:0] intervention_err;
@@ -167,10 +168,14 @@ module l2c_top
   logic [1:0][3:0] fetch_txn;
   logic [1:0] fetch_eligible;
   logic [3:0] fetch_free_count;
-  logic [3:0] fill_valid;
-  logic [3:0][3:0] fill_txn;
-  logic [3:0] fill_err;
-  logic [3:0][255:0] fill_data;
+  logic [15:0] fill_present;
+  logic [15:0] fill_error;
+  logic [15:0][1:0] fill_buffer;
+  logic [1:0] fill_read_valid;
+  logic [1:0][1:0] fill_read_buffer;
+  logic [1:0][BEAT_BITS-1:0] fill_read_beat;
+  logic [1:0][W-1:0] fill_read_data;
+  logic [1:0] fill_read_err;
   logic [1:0] fill_done;
   logic [1:0][1:0] fill_done_buffer;
   logic [1:0] victim_write;
@@ -418,6 +423,7 @@ module l2c_top
     .tx_last         (tx_last[0]),
     .tx_err          (tx_err[0]),
     .tx_victim       (tx_victim[0]),
+    .tx_pair         (tx_pair[0]),
     .rx_valid        (rx_valid[0]),
     .rx_data         (rx_data[0]),
     .rx_txn          (rx_txn[0]),
@@ -426,12 +432,13 @@ module l2c_top
     .rx_pair         (rx_pair[0]),
     .intervention_ok (intervention_ok[0]),
     .victim_ok       (victim_ok[0]),
+    .victim_seq      (victim_seq[0]),
+    .victim_want     (victim_want[0]),
     .deliver         (deliver),
     .drop            (drop),
     .cmd_valid       (cmd_valid[1:0]),
     .cmd_txn         (cmd_txn[1:0]),
-    .drop_valid      (drop_valid[1:0]),
-    .drop_txn        (drop_txn[1:0]),
+    .dropped         (dropped[0]),
     .in_done         (in_done[1:0])
   );
 
@@ -474,6 +481,7 @@ module l2c_top
     .tx_last         (tx_last[1]),
     .tx_err          (tx_err[1]),
     .tx_victim       (tx_victim[1]),
+    .tx_pair         (tx_pair[1]),
     .rx_valid        (rx_valid[1]),
     .rx_data         (rx_data[1]),
     .rx_txn          (rx_txn[1]),
@@ -482,12 +490,13 @@ module l2c_top
     .rx_pair         (rx_pair[1]),
     .intervention_ok (intervention_ok[1]),
     .victim_ok       (victim_ok[1]),
+    .victim_seq      (victim_seq[1]),
+    .victim_want     (victim_want[1]),
     .deliver         (deliver),
     .drop            (drop),
     .cmd_valid       (cmd_valid[3:2]),
     .cmd_txn         (cmd_txn[3:2]),
-    .drop_valid      (drop_valid[3:2]),
-    .drop_txn        (drop_txn[3:2]),
+    .dropped         (dropped[1]),
     .in_done         (in_done[3:2])
   );
 
@@ -522,10 +531,8 @@ module l2c_top
     .drop                  (drop),
     .cmd_valid             (cmd_valid),
     .cmd_txn               (cmd_txn),
-    .drop_valid            (drop_valid),
-    .drop_txn              (drop_txn),
+    .dropped               (dropped),
     .in_done               (in_done),
-    .txn_pair              (txn_pair),
     .intervention_done     (intervention_done),
     .intervention_txn      (intervention_txn),
     .intervention_err      (intervention_err),
@@ -543,9 +550,9 @@ module l2c_top
     .fetch_txn             (fetch_txn),
     .fetch_eligible        (fetch_eligible),
     .fetch_free_count      (fetch_free_count),
-    .fill_valid            (fill_valid),
-    .fill_txn              (fill_txn),
-    .fill_err              (fill_err),
+    .fill_present          (fill_present),
+    .fill_error            (fill_error),
+    .fill_buffer           (fill_buffer),
     .victim_hold           (victim_hold),
     .victim_line           (victim_hold_line)
   );
@@ -561,6 +568,7 @@ module l2c_top
     .tx_last               (tx_last),
     .tx_err                (tx_err),
     .tx_victim             (tx_victim),
+    .tx_pair               (tx_pair),
     .rx_valid              (rx_valid),
     .rx_data               (rx_data),
     .rx_txn                (rx_txn),
@@ -568,7 +576,6 @@ module l2c_top
     .rx_err                (rx_err),
     .rx_pair               (rx_pair),
     .intervention_ok       (intervention_ok),
-    .txn_pair              (txn_pair),
     .intervention_done     (intervention_done),
     .intervention_txn      (intervention_txn),
     .intervention_err      (intervention_err),
@@ -584,8 +591,11 @@ module l2c_top
     .victim_beat           (victim_beat),
     .victim_data           (victim_data),
     .victim_last           (victim_last),
-    .fill_data             (fill_data),
-    .fill_err              (fill_err),
+    .read_valid            (fill_read_valid),
+    .read_buffer           (fill_read_buffer),
+    .read_beat             (fill_read_beat),
+    .read_data             (fill_read_data),
+    .read_err              (fill_read_err),
     .fill_done             (fill_done),
     .fill_done_buffer      (fill_done_buffer)
   );
@@ -606,10 +616,14 @@ module l2c_top
     .ans_line         (bank_ans_line),
     .ans_kill         (bank_ans_kill),
     .ans_fill         (bank_ans_fill),
-    .fill_valid       (fill_valid),
-    .fill_txn         (fill_txn),
-    .fill_err         (fill_err),
-    .fill_data        (fill_data),
+    .fill_present     (fill_present),
+    .fill_error       (fill_error),
+    .fill_buffer      (fill_buffer),
+    .read_valid       (fill_read_valid),
+    .read_buffer      (fill_read_buffer),
+    .read_beat        (fill_read_beat),
+    .read_data        (fill_read_data),
+    .read_err         (fill_read_err),
     .fill_done        (fill_done),
     .fill_done_buffer (fill_done_buffer),
     .victim_write     (victim_write),
@@ -618,6 +632,8 @@ module l2c_top
     .victim_last      (victim_last),
     .victim_line      (victim_lookup_line),
     .victim_ok        (victim_ok),
+    .victim_want      (victim_want),
+    .victim_seq       (victim_seq),
     .victim_hold      (victim_hold),
     .victim_hold_line (victim_hold_line),
     .mem_write_error  (mem_write_error),

@@ -53,6 +53,7 @@ module l2c_cluster_port
   output logic tx_last,
   output logic tx_err,
   output logic tx_victim,
+  output logic tx_pair,
 
   // line bus from the centre
   input  logic rx_valid,
@@ -65,6 +66,8 @@ module l2c_cluster_port
   // line routing from the centre
   input  logic intervention_ok,
   input  logic victim_ok,
+  input  logic victim_seq,
+  output logic victim_want,
   input  logic [15:0] deliver,
   input  logic [15:0] drop,
 
@@ -72,9 +75,8 @@ module l2c_cluster_port
   input  logic [1:0] cmd_valid,
   input  logic [1:0][3:0] cmd_txn,
 
-  // reports to the ordering point, [pair]
-  output logic [1:0] drop_valid,
-  output logic [1:0][3:0] drop_txn,
+  // reports to the ordering point
+  output logic [15:0] dropped,
   output logic [1:0] in_done
 );
 
@@ -124,6 +126,12 @@ module l2c_cluster_port
   logic [1:0] tx_want;
   logic tx_go;
   logic tx_bank;
+  logic victim_used_q;
+  logic victim_allowed;
+  logic victim_want_q;
+  logic victim_start;
+  logic [4:0] victim_count_q;
+  logic [4:0] victim_count_d;
 
   // read data path
   logic local_busy_q;
@@ -155,8 +163,7 @@ module l2c_cluster_port
   logic [1:0] engine_last;
   logic [1:0] rx_to_bank;
   logic [1:0] in_done_q;
-  logic [1:0] drop_valid_q;
-  logic [1:0][3:0] drop_txn_q;
+  logic [15:0] dropped_q;
 
   // credits
   logic [2:0] init_count_q;
@@ -296,8 +303,10 @@ module l2c_cluster_port
   end
 
   // send victims and interventions to the centre, one line at a time
-  assign tx_want[0] = out_valid[0] & ((route_victim[0] & victim_ok) | (route_deliver[0] & intervention_ok));
-  assign tx_want[1] = out_valid[1] & ((route_victim[1] & victim_ok) | (route_deliver[1] & intervention_ok));
+  // Every kept victim buffer comes with a new sequence bit, and a port sends one line for each.
+  assign victim_allowed = victim_ok & (victim_seq != victim_used_q);
+  assign tx_want[0] = out_valid[0] & ((route_victim[0] & victim_allowed) | (route_deliver[0] & intervention_ok));
+  assign tx_want[1] = out_valid[1] & ((route_victim[1] & victim_allowed) | (route_deliver[1] & intervention_ok));
 
   always_comb begin
     if (tx_busy_q) begin
@@ -309,22 +318,44 @@ module l2c_cluster_port
     end
   end
 
+  // Ask for a victim buffer from the answer that announces a victim line until the line leaves,
+  // so that the buffer is kept by the time the line reaches the head of its bank.
+  assign victim_start = tx_go & ~tx_busy_q & out_victim[tx_bank];
+  assign victim_count_d = victim_count_q + 5'(ans_valid[0] & ans_victim[0]) + 5'(ans_valid[1] & ans_victim[1]) - 5'(victim_start);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      victim_count_q <= '0;
+      victim_want_q <= 1'b0;
+    end else begin
+      victim_count_q <= victim_count_d;
+      victim_want_q <= victim_count_d != '0;
+    end
+  end
+
+  assign victim_want = victim_want_q;
+
   assign tx_valid = tx_go;
   assign tx_data = out_data[tx_bank];
   assign tx_txn = out_txn[tx_bank];
   assign tx_last = out_last[tx_bank];
   assign tx_err = out_err[tx_bank];
   assign tx_victim = out_victim[tx_bank];
+  assign tx_pair = tx_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_busy_q <= 1'b0;
       tx_bank_q <= 1'b0;
       tx_turn_q <= 1'b0;
+      victim_used_q <= 1'b0;
     end else if (tx_go) begin
       tx_busy_q <= ~out_last[tx_bank];
       tx_bank_q <= tx_bank;
       tx_turn_q <= ~tx_bank;
+      if (victim_start) begin
+        victim_used_q <= victim_seq;
+      end
     end
   end
 
@@ -511,20 +542,21 @@ module l2c_cluster_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_done_q <= '0;
-      drop_valid_q <= '0;
-      drop_txn_q <= '0;
+      dropped_q <= '0;
     end else begin
+      dropped_q <= '0;
       for (int pair = 0; pair < 2; pair++) begin
         in_done_q[pair] <= (engine_active_q[pair] & engine_last[pair]) | (rx_to_bank[pair] & rx_last);
-        drop_valid_q[pair] <= out_valid[pair] & route_drop[pair] & out_last[pair];
-        drop_txn_q[pair] <= out_txn[pair];
+        if (out_valid[pair] & route_drop[pair] & out_last[pair]) begin
+          dropped_q[out_txn[pair]] <= 1'b1;
+        end
       end
     end
   end
 
+  // Dropped lines are sent as one bit for each txn, so that the ordering point needs no compare.
   assign in_done = in_done_q;
-  assign drop_valid = drop_valid_q;
-  assign drop_txn = drop_txn_q;
+  assign dropped = dropped_q;
 
   // Return 8 request and 4 write-line credits once every bank has swept its tags.
   assign init_active = all_init_done & (init_count_q != 3'd4);

@@ -16,6 +16,7 @@ module l2c_crossbar_centre
   input  logic [1:0] tx_last,
   input  logic [1:0] tx_err,
   input  logic [1:0] tx_victim,
+  input  logic [1:0] tx_pair,
 
   // line buses to the cluster ports, [port]
   output logic [1:0] rx_valid,
@@ -29,7 +30,6 @@ module l2c_crossbar_centre
   output logic [1:0] intervention_ok,
 
   // ordering point, [destination cluster]
-  input  logic [15:0] txn_pair,
   output logic [1:0] intervention_done,
   output logic [1:0][3:0] intervention_txn,
   output logic [1:0] intervention_err,
@@ -48,9 +48,12 @@ module l2c_crossbar_centre
   output logic [1:0][TRANSFER_WIDTH-1:0] victim_data,
   output logic [1:0] victim_last,
 
-  // fill buffers
-  input  logic [3:0][255:0] fill_data,
-  input  logic [3:0] fill_err,
+  // beat reads of the fill buffers, [destination cluster]
+  output logic [1:0] read_valid,
+  output logic [1:0][1:0] read_buffer,
+  output logic [1:0][BEAT_BITS-1:0] read_beat,
+  input  logic [1:0][TRANSFER_WIDTH-1:0] read_data,
+  input  logic [1:0] read_err,
   output logic [1:0] fill_done,
   output logic [1:0][1:0] fill_done_buffer
 );
@@ -61,12 +64,12 @@ module l2c_crossbar_centre
   typedef enum logic [1:0] {
     SEND_IDLE,
     SEND_DRAIN,
-    SEND_LINE
+    SEND_LINE,
+    SEND_FLUSH
   } send_state_e;
 
   // beat position of the line on each incoming bus
   logic [1:0][BEAT_BITS-1:0] source_beat_q;
-  logic [1:0] source_first;
 
   // reports
   logic [1:0] victim_done_q;
@@ -88,24 +91,54 @@ module l2c_crossbar_centre
       assign source_beat_q[port] = '0;
     end
 
-    assign source_first[port] = source_beat_q[port] == '0;
 
-    // pass victims to the victim buffers
-    assign victim_write[port] = tx_valid[port] & tx_victim[port];
-    assign victim_beat[port] = source_beat_q[port];
-    assign victim_data[port] = tx_data[port];
-    assign victim_last[port] = tx_last[port];
-    assign victim_lookup_txn[port] = tx_txn[port];
+    // Register victim beats here, because the victim buffers sit at the far end of the spine.
+    logic victim_clk;
+    logic victim_write_q;
+    logic [BEAT_BITS-1:0] victim_beat_q;
+    logic [W-1:0] victim_data_q;
+    logic victim_last_q;
+    logic [3:0] victim_stage_txn_q;
+    logic victim_in;
+
+    assign victim_in = tx_valid[port] & tx_victim[port];
+
+    l2c_clock_gate u_victim_gate (
+      .clk         (clk),
+      .enable      (victim_in),
+      .test_enable (scan_en),
+      .gclk        (victim_clk)
+    );
+
+    always_ff @(posedge victim_clk) begin
+      victim_data_q <= tx_data[port];
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        victim_write_q <= 1'b0;
+        victim_beat_q <= '0;
+        victim_last_q <= 1'b0;
+        victim_stage_txn_q <= '0;
         victim_done_q[port] <= 1'b0;
         victim_txn_q[port] <= '0;
       end else begin
-        victim_done_q[port] <= victim_write[port] & tx_last[port];
-        victim_txn_q[port] <= tx_txn[port];
+        victim_write_q <= victim_in;
+        if (victim_in) begin
+          victim_beat_q <= source_beat_q[port];
+          victim_last_q <= tx_last[port];
+          victim_stage_txn_q <= tx_txn[port];
+        end
+        victim_done_q[port] <= victim_write_q & victim_last_q;
+        victim_txn_q[port] <= victim_stage_txn_q;
       end
     end
+
+    assign victim_write[port] = victim_write_q;
+    assign victim_beat[port] = victim_beat_q;
+    assign victim_data[port] = victim_data_q;
+    assign victim_last[port] = victim_last_q;
+    assign victim_lookup_txn[port] = victim_stage_txn_q;
   end
 
   assign victim_done = victim_done_q;
@@ -122,15 +155,17 @@ module l2c_crossbar_centre
     logic [BEAT_BITS-1:0] beat_q;
     logic allow_q;
     logic busy_q;
-    logic line_pair_q;
     logic err_q;
 
     logic beat_in;
-    logic line_pair;
     logic send_beat;
     logic send_last;
-    logic [255:0] send_line;
-    logic [W-1:0] send_beat_data;
+    logic read_valid_q;
+    logic [BEAT_BITS-1:0] read_beat_q;
+    logic read_last_q;
+    logic data_valid_q;
+    logic data_last_q;
+    logic data_end;
     send_state_e state_d;
 
     logic out_valid_q;
@@ -142,17 +177,14 @@ module l2c_crossbar_centre
     logic out_intervention_q;
     logic out_clk;
 
-    // intervention beats
+    // intervention beats, which leave the peer bank of their own pair
     assign beat_in = tx_valid[SOURCE] & ~tx_victim[SOURCE];
-    assign line_pair = source_first[SOURCE] ? txn_pair[tx_txn[SOURCE]] : line_pair_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         busy_q <= 1'b0;
-        line_pair_q <= 1'b0;
       end else if (beat_in) begin
         busy_q <= ~tx_last[SOURCE];
-        line_pair_q <= line_pair;
       end
     end
 
@@ -174,16 +206,11 @@ module l2c_crossbar_centre
     end
 
     // Before a memory line goes out, stop new interventions and let the last one finish.
+    // Each beat is read from its fill buffer two cycles before it reaches the output register.
     assign fill_cmd_ready[c] = state_q == SEND_IDLE;
     assign send_beat = ((state_q == SEND_DRAIN) & ~busy_q & ~beat_in) | (state_q == SEND_LINE);
     assign send_last = send_beat & (beat_q == LAST_BEAT);
-    assign send_line = fill_data[buffer_q];
-
-    if (BEATS > 1) begin : g_select
-      assign send_beat_data = send_line[W * beat_q +: W];
-    end else begin : g_whole
-      assign send_beat_data = send_line;
-    end
+    assign data_end = data_valid_q & data_last_q;
 
     always_comb begin
       state_d = state_q;
@@ -193,9 +220,14 @@ module l2c_crossbar_centre
             state_d = SEND_DRAIN;
           end
         end
+        SEND_FLUSH: begin
+          if (data_end) begin
+            state_d = SEND_IDLE;
+          end
+        end
         default: begin
           if (send_last) begin
-            state_d = SEND_IDLE;
+            state_d = SEND_FLUSH;
           end else if (send_beat) begin
             state_d = SEND_LINE;
           end
@@ -211,6 +243,11 @@ module l2c_crossbar_centre
         pair_q <= 1'b0;
         beat_q <= '0;
         allow_q <= 1'b1;
+        read_valid_q <= 1'b0;
+        read_beat_q <= '0;
+        read_last_q <= 1'b0;
+        data_valid_q <= 1'b0;
+        data_last_q <= 1'b0;
       end else begin
         state_q <= state_d;
         allow_q <= state_d == SEND_IDLE;
@@ -222,23 +259,33 @@ module l2c_crossbar_centre
         end else if (send_beat) begin
           beat_q <= send_last ? '0 : beat_q + BEAT_BITS'(1);
         end
+        read_valid_q <= send_beat;
+        if (send_beat) begin
+          read_beat_q <= beat_q;
+          read_last_q <= send_last;
+        end
+        data_valid_q <= read_valid_q;
+        data_last_q <= read_last_q;
       end
     end
 
     assign intervention_ok[SOURCE] = allow_q;
-    assign fill_done[c] = send_last;
+    assign read_valid[c] = read_valid_q;
+    assign read_buffer[c] = buffer_q;
+    assign read_beat[c] = read_beat_q;
+    assign fill_done[c] = data_end;
     assign fill_done_buffer[c] = buffer_q;
 
     // register the beat toward the port
     l2c_clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (beat_in | send_beat),
+      .enable      (beat_in | data_valid_q),
       .test_enable (scan_en),
       .gclk        (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-      out_data_q <= beat_in ? tx_data[SOURCE] : send_beat_data;
+      out_data_q <= beat_in ? tx_data[SOURCE] : read_data[c];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -250,17 +297,17 @@ module l2c_crossbar_centre
         out_pair_q <= 1'b0;
         out_intervention_q <= 1'b0;
       end else begin
-        out_valid_q <= beat_in | send_beat;
+        out_valid_q <= beat_in | data_valid_q;
         if (beat_in) begin
           out_txn_q <= tx_txn[SOURCE];
           out_last_q <= tx_last[SOURCE];
           out_err_q <= tx_err[SOURCE];
-          out_pair_q <= line_pair;
+          out_pair_q <= tx_pair[SOURCE];
           out_intervention_q <= 1'b1;
-        end else if (send_beat) begin
+        end else if (data_valid_q) begin
           out_txn_q <= txn_q;
-          out_last_q <= beat_q == LAST_BEAT;
-          out_err_q <= fill_err[buffer_q];
+          out_last_q <= data_last_q;
+          out_err_q <= read_err[c];
           out_pair_q <= pair_q;
           out_intervention_q <= 1'b0;
         end

@@ -1,13 +1,10 @@
-// Speculative fetch queue and fill buffers
+// Speculative fetch queue
 
 module l2c_fetch_queue
   import l2c_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
-  input  logic core_ready,
-  input  logic axi_phase,
 
   // allocation from the ordering point, [slot]
   input  logic [1:0] alloc_valid,
@@ -22,24 +19,27 @@ module l2c_fetch_queue
   input  logic [3:0] ans_kill,
   input  logic [3:0] ans_fill,
 
-  // AXI4 read channels
-  output logic axi_arvalid,
-  input  logic axi_arready,
-  output logic [31:0] axi_araddr,
-  output logic [2:0] axi_arid,
-  input  logic axi_rvalid,
-  output logic axi_rready,
-  input  logic [2:0] axi_rid,
-  input  logic [255:0] axi_rdata,
-  input  logic [1:0] axi_rresp,
+  // read addresses to the pin slice
+  output logic ar_push,
+  output logic [26:0] ar_push_line,
+  output logic [2:0] ar_push_id,
+  input  logic ar_credit,
 
-  // fill buffers
-  output logic [3:0] fill_valid,
-  output logic [3:0][3:0] fill_txn,
-  output logic [3:0] fill_err,
-  output logic [3:0][255:0] fill_data,
+  // fill buffer reports and the buffers given back
+  input  logic report_valid,
+  input  logic [2:0] report_id,
+  input  logic report_err,
+  input  logic [1:0] report_buffer,
+  output logic [3:0] release_buffers,
+
+  // lines sent by the crossbar centre, [destination cluster]
   input  logic [1:0] fill_done,
-  input  logic [1:0][1:0] fill_done_buffer
+  input  logic [1:0][1:0] fill_done_buffer,
+
+  // lines waiting in a fill buffer, [txn]
+  output logic [15:0] fill_present,
+  output logic [15:0] fill_error,
+  output logic [15:0][1:0] fill_buffer
 );
 
   localparam int ENTRIES = FETCH_ENTRIES;
@@ -52,52 +52,42 @@ module l2c_fetch_queue
     FETCH_DATA
   } fetch_state_e;
 
-  typedef enum logic [1:0] {
-    BUFFER_FREE,
-    BUFFER_PENDING,
-    BUFFER_VALID
-  } buffer_state_e;
-
   // fetch entries
   fetch_state_e state_q [ENTRIES];
+  fetch_state_e state_d [ENTRIES];
   logic [26:0] line_q [ENTRIES];
   logic [3:0] txn_q [ENTRIES];
   logic [ENTRIES-1:0] killed_q;
-  fetch_state_e state_d [ENTRIES];
   logic [ENTRIES-1:0] killed_d;
+  logic [3:0] free_count_q;
+  logic [3:0] free_count_d;
 
-  // fill buffers
-  buffer_state_e buffer_state_q [4];
+  // buffers holding a line for an entry
+  logic [3:0] buffer_valid_q;
+  logic [3:0] buffer_valid_d;
   logic [2:0] buffer_entry_q [4];
   logic [3:0] buffer_txn_q [4];
   logic [3:0] buffer_err_q;
-  buffer_state_e buffer_state_d [4];
-  logic [1:0] buffer_alloc_q;
-  logic [1:0] buffer_alloc_d;
-  logic buffer_any_free_d;
+  logic [3:0] release_d;
+  logic [3:0] release_q;
+  logic [15:0] present_q;
+  logic [15:0] error_q;
+  logic [15:0][1:0] buffer_q;
+  logic report_drop;
 
-  // kill compare
+  // kill compare and issue
   logic [ENTRIES-1:0] kill_now;
   logic [ENTRIES-1:0] answer_now;
   logic [ENTRIES-1:0] issue_go;
-
-  // AR and R registers
-  logic arvalid_q;
-  logic [26:0] arline_q;
-  logic [2:0] arid_q;
+  logic [1:0] credits_q;
+  logic push;
   logic [2:0] ar_turn_q;
-  logic ar_free;
-  logic ar_load;
   logic [2:0] ar_pick;
   logic [7:0] ar_grant;
   logic [26:0] ar_line;
-  logic rready_q;
-  logic r_capture;
-  logic r_pending_q;
-  logic [2:0] r_id_q;
-  logic r_err_q;
-  logic [1:0] r_buffer_q;
-  logic r_drop;
+  logic push_q;
+  logic [26:0] push_line_q;
+  logic [2:0] push_id_q;
 
   // allocation
   logic [ENTRIES-1:0] free_entries;
@@ -116,12 +106,10 @@ module l2c_fetch_queue
     return index;
   endfunction
 
-  // free entries and the two lowest for allocation
+  // the two lowest free entries take the allocations
   always_comb begin
-    free_count = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       free_entries[e] = state_q[e] == FETCH_FREE;
-      free_count = free_count + 4'(free_entries[e]);
     end
   end
 
@@ -173,12 +161,10 @@ module l2c_fetch_queue
     end
   end
 
-  assign ar_free = ~arvalid_q | axi_arready;
-  assign ar_load = axi_phase & ar_free & (|issue_go);
+  assign push = (credits_q != 2'd0) & (|issue_go);
 
-  // capture R data straight into a free fill buffer
-  assign r_capture = axi_phase & axi_rvalid & rready_q;
-  assign r_drop = killed_q[r_id_q] | kill_now[r_id_q];
+  // A line reported into a buffer is dropped when its fetch was killed.
+  assign report_drop = killed_q[report_id] | kill_now[report_id];
 
   // next state of the fetch entries
   always_comb begin
@@ -211,15 +197,15 @@ module l2c_fetch_queue
         default: begin
         end
       endcase
-      if (ar_load & ar_grant[e]) begin
+      if (push & ar_grant[e]) begin
         state_d[e] = FETCH_SENT;
         killed_d[e] = 1'b0;
       end
-      if (r_pending_q & (r_id_q == 3'(e))) begin
-        state_d[e] = r_drop ? FETCH_FREE : FETCH_DATA;
+      if (report_valid & (report_id == 3'(e))) begin
+        state_d[e] = report_drop ? FETCH_FREE : FETCH_DATA;
       end
       for (int c = 0; c < 2; c++) begin
-        if (fill_done[c] & (buffer_entry_q[fill_done_buffer[c]] == 3'(e)) & (buffer_state_q[fill_done_buffer[c]] == BUFFER_VALID)) begin
+        if (fill_done[c] & buffer_valid_q[fill_done_buffer[c]] & (buffer_entry_q[fill_done_buffer[c]] == 3'(e))) begin
           state_d[e] = FETCH_FREE;
         end
       end
@@ -229,58 +215,43 @@ module l2c_fetch_queue
     end
   end
 
-  // next state of the fill buffers
+  // next state of the buffers, and the buffers to give back
   always_comb begin
+    buffer_valid_d = buffer_valid_q;
+    release_d = '0;
     for (int f = 0; f < 4; f++) begin
-      buffer_state_d[f] = buffer_state_q[f];
-      if (r_capture & (buffer_alloc_q == 2'(f))) begin
-        buffer_state_d[f] = BUFFER_PENDING;
-      end
-      if (r_pending_q & (r_buffer_q == 2'(f))) begin
-        buffer_state_d[f] = r_drop ? BUFFER_FREE : BUFFER_VALID;
-      end
-      if ((buffer_state_q[f] == BUFFER_VALID) & kill_now[buffer_entry_q[f]]) begin
-        buffer_state_d[f] = BUFFER_FREE;
+      if (buffer_valid_q[f] & kill_now[buffer_entry_q[f]]) begin
+        buffer_valid_d[f] = 1'b0;
+        release_d[f] = 1'b1;
       end
       for (int c = 0; c < 2; c++) begin
         if (fill_done[c] & (fill_done_buffer[c] == 2'(f))) begin
-          buffer_state_d[f] = BUFFER_FREE;
+          buffer_valid_d[f] = 1'b0;
+          release_d[f] = 1'b1;
         end
       end
     end
-  end
-
-  always_comb begin
-    buffer_alloc_d = 2'd0;
-    buffer_any_free_d = 1'b0;
-    for (int f = 3; f >= 0; f--) begin
-      if (buffer_state_d[f] == BUFFER_FREE) begin
-        buffer_alloc_d = 2'(f);
-        buffer_any_free_d = 1'b1;
-      end
+    if (report_valid) begin
+      buffer_valid_d[report_buffer] = ~report_drop;
+      release_d[report_buffer] = report_drop;
     end
   end
 
-  // state registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < ENTRIES; e++) begin
         state_q[e] <= FETCH_FREE;
       end
       killed_q <= '0;
-      for (int f = 0; f < 4; f++) begin
-        buffer_state_q[f] <= BUFFER_FREE;
-      end
-      buffer_alloc_q <= '0;
+      buffer_valid_q <= '0;
+      release_q <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         state_q[e] <= state_d[e];
       end
       killed_q <= killed_d;
-      for (int f = 0; f < 4; f++) begin
-        buffer_state_q[f] <= buffer_state_d[f];
-      end
-      buffer_alloc_q <= buffer_alloc_d;
+      buffer_valid_q <= buffer_valid_d;
+      release_q <= release_d;
     end
   end
 
@@ -294,78 +265,80 @@ module l2c_fetch_queue
         txn_q[e] <= alloc_txn[1];
       end
     end
-    for (int f = 0; f < 4; f++) begin
-      if (r_pending_q & (r_buffer_q == 2'(f))) begin
-        buffer_entry_q[f] <= r_id_q;
-        buffer_txn_q[f] <= txn_q[r_id_q];
-        buffer_err_q[f] <= r_err_q;
-      end
+    if (report_valid) begin
+      buffer_entry_q[report_buffer] <= report_id;
+      buffer_txn_q[report_buffer] <= txn_q[report_id];
+      buffer_err_q[report_buffer] <= report_err;
     end
   end
 
-  // AR register, changed only at memory clock edges
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      arvalid_q <= 1'b0;
-      arline_q <= '0;
-      arid_q <= '0;
-      ar_turn_q <= '0;
-    end else if (ar_load) begin
-      arvalid_q <= 1'b1;
-      arline_q <= ar_line;
-      arid_q <= ar_pick;
-      ar_turn_q <= ar_pick + 3'd1;
-    end else if (axi_phase & axi_arready) begin
-      arvalid_q <= 1'b0;
+  assign release_buffers = release_q;
+
+  // Count the free entries after the coming edge from the present state, less the allocations.
+  // Entries freed in this cycle show one cycle later, which keeps the kill compare off this count.
+  always_comb begin
+    free_count_d = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_count_d = free_count_d + 4'(free_entries[e]);
     end
+    free_count_d = free_count_d - 4'(alloc_valid[0]) - 4'(alloc_valid[1]);
   end
 
-  assign axi_arvalid = arvalid_q;
-  assign axi_araddr = {arline_q, 5'd0};
-  assign axi_arid = arid_q;
-
-  // R handshake and the line data into the fill buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rready_q <= 1'b0;
-      r_pending_q <= 1'b0;
-      r_id_q <= '0;
-      r_err_q <= 1'b0;
-      r_buffer_q <= '0;
+      free_count_q <= 4'(ENTRIES);
     end else begin
-      if (axi_phase) begin
-        rready_q <= core_ready & buffer_any_free_d;
-      end
-      r_pending_q <= r_capture;
-      if (r_capture) begin
-        r_id_q <= axi_rid;
-        r_err_q <= axi_rresp[1];
-        r_buffer_q <= buffer_alloc_q;
+      free_count_q <= free_count_d;
+    end
+  end
+
+  assign free_count = free_count_q;
+
+  // Show each waiting line under its txn, so that the ordering point needs no compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      present_q <= '0;
+      error_q <= '0;
+      buffer_q <= '0;
+    end else begin
+      present_q <= '0;
+      error_q <= '0;
+      buffer_q <= '0;
+      for (int f = 0; f < 4; f++) begin
+        if (buffer_valid_q[f] & buffer_valid_d[f]) begin
+          present_q[buffer_txn_q[f]] <= 1'b1;
+          error_q[buffer_txn_q[f]] <= buffer_err_q[f];
+          buffer_q[buffer_txn_q[f]] <= 2'(f);
+        end
       end
     end
   end
 
-  assign axi_rready = rready_q;
+  assign fill_present = present_q;
+  assign fill_error = error_q;
+  assign fill_buffer = buffer_q;
 
-  for (genvar f = 0; f < 4; f++) begin : g_buffer
-    logic buffer_clk;
-    logic [255:0] data_q;
-
-    l2c_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (r_capture & (buffer_alloc_q == 2'(f))),
-      .test_enable (scan_en),
-      .gclk        (buffer_clk)
-    );
-
-    always_ff @(posedge buffer_clk) begin
-      data_q <= axi_rdata;
+  // read address handed to the pin slice against its two credits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits_q <= 2'd2;
+      ar_turn_q <= '0;
+      push_q <= 1'b0;
+      push_line_q <= '0;
+      push_id_q <= '0;
+    end else begin
+      credits_q <= credits_q - 2'(push) + 2'(ar_credit);
+      push_q <= push;
+      if (push) begin
+        ar_turn_q <= ar_pick + 3'd1;
+        push_line_q <= ar_line;
+        push_id_q <= ar_pick;
+      end
     end
-
-    assign fill_data[f] = data_q;
-    assign fill_valid[f] = buffer_state_q[f] == BUFFER_VALID;
-    assign fill_txn[f] = buffer_txn_q[f];
-    assign fill_err[f] = buffer_err_q[f];
   end
+
+  assign ar_push = push_q;
+  assign ar_push_line = push_line_q;
+  assign ar_push_id = push_id_q;
 
 endmodule

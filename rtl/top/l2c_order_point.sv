@@ -40,12 +40,10 @@ module l2c_order_point
   output logic [15:0] drop,
   output logic [3:0] cmd_valid,
   output logic [3:0][3:0] cmd_txn,
-  input  logic [3:0] drop_valid,
-  input  logic [3:0][3:0] drop_txn,
+  input  logic [1:0][15:0] dropped,
   input  logic [3:0] in_done,
 
   // centre of the crossbar, [cluster]
-  output logic [15:0] txn_pair,
   input  logic [1:0] intervention_done,
   input  logic [1:0][3:0] intervention_txn,
   input  logic [1:0] intervention_err,
@@ -65,9 +63,9 @@ module l2c_order_point
   output logic [1:0][3:0] fetch_txn,
   output logic [1:0] fetch_eligible,
   input  logic [3:0] fetch_free_count,
-  input  logic [3:0] fill_valid,
-  input  logic [3:0][3:0] fill_txn,
-  input  logic [3:0] fill_err,
+  input  logic [15:0] fill_present,
+  input  logic [15:0] fill_error,
+  input  logic [15:0][1:0] fill_buffer,
   input  logic [3:0] victim_hold,
   input  logic [3:0][26:0] victim_line
 );
@@ -110,7 +108,8 @@ module l2c_order_point
   logic [ENTRIES-1:0][1:0] own_bank;
   logic [ENTRIES-1:0][1:0] peer_bank;
   logic [ENTRIES-1:0] fill_match;
-  logic [1:0] fill_index [ENTRIES];
+  logic [ENTRIES-1:0] deliver_q;
+  logic [ENTRIES-1:0] drop_q;
 
   // inbound line register of each bank
   logic [3:0] inbound_busy_q;
@@ -155,9 +154,12 @@ module l2c_order_point
   logic [1:0][25:0] issue_line;
   logic [1:0][3:0] issue_txn;
   logic [ENTRIES-1:0] free_entries;
-  logic [4:0] free_count;
+  logic free_none;
+  logic free_short;
   logic [3:0] free_low;
   logic [3:0] free_high;
+  logic [1:0][1:0] candidate_free;
+  logic [1:0][1:0] blocked_q;
 
   // fetch allocation
   logic [ENTRIES-1:0] late_request;
@@ -174,6 +176,11 @@ module l2c_order_point
   logic [1:0][3:0] fetch_txn_q;
   logic [1:0] fetch_eligible_q;
 
+  // memory line commands to the crossbar centre, [cluster]
+  logic [1:0] fill_cmd_load;
+  logic [1:0] fill_cmd_take;
+  logic [1:0][3:0] fill_cmd_next_txn;
+
   // port commands
   logic [3:0] cmd_valid_q;
   logic [3:0][3:0] cmd_txn_q;
@@ -187,6 +194,7 @@ module l2c_order_point
   logic [3:0][1:0] op_way_q;
   logic [3:0][2:0] op_state_q;
   logic [3:0] op_go;
+  logic [3:0] op_load;
   logic [3:0][2:0] op_kind_d;
   logic [3:0][3:0] op_txn_d;
   logic [3:0][25:0] op_line_d;
@@ -232,20 +240,7 @@ module l2c_order_point
     assign class_memory[e] = answered[e] & ~write_q[e] & ~own_hit_q[e] & ~peer_owner_q[e];
     assign class_write[e] = answered[e] & write_q[e];
     assign release_entry[e] = answered[e] & ~peer_line_pending_q[e] & ~victim_pending_q[e] & ~in_order_q[e] & (class_hit[e] | fill_done_q[e]);
-    assign deliver[e] = class_intervention[e] & got_inbound_q[e];
-    assign drop[e] = class_hit[e];
-    assign txn_pair[e] = pair_q[e];
-
-    always_comb begin
-      fill_match[e] = 1'b0;
-      fill_index[e] = 2'd0;
-      for (int f = 0; f < 4; f++) begin
-        if (fill_valid[f] & (fill_txn[f] == 4'(e))) begin
-          fill_match[e] = 1'b1;
-          fill_index[e] = 2'(f);
-        end
-      end
-    end
+    assign fill_match[e] = fill_present[e];
 
     assign inbound_request[e] = valid_q[e] & ~got_inbound_q[e] & (class_write[e] | (class_memory[e] & fill_match[e]));
     assign late_request[e] = class_memory[e] & ~has_fetch_q[e];
@@ -383,6 +378,10 @@ module l2c_order_point
   for (genvar c = 0; c < 2; c++) begin : g_fill_cmd
     logic [ENTRIES-1:0] ready_to_send;
     logic [3:0] txn;
+    logic send_valid_q;
+    logic [3:0] send_txn_q;
+    logic [1:0] send_buffer_q;
+    logic send_pair_q;
 
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -391,10 +390,28 @@ module l2c_order_point
     end
 
     assign txn = lowest16(ready_to_send);
-    assign fill_cmd_valid[c] = |ready_to_send;
-    assign fill_cmd_txn[c] = txn;
-    assign fill_cmd_buffer[c] = fill_index[txn];
-    assign fill_cmd_pair[c] = pair_q[txn];
+    assign fill_cmd_load[c] = ~send_valid_q | fill_cmd_ready[c];
+    assign fill_cmd_take[c] = fill_cmd_load[c] & (|ready_to_send);
+    assign fill_cmd_next_txn[c] = txn;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        send_valid_q <= 1'b0;
+        send_txn_q <= '0;
+        send_buffer_q <= '0;
+        send_pair_q <= 1'b0;
+      end else if (fill_cmd_load[c]) begin
+        send_valid_q <= |ready_to_send;
+        send_txn_q <= txn;
+        send_buffer_q <= fill_buffer[txn];
+        send_pair_q <= pair_q[txn];
+      end
+    end
+
+    assign fill_cmd_valid[c] = send_valid_q;
+    assign fill_cmd_txn[c] = send_txn_q;
+    assign fill_cmd_buffer[c] = send_buffer_q;
+    assign fill_cmd_pair[c] = send_pair_q;
   end
 
   // look up the victim line address
@@ -452,13 +469,8 @@ module l2c_order_point
   assign free_entries = ~valid_q;
   assign free_low = lowest16(free_entries);
   assign free_high = highest16(free_entries);
-
-  always_comb begin
-    free_count = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      free_count = free_count + 5'(free_entries[e]);
-    end
-  end
+  assign free_none = valid_q == '1;
+  assign free_short = free_low == free_high;
 
   // A FILL or SNOOP_INVAL needs ready, and an op that can make a line also line_ready.
   assign bank_any_ok = ready_q & ~fill_go;
@@ -487,25 +499,31 @@ module l2c_order_point
       end
 
       assign banks_ok = bank_line_ok[c * 2 + p] & (candidate_write[c][p] ? bank_any_ok[(1 - c) * 2 + p] : bank_line_ok[(1 - c) * 2 + p]);
-      assign candidate_ok[c][p] = issue_enable & candidate_valid[c][p] & banks_ok & ~(|entry_conflict) & ~(|buffer_conflict) & (free_count != 5'd0);
+      assign candidate_ok[c][p] = issue_enable & candidate_valid[c][p] & banks_ok & ~(|entry_conflict) & ~(|buffer_conflict);
+
+      // a head that could not go last cycle is passed over by the early pick
+      assign candidate_free[c][p] = candidate_valid[c][p] & ~blocked_q[c][p];
     end
   end
 
-  // one request of each pair in a cycle, alternating between the clusters
-  assign pair_has[0] = candidate_ok[0][0] | candidate_ok[1][0];
-  assign pair_has[1] = candidate_ok[0][1] | candidate_ok[1][1];
-
+  // The cluster of each pair is picked before the compares are done, so that the op
+  // and table registers load from a short path. The compares then only gate the valid.
+  // With one entry free, only the pair whose turn it is may take it.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      pair_winner[p] = (candidate_ok[0][p] & candidate_ok[1][p]) ? pair_turn_q[p] : candidate_ok[1][p];
-    end
-    issue_valid = pair_has;
-    if ((pair_has == 2'b11) & (free_count < 5'd2)) begin
-      issue_valid[~entry_turn_q] = 1'b0;
+      if (candidate_free[0][p] & candidate_free[1][p]) begin
+        pair_winner[p] = pair_turn_q[p];
+      end else if (candidate_free[0][p] | candidate_free[1][p]) begin
+        pair_winner[p] = candidate_free[1][p];
+      end else begin
+        pair_winner[p] = pair_turn_q[p];
+      end
+      pair_has[p] = candidate_valid[0][p] | candidate_valid[1][p];
+      issue_valid[p] = candidate_ok[pair_winner[p]][p] & ~free_none & ~(free_short & (entry_turn_q != 1'(p)));
     end
   end
 
-  assign entry_short = (pair_has == 2'b11) & (free_count < 5'd2);
+  assign entry_short = free_short & (pair_has != 2'b00);
 
   for (genvar p = 0; p < 2; p++) begin : g_issue
     assign issue_cluster[p] = pair_winner[p];
@@ -513,23 +531,26 @@ module l2c_order_point
     assign issue_line[p] = candidate_line[pair_winner[p]][p];
   end
 
+  // With one entry free both pairs point at it, and the pair whose turn it is fills it.
   assign issue_txn[0] = free_low;
   assign issue_txn[1] = free_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issued_last_q <= '0;
+      blocked_q <= '0;
       pair_turn_q <= '0;
       entry_turn_q <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         for (int p = 0; p < 2; p++) begin
           issued_last_q[c][p] <= issue_valid[p] & (issue_cluster[p] == 1'(c));
+          blocked_q[c][p] <= candidate_valid[c][p] & ~candidate_ok[c][p];
         end
       end
       for (int p = 0; p < 2; p++) begin
-        if (issue_valid[p] & candidate_ok[0][p] & candidate_ok[1][p]) begin
-          pair_turn_q[p] <= ~issue_cluster[p];
+        if (issue_valid[p] & candidate_valid[0][p] & candidate_valid[1][p]) begin
+          pair_turn_q[p] <= ~pair_winner[p];
         end
       end
       if (entry_short) begin
@@ -599,39 +620,28 @@ module l2c_order_point
   assign fetch_txn = fetch_txn_q;
   assign fetch_eligible = fetch_eligible_q;
 
-  // ops of this cycle: fills first, then the requests
+  // Op fields load whether or not the op goes, so that only op_valid waits for the compares.
   always_comb begin
-    logic [1:0] own;
-    logic [1:0] peer;
-    op_go = '0;
-    op_kind_d = '0;
-    op_txn_d = '0;
-    op_line_d = '0;
-    op_way_d = '0;
-    op_state_d = '0;
     for (int b = 0; b < 4; b++) begin
+      logic p;
+      p = 1'(b % 2);
+      op_go[b] = fill_go[b] | issue_valid[p];
+      op_load[b] = fill_go[b] | pair_has[p];
       if (fill_go[b]) begin
-        op_go[b] = 1'b1;
         op_kind_d[b] = 3'(OP_FILL);
         op_txn_d[b] = inbound_txn_q[b];
         op_line_d[b] = line_q[inbound_txn_q[b]];
-        op_way_d[b] = own_way_q[inbound_txn_q[b]];
-        op_state_d[b] = fill_state[b];
+      end else begin
+        if (issue_cluster[p] == 1'(b / 2)) begin
+          op_kind_d[b] = issue_write[p] ? 3'(OP_LOOKUP_WRITE) : 3'(OP_LOOKUP_READ);
+        end else begin
+          op_kind_d[b] = issue_write[p] ? 3'(OP_SNOOP_INVAL) : 3'(OP_SNOOP_READ);
+        end
+        op_txn_d[b] = issue_txn[p];
+        op_line_d[b] = issue_line[p];
       end
-    end
-    for (int p = 0; p < 2; p++) begin
-      own = {issue_cluster[p], 1'(p)};
-      peer = {~issue_cluster[p], 1'(p)};
-      if (issue_valid[p]) begin
-        op_go[own] = 1'b1;
-        op_kind_d[own] = issue_write[p] ? 3'(OP_LOOKUP_WRITE) : 3'(OP_LOOKUP_READ);
-        op_txn_d[own] = issue_txn[p];
-        op_line_d[own] = issue_line[p];
-        op_go[peer] = 1'b1;
-        op_kind_d[peer] = issue_write[p] ? 3'(OP_SNOOP_INVAL) : 3'(OP_SNOOP_READ);
-        op_txn_d[peer] = issue_txn[p];
-        op_line_d[peer] = issue_line[p];
-      end
+      op_way_d[b] = own_way_q[inbound_txn_q[b]];
+      op_state_d[b] = fill_state[b];
     end
   end
 
@@ -648,7 +658,7 @@ module l2c_order_point
     end else begin
       op_valid_q <= op_go;
       for (int b = 0; b < 4; b++) begin
-        if (op_go[b]) begin
+        if (op_load[b]) begin
           op_kind_q[b] <= op_kind_d[b];
           op_txn_q[b] <= op_txn_d[b];
           op_set_q[b] <= op_line_d[b][5:0];
@@ -659,6 +669,9 @@ module l2c_order_point
       end
     end
   end
+
+  assign deliver = deliver_q;
+  assign drop = drop_q;
 
   assign op_valid = op_valid_q;
   assign op_kind = op_kind_q;
@@ -672,6 +685,7 @@ module l2c_order_point
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic allocate;
     logic allocate_pair;
+    logic load_here;
     logic own_answer;
     logic peer_answer;
     logic lookup_answer;
@@ -688,19 +702,20 @@ module l2c_order_point
     logic late_fetch;
 
     assign allocate = (issue_valid[0] & (issue_txn[0] == 4'(e))) | (issue_valid[1] & (issue_txn[1] == 4'(e)));
-    assign allocate_pair = issue_valid[1] & (issue_txn[1] == 4'(e));
+    assign allocate_pair = (issue_txn[1] == 4'(e)) & (~free_short | entry_turn_q);
+    assign load_here = ~valid_q[e] & ((issue_txn[0] == 4'(e)) | (issue_txn[1] == 4'(e)));
 
     assign own_answer = ans_valid[own_bank[e]] & (ans_txn[own_bank[e]] == 4'(e));
     assign peer_answer = ans_valid[peer_bank[e]] & (ans_txn[peer_bank[e]] == 4'(e));
     assign lookup_answer = own_answer & own_pending_q[e];
     assign fill_answer = own_answer & ~own_pending_q[e];
 
-    assign line_dropped = (drop_valid[peer_bank[e]] & (drop_txn[peer_bank[e]] == 4'(e)));
+    assign line_dropped = dropped[0][e] | dropped[1][e];
     assign intervention_side = cluster_q[e];
     assign intervention_here = intervention_done[intervention_side] & (intervention_txn[intervention_side] == 4'(e));
     assign victim_here = (victim_done[0] & (victim_txn[0] == 4'(e))) | (victim_done[1] & (victim_txn[1] == 4'(e)));
     assign granted = inbound_grant[own_bank[e]] & (inbound_grant_txn[own_bank[e]] == 4'(e));
-    assign fill_sent = fill_cmd_valid[cluster_q[e]] & fill_cmd_ready[cluster_q[e]] & (fill_cmd_txn[cluster_q[e]] == 4'(e));
+    assign fill_sent = fill_cmd_take[cluster_q[e]] & (fill_cmd_next_txn[cluster_q[e]] == 4'(e));
     assign ordered = peer_answer & ans_data[peer_bank[e]];
     assign unordered = order_pop[own_bank[e]] & (order_head[own_bank[e]] == 4'(e));
     assign fill_issue = fill_go[own_bank[e]] & (inbound_txn_q[own_bank[e]] == 4'(e));
@@ -775,13 +790,26 @@ module l2c_order_point
       end
     end
 
+    // Line routes are registered one cycle ahead, from the grant that sets got_inbound_q.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        deliver_q[e] <= 1'b0;
+        drop_q[e] <= 1'b0;
+      end else begin
+        deliver_q[e] <= class_intervention[e] & (got_inbound_q[e] | granted) & ~release_entry[e];
+        drop_q[e] <= class_hit[e] & ~release_entry[e];
+      end
+    end
+
     // fields without reset
     always_ff @(posedge clk) begin
-      if (allocate) begin
+      if (load_here) begin
         cluster_q[e] <= issue_cluster[allocate_pair];
         pair_q[e] <= allocate_pair;
         write_q[e] <= issue_write[allocate_pair];
         line_q[e] <= issue_line[allocate_pair];
+      end
+      if (allocate) begin
         line_err_q[e] <= 1'b0;
       end else begin
         if (lookup_answer) begin
@@ -797,7 +825,7 @@ module l2c_order_point
           line_err_q[e] <= intervention_err[intervention_side];
         end
         if (fill_sent) begin
-          line_err_q[e] <= fill_err[fill_index[e]];
+          line_err_q[e] <= fill_error[e];
         end
       end
     end

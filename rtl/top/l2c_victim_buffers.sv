@@ -9,7 +9,6 @@ module l2c_victim_buffers
   input  logic rst_n,
   input  logic scan_en,
   input  logic core_ready,
-  input  logic axi_phase,
 
   // victim beats from the crossbar centre, [source port]
   input  logic [1:0] victim_write,
@@ -17,31 +16,34 @@ module l2c_victim_buffers
   input  logic [1:0][TRANSFER_WIDTH-1:0] victim_data,
   input  logic [1:0] victim_last,
   input  logic [1:0][26:0] victim_line,
+
+  // one buffer kept for the next victim line of each port that asks
+  input  logic [1:0] victim_want,
   output logic [1:0] victim_ok,
+  output logic [1:0] victim_seq,
 
   // lines held for the request compare
   output logic [3:0] hold,
   output logic [3:0][26:0] hold_line,
 
-  // AXI4 write channels
-  output logic axi_awvalid,
-  input  logic axi_awready,
-  output logic [31:0] axi_awaddr,
-  output logic [1:0] axi_awid,
-  output logic axi_wvalid,
-  input  logic axi_wready,
-  output logic [255:0] axi_wdata,
-  input  logic axi_bvalid,
-  output logic axi_bready,
-  input  logic [1:0] axi_bid,
-  input  logic [1:0] axi_bresp,
+  // write-backs through the pin slice
+  output logic w_offer,
+  output logic [1:0] w_offer_id,
+  output logic [26:0] w_offer_line,
+  output logic [255:0] w_offer_data,
+  input  logic w_taken,
+  input  logic [1:0] w_taken_id,
+  input  logic b_push,
+  input  logic [1:0] b_push_id,
+  input  logic b_push_err,
   output logic mem_write_error
 );
 
   localparam int W = TRANSFER_WIDTH;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     VICTIM_FREE,
+    VICTIM_KEPT,
     VICTIM_FILLING,
     VICTIM_READY,
     VICTIM_SENT
@@ -52,109 +54,125 @@ module l2c_victim_buffers
   logic [26:0] line_q [4];
   logic [255:0] data [4];
 
-  // buffer offered to each port for its next victim line
-  logic [1:0] offer_ok_q;
-  logic [1:0][1:0] offer_q;
-  logic offer_turn_q;
+  // kept buffer of each port
+  logic [1:0] kept_q;
+  logic [1:0][1:0] kept_id_q;
+  logic [1:0] seq_q;
+  logic kept_turn_q;
   logic [1:0][1:0] current_q;
   logic [1:0][1:0] target;
-  logic [2:0] free_count_d;
-  logic [1:0] free_low_d;
-  logic [1:0] free_high_d;
+  logic [1:0] first_beat;
+  logic [3:0] free_buffers;
+  logic [1:0] keep;
+  logic [1:0][1:0] keep_id;
 
-  // AW, W and B registers
-  logic awvalid_q;
-  logic [26:0] awline_q;
-  logic [1:0] awid_q;
-  logic wvalid_q;
-  logic [255:0] wdata_q;
-  logic bready_q;
-  logic write_error_q;
+  // offer to the pin slice
+  logic [3:0] ready_d;
+  logic offer_q;
+  logic [1:0] offer_id_q;
   logic [1:0] send_turn_q;
-  logic [3:0] ready_buffers;
   logic [1:0] send_pick;
-  logic send_load;
-  logic b_done;
-  logic w_clk;
+  logic write_error_q;
 
-  // point the first beat at the offered buffer and the rest at the same one
+  function automatic logic [1:0] lowest4(logic [3:0] vector);
+    logic [1:0] index;
+    index = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (vector[i]) begin
+        index = 2'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // The first beat of a line goes to the port's kept buffer, the rest follow it.
   for (genvar port = 0; port < 2; port++) begin : g_port
-    assign target[port] = (victim_beat[port] == '0) ? offer_q[port] : current_q[port];
+    assign first_beat[port] = victim_write[port] & (victim_beat[port] == '0);
+    assign target[port] = (victim_beat[port] == '0) ? kept_id_q[port] : current_q[port];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         current_q[port] <= '0;
-      end else if (victim_write[port] & (victim_beat[port] == '0)) begin
-        current_q[port] <= offer_q[port];
+      end else if (first_beat[port]) begin
+        current_q[port] <= kept_id_q[port];
       end
     end
   end
 
-  assign victim_ok = offer_ok_q;
-
   // next state of the buffers
-  assign b_done = axi_phase & axi_bvalid & bready_q;
-
   always_comb begin
     for (int v = 0; v < 4; v++) begin
       state_d[v] = state_q[v];
       for (int port = 0; port < 2; port++) begin
+        if (keep[port] & (keep_id[port] == 2'(v))) begin
+          state_d[v] = VICTIM_KEPT;
+        end
         if (victim_write[port] & (target[port] == 2'(v))) begin
           state_d[v] = victim_last[port] ? VICTIM_READY : VICTIM_FILLING;
         end
       end
-      if (send_load & (send_pick == 2'(v))) begin
+      if (w_taken & (w_taken_id == 2'(v))) begin
         state_d[v] = VICTIM_SENT;
       end
-      if (b_done & (axi_bid == 2'(v))) begin
+      if (b_push & (b_push_id == 2'(v))) begin
         state_d[v] = VICTIM_FREE;
       end
     end
   end
 
-  // count the buffers that will be free after the coming edge
+  // Keep a free buffer for each asking port that has none. With one free the ports take turns.
   always_comb begin
-    free_count_d = '0;
-    free_low_d = '0;
-    free_high_d = '0;
-    for (int v = 3; v >= 0; v--) begin
-      if (state_d[v] == VICTIM_FREE) begin
-        free_count_d = free_count_d + 3'd1;
-        free_low_d = 2'(v);
-      end
-    end
+    logic [3:0] rest;
     for (int v = 0; v < 4; v++) begin
-      if (state_d[v] == VICTIM_FREE) begin
-        free_high_d = 2'(v);
-      end
+      free_buffers[v] = state_q[v] == VICTIM_FREE;
+    end
+    keep = '0;
+    keep_id[0] = lowest4(free_buffers);
+    rest = free_buffers & ~(4'd1 << keep_id[0]);
+    keep_id[1] = (kept_q[0] | ~victim_want[0] | kept_turn_q) ? keep_id[0] : lowest4(rest);
+    if (core_ready & victim_want[1] & ~kept_q[1] & (kept_q[0] | ~victim_want[0] | kept_turn_q)) begin
+      keep[1] = |free_buffers;
+    end else begin
+      keep[0] = core_ready & victim_want[0] & ~kept_q[0] & (|free_buffers);
+      keep[1] = core_ready & victim_want[1] & ~kept_q[1] & (|rest);
     end
   end
 
-  // With one buffer free the ports take turns, so neither waits for good.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int v = 0; v < 4; v++) begin
         state_q[v] <= VICTIM_FREE;
       end
-      offer_ok_q <= '0;
-      offer_q <= '0;
-      offer_turn_q <= 1'b0;
+      kept_q <= '0;
+      kept_id_q <= '0;
+      seq_q <= '0;
+      kept_turn_q <= 1'b0;
     end else begin
       for (int v = 0; v < 4; v++) begin
         state_q[v] <= state_d[v];
       end
-      offer_turn_q <= ~offer_turn_q;
-      offer_q[0] <= free_low_d;
-      offer_q[1] <= (free_count_d >= 3'd2) ? free_high_d : free_low_d;
-      offer_ok_q[0] <= core_ready & ((free_count_d >= 3'd2) | ((free_count_d == 3'd1) & ~offer_turn_q));
-      offer_ok_q[1] <= core_ready & ((free_count_d >= 3'd2) | ((free_count_d == 3'd1) & offer_turn_q));
+      for (int port = 0; port < 2; port++) begin
+        if (keep[port]) begin
+          kept_q[port] <= 1'b1;
+          kept_id_q[port] <= keep_id[port];
+          seq_q[port] <= ~seq_q[port];
+        end else if (first_beat[port]) begin
+          kept_q[port] <= 1'b0;
+        end
+      end
+      if (keep != 2'b00) begin
+        kept_turn_q <= ~kept_turn_q;
+      end
     end
   end
 
+  assign victim_ok = kept_q;
+  assign victim_seq = seq_q;
+
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      if (victim_write[port] & (victim_beat[port] == '0)) begin
-        line_q[offer_q[port]] <= victim_line[port];
+      if (first_beat[port]) begin
+        line_q[kept_id_q[port]] <= victim_line[port];
       end
     end
   end
@@ -184,71 +202,38 @@ module l2c_victim_buffers
       assign data[v][W * beat +: W] = slice_q;
     end
 
-    assign hold[v] = state_q[v] != VICTIM_FREE;
+    assign hold[v] = (state_q[v] != VICTIM_FREE) & (state_q[v] != VICTIM_KEPT);
     assign hold_line[v] = line_q[v];
-    assign ready_buffers[v] = state_q[v] == VICTIM_READY;
+    assign ready_d[v] = state_d[v] == VICTIM_READY;
   end
 
-  // send AW and W together at a memory clock edge, ready buffers in turn
+  // offer ready buffers in turn
   always_comb begin
     logic [3:0] rotated;
-    logic [1:0] lowest;
-    rotated = 4'({ready_buffers, ready_buffers} >> send_turn_q);
-    lowest = 2'd0;
-    for (int v = 3; v >= 0; v--) begin
-      if (rotated[v]) begin
-        lowest = 2'(v);
-      end
-    end
-    send_pick = lowest + send_turn_q;
+    rotated = 4'({ready_d, ready_d} >> send_turn_q);
+    send_pick = lowest4(rotated) + send_turn_q;
   end
-
-  assign send_load = axi_phase & (~awvalid_q | axi_awready) & (~wvalid_q | axi_wready) & (|ready_buffers);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      awvalid_q <= 1'b0;
-      awline_q <= '0;
-      awid_q <= '0;
-      wvalid_q <= 1'b0;
+      offer_q <= 1'b0;
+      offer_id_q <= '0;
       send_turn_q <= '0;
-      bready_q <= 1'b0;
       write_error_q <= 1'b0;
     end else begin
-      if (send_load) begin
-        awvalid_q <= 1'b1;
-        awline_q <= line_q[send_pick];
-        awid_q <= send_pick;
-        wvalid_q <= 1'b1;
-        send_turn_q <= send_pick + 2'd1;
-      end else if (axi_phase) begin
-        awvalid_q <= awvalid_q & ~axi_awready;
-        wvalid_q <= wvalid_q & ~axi_wready;
+      offer_q <= |ready_d;
+      offer_id_q <= send_pick;
+      if (w_taken) begin
+        send_turn_q <= w_taken_id + 2'd1;
       end
-      if (axi_phase) begin
-        bready_q <= core_ready;
-      end
-      write_error_q <= b_done & axi_bresp[1];
+      write_error_q <= b_push & b_push_err;
     end
   end
 
-  l2c_clock_gate u_w_gate (
-    .clk         (clk),
-    .enable      (send_load),
-    .test_enable (scan_en),
-    .gclk        (w_clk)
-  );
-
-  always_ff @(posedge w_clk) begin
-    wdata_q <= data[send_pick];
-  end
-
-  assign axi_awvalid = awvalid_q;
-  assign axi_awaddr = {awline_q, 5'd0};
-  assign axi_awid = awid_q;
-  assign axi_wvalid = wvalid_q;
-  assign axi_wdata = wdata_q;
-  assign axi_bready = bready_q;
+  assign w_offer = offer_q;
+  assign w_offer_id = offer_id_q;
+  assign w_offer_line = line_q[offer_id_q];
+  assign w_offer_data = data[offer_id_q];
   assign mem_write_error = write_error_q;
 
 endmodule
