@@ -76,23 +76,8 @@ if {[llength $bank_pins] != 4} {
 puts "clock_tree: [llength $bank_pins] bank clock pins and [llength $top_sinks] top sinks on clk_core"
 
 # Take the banks' internal clock latency from their slow timing view
-set bank_latency ""
-foreach lib $::env(SLOW_LIB_FILES) {
-  if {[string match "*l2c_bank*" [file tail $lib]]} {
-    set stream [open $lib]
-    set text [read $stream]
-    close $stream
-    if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;.*?values\s*\(\s*"([0-9.]+)} $text -> value]} {
-      set bank_latency $value
-    }
-  }
-}
-if {$bank_latency eq ""} {
-  set bank_latency $::env(BANK_CLOCK_LATENCY)
-  puts "clock_tree: the bank's view gives no clock tree path, taking $bank_latency ns"
-} else {
-  puts "clock_tree: bank clock latency $bank_latency ns from its timing view"
-}
+source $::env(TOP_FLOW)/bank_latency.tcl
+set bank_latency $::bank_latency
 
 # Bank clock pins, which the mirrored banks put at equal distance from the centre
 set pin_points {}

@@ -3,7 +3,7 @@
 TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 COMMON_FLOW := $(PROJECT_ROOT)/flow/common
-export COMMON_FLOW
+export COMMON_FLOW TOP_FLOW
 include $(COMMON_FLOW)/ihp.mk
 PYTHON ?= python3
 
@@ -25,16 +25,17 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/l2c_top.sdc
 export SCAN_INPUTS_FREE = 1
 
-# banks, as hardened macros from the bank's own flow
-BANK_RESULTS ?= $(PROJECT_ROOT)/build/l2c_bank/orfs/results/ihp-sg13g2/l2c_bank/base
-export ADDITIONAL_LEFS = $(BANK_RESULTS)/l2c_bank.lef
-export ADDITIONAL_GDS = $(BANK_RESULTS)/6_final.gds
+# banks, as hardened macros with the views and GDS of the bank's own flow
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/l2c_bank/views
+BANK_GDS ?= $(PROJECT_ROOT)/build/l2c_bank/final/l2c_bank.gds
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/l2c_bank.lef
+export ADDITIONAL_GDS = $(BANK_GDS)
 
 # corners and views
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(IHP_CELL_SLOW) $(BANK_RESULTS)/l2c_bank_slow.lib
-export FAST_LIB_FILES = $(IHP_CELL_FAST) $(BANK_RESULTS)/l2c_bank_fast.lib
-export LIB_FILES = $(IHP_CELL_TYP) $(BANK_RESULTS)/l2c_bank_slow.lib
+export SLOW_LIB_FILES = $(IHP_CELL_SLOW) $(BANK_VIEWS)/l2c_bank_slow.lib
+export FAST_LIB_FILES = $(IHP_CELL_FAST) $(BANK_VIEWS)/l2c_bank_fast.lib
+export LIB_FILES = $(IHP_CELL_TYP) $(BANK_VIEWS)/l2c_bank_slow.lib
 
 # floorplan
 # floorplan_top.py holds the die, the bank sites, the pin sides and the unit regions. It
@@ -62,7 +63,7 @@ $(FLOORPLAN_DIR)/macros.tcl $(FLOORPLAN_DIR)/pins.tcl $(FLOORPLAN_DIR)/regions.t
 # Signals route up to TopMetal1, and TopMetal2 carries the supply straps only.
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
-export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
 # pins on the die edges, on both signal layers of each direction
 export IO_PLACER_V = Metal2 Metal4
@@ -84,6 +85,7 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(COMMON_FLOW)/port_buffers.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 
 # repair
 # Hold into the banks' SRAMs needs a margin.
