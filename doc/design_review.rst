@@ -3,9 +3,47 @@ Tapaculo-L2C design review
 
 The plan was reviewed before design work by engineers who had no part in it,
 each working concrete cases through it. A second reading of the plan found
-four more cases (R12 to R15). The specification carries every fix below.
-Testbench cases are named as ``tb case name``, which is the ``+test=`` value of
-the run, and runs by the record that holds their result.
+four more cases (R12 to R15), and the model check of the protocol found four
+counterexamples and one deadlock at its boundary (R12 and R16 to R19). The
+specification carries every fix below.
+
+Testbench cases are named as ``tb case name``, which is the name on the
+testbench's ``CASE`` line. Each case belongs to one run, selected by its
+``+test=`` value as listed below. The testbench is built at the package's
+W = 128, and every run passes on the current RTL in both simulators. Layout
+runs are named by their record in runs/.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - cases
+   * - ``sustained``
+     - ``sustained``
+   * - ``latency``
+     - ``read_hit_latency``, ``intervention_latency``, ``hold_unneeded_fetch``
+   * - ``collide``
+     - ``same_line_cycle_apart``, ``same_set_cycle_apart``, ``victim_race``,
+       ``write_clean_victim``, ``fill_vs_state_change``, ``back_to_back_hits``,
+       ``intervention_then_hit``, ``skid_back_to_back``, ``outbound_burst``,
+       ``cross_intervention_full``, ``both_clusters_one_line``,
+       ``cross_pair_order``
+   * - ``buffers``
+     - ``fetch_full_peer_e``, ``eight_writes_head_held``,
+       ``write_miss_dirty_victim``, ``plru_victim``, ``victim_in_outbound``
+   * - ``ecc``
+     - ``ecc_inject``, ``ecc_two_banks``, ``ecc_log_clear``, ``memory_error``,
+       ``write_error_count``
+   * - ``regs``
+     - ``register_map``, ``way_enable_change``, ``way_enable_traffic``,
+       ``pslverr_in_reset``
+   * - ``reset_core``
+     - ``reset_lengths``, ``core_reset_axi``, ``core_reset_mid_traffic``
+   * - ``reset_apb``
+     - ``apb_reset_phase``, ``apb_reset_mid_traffic``
+   * - ``random`` (seeds 1 to 3)
+     - ``random_traffic``
 
 .. list-table:: Serious findings
    :header-rows: 1
@@ -21,24 +59,28 @@ the run, and runs by the record that holds their result.
        about 1,720 nets crossed a 300 um band with 1,428 tracks (120%).
      - serious
      - Banks shrink to 1300 x 870 um, the band grows to 480 um, and bank pins
-       and a local crossbar half sit at each band end. About 2W + 349 nets
-       cross the cut (38% of 2,285 tracks).
-     - top global route with no overflow and its congestion map,
-       runs/top_route.rst
+       and a local crossbar half sit at each band end. By count, 2W + 403
+       nets cross the cut. W was later set to 128 because the top still did
+       not route at 256.
+     - top global route with no overflow and its congestion map, runs
+       ``top-p7-w128``, ``top-p10-fixes``, ``top-p15-repair``,
+       ``top-p16-views``. Fails today: the cluster ports' own wiring fills
+       the band, and ``top-p16-views`` overflows by 238,405 tracks
    * - R2
      - One in-order head for each cluster starts 1.5 requests a cycle at best
        (1.37 with 10% state changes), which uses the whole margin.
      - serious
      - One head for each pair in each cluster, in order within a pair.
-     - ``tb case sustained`` and its ``line_transfers_per_kcycle`` goal
+     - ``tb case sustained``: 1,000 ``line_transfers_per_kcycle`` against a
+       goal of 750 at W = 128
    * - R3
      - A snoop of victim V a cycle after the miss that evicts it saw I through
        the tag bypass and took stale memory data. A write to a clean victim
        was lost at the fill, and a whole-word tag write undid a fill.
      - serious
      - One transaction at a time on each set of a pair until its answers
-       (read hit) or its fill (read miss or any write). Tags are written one way at a time through
-       the bit mask, and the bypass is removed.
+       (read hit) or its ``FILL`` (read miss or any write). Tags are written
+       one way at a time through the bit mask, and the bypass is removed.
      - pipeline model, ``tb case victim_race``, ``tb case
        write_clean_victim``, ``tb case fill_vs_state_change``
    * - R4
@@ -47,8 +89,9 @@ the run, and runs by the record that holds their result.
        the outbound register.
      - serious
      - An outbound queue in each bank, one source a cycle at each
-       destination, and bank flow control of the queue through ``ready``.
-     - ``tb case back_to_back_hits`` at W = 256 and W = 128
+       destination, bank flow control of the queue through ``line_ready``,
+       and at most one op that can make a line every 256/W cycles in a bank.
+     - ``tb case back_to_back_hits`` at W = 128. W = 256 is not run
    * - R5
      - An owner intervention had no path into the requester's own bank for
        its fill as S.
@@ -105,24 +148,26 @@ the run, and runs by the record that holds their result.
      - serious
      - The set stays held until the victim is in a victim buffer, whose line
        compare then holds the line until its write response.
-     - message model, ``tb case victim_in_outbound``
+     - message model (``VICTIM_HOLD``), ``tb case victim_in_outbound``. That
+       case failed until the victims of one cluster could take all four
+       victim buffers, and it passes now
    * - R13
      - An outbound entry reserved from issue to drain (about 7 cycles) let
        each bank start 2/7 data ops a cycle, about 1.14 lines a cycle in all
        against 1.5.
      - serious
-     - The top reserves nothing. The bank drops ``ready`` while its free
-       entries could not take every possible line, and ``OUT_DEPTH`` is set
-       from the sustained figure.
+     - The top reserves nothing. The bank reserves an entry for every slot
+       that its ``line_ready`` grants, and ``OUT_DEPTH`` is 8 lines.
      - pipeline model, ``tb case sustained``, ``tb case outbound_burst``
    * - R14
      - A cluster's data write to pair 0 waited behind a busy set while its
        flag write to pair 1 issued, so the other cluster read the new flag and
        then the old data. The link gave no way to wait.
      - serious
-     - Order between pairs is specified as free. A credit returns 2 cycles
-       after issue, and a cluster that needs a write seen first waits until
-       it holds all its request credits.
+     - Order between pairs is specified as free. A credit returns on its
+       pair's bit 2 cycles after issue, so every credit maps to its request,
+       and a cluster that needs a write seen first waits for that write's
+       credit.
      - ``tb case cross_pair_order``
    * - R15
      - ``rst_apb_n`` at the edge where the core captured a write cleared the
@@ -133,7 +178,40 @@ the run, and runs by the record that holds their result.
        handshake is idle on both sides. An interrupted write happens
        completely or not at all.
      - ``tb case apb_reset_phase``, with each reset in each ``clk_core`` cycle
-       of the handshake
+       of the handshake, and ``tb case apb_reset_mid_traffic``
+   * - R16
+     - A write hit released its set when both answers were in. A later write
+       miss from the same cluster chose the written way as a clean victim
+       before the hit's ``FILL``, and that ``FILL`` then wrote over the new
+       line, so its data was lost.
+     - serious
+     - A write, hit or miss, holds its set until its ``FILL`` has been sent.
+     - message model (``WRITE_HIT_HOLD``). The testbench has no directed
+       case of it yet. ``tb case random_traffic`` meets it only by chance
+   * - R17
+     - Three state changes in consecutive cycles held one op for three
+       cycles, and with ``ready`` falling only with the hold, the ops already
+       admitted overflowed the two-entry skid buffer.
+     - serious
+     - ``ready`` falls ahead of every hold that a snoop in bank cycles 0 to 2
+       could cause.
+     - pipeline model (``EARLY_READY``), ``tb case skid_back_to_back``
+   * - R18
+     - A rule that counted only accepted ops let the ops already admitted
+       behind a falling ``ready`` overflow the outbound queue.
+     - serious
+     - The bank reserves an outbound entry for every slot that
+       ``line_ready`` grants.
+     - pipeline model (``COUNT_IN_FLIGHT``), ``tb case outbound_burst``,
+       ``tb case victim_in_outbound``
+   * - R19
+     - With a single ``ready``, both outbound queues of a pair filled with
+       interventions for each other's inbound register, and the ``FILL`` ops
+       that would free those registers waited behind the full queues.
+     - serious
+     - A second output ``line_ready``. ``ready`` alone admits a ``FILL`` or
+       ``SNOOP_INVAL``, and an op that can make a line needs both.
+     - ``tb case cross_intervention_full``. Neither model contains this wait
 
 .. list-table:: Minor findings
    :header-rows: 1
@@ -149,21 +227,25 @@ the run, and runs by the record that holds their result.
        960 um bank.
      - minor
      - Six macros in the column (844 um), the 256x32 in the northwest corner.
-     - bank floorplan and the floorplan check in CI,
-       runs/bank_floorplan.rst
+     - the floorplan check in CI, runs ``bank-p5-facing-tags`` and
+       ``bank-p19-anchors``. The tag macros now face each other across one
+       80 um corridor, and the column is still 844 um
    * - M2
      - At 1300 x 960 um a bank reaches 62% only at 19.5 um2 a cell, against
        an estimate of about 48%.
      - minor
      - Bank outline 1300 x 870 um (62% at 16.4 um2 a cell), confirmed from
        trial synthesis.
-     - trial synthesis of both levels, runs/trial_synthesis.rst
+     - runs ``bank-p2-depth8`` and ``top-p16-views``. The bank has 9,733
+       cells and is placed at 60.0%. The top's own logic has 61,710 cells
+       and fills 67.6% of the band and spine, so the top fails its 62%
    * - M3
      - W = 64 gives 12 cycles of read latency against 11.
      - minor
      - W stays at 128 or more. If synthesis calls for less, the size estimate
        is revisited instead.
-     - ``tb case read_hit_latency``, ``tb case intervention_latency``
+     - ``tb case read_hit_latency`` (10 cycles) and ``tb case
+       intervention_latency`` (11 cycles) at W = 128
    * - M4
      - A hold that delays the own bank's hit behind the peer's answer lets the
        issue gate send an unneeded fetch.

@@ -114,9 +114,10 @@ sampled. Every output is driven from a flop.
      - Line data of a write, sampled with the write request.
    * - ``cC_req_credit``
      - out
-     - 1
+     - 2
      - clk_core
-     - One-cycle pulse that returns one request credit.
+     - Bit *p* is a one-cycle pulse that returns the request credit of this
+       cluster's oldest uncredited request to pair *p*.
    * - ``cC_wr_credit``
      - out
      - 1
@@ -289,34 +290,35 @@ Credits
 Each cluster owns 8 request credits and 4 write-line credits, and it starts
 with none after reset. When ``rst_core_n`` has ended and every bank has swept
 its tags, the top returns the initial credits from the next cycle on:
-``cC_req_credit`` is high for exactly 8 consecutive cycles and ``cC_wr_credit``
-for exactly 4, both starting in the same cycle. The initial credits start at
-most 100 ``clk_core`` cycles after ``rst_core_n`` rises at the port.
+``cC_req_credit`` is 2'b11 for exactly 4 consecutive cycles and ``cC_wr_credit``
+is high in the same 4 cycles. The initial credits start at most 100
+``clk_core`` cycles after ``rst_core_n`` rises at the port.
 
-A request credit returns exactly 2 cycles after the ordering point issues the
-request, so it returns 3 cycles after the request at the earliest. A
-write-line credit returns when the write's data has left its write-line
-buffer. A credit pulse seen in cycle *t* can be used by a request in cycle
-*t* + 1 or later. Sending a request without the credits it needs is a
-protocol error with no defined outcome.
+A request credit returns on bit *p* of ``cC_req_credit`` exactly 2 cycles after
+the ordering point issues a request of pair *p* from your cluster, so it
+returns 3 cycles after the request at the earliest. Both bits can pulse in one
+cycle. Your cluster's requests to one pair issue in the order in which you
+sent them, so each pulse on bit *p* belongs to your oldest request to pair *p*
+whose credit has not returned, and the issue cycle of every request is known
+at the port. A write-line credit returns when the write's data has left its
+write-line buffer. A credit pulse seen in cycle *t* can be used by a request
+in cycle *t* + 1 or later. Sending a request without the credits it needs is
+a protocol error with no defined outcome.
 
 Order
 ~~~~~
 
-Issue is the serialization point. The ordering point issues at most one
+Issue is the serialization point, and the issue cycle of a request is the
+cycle of its credit pulse less 2. The ordering point issues at most one
 request of each pair in a cycle, so the requests of one pair, from both
-clusters, are issued in one total order. Each cluster's requests to one pair are
-issued in the order in which they arrived. Between the two pairs the order is
+clusters, are issued in one total order. Between the two pairs the order is
 free. A read returns the data of the last write to its line issued before it,
 or memory's content when there is none.
 
-A credit pulse does not name its request, and it can belong to either pair.
-If you need a write to be seen before a later request of any cluster, wait
-until your cluster holds all 8 request credits again before you send that
-request. A read or write that follows your own request to the same pair needs
-no wait. A testbench that checks order between the clusters takes the issue
-order from the credits where they decide it, and elsewhere from the ordering
-point's issue event two cycles before each credit.
+If you need a write to be seen before a later request of either cluster, wait
+for that write's credit before you send the later request. A read or write
+that follows your own request to the same pair needs no wait, because the two
+issue in order.
 
 Read data
 ~~~~~~~~~
@@ -327,12 +329,12 @@ When ``cC_rd_err`` is high the data is returned as read, without correction.
 A line that came from memory or from the peer with an error is not kept in the
 requester's bank, and a line that hit in the own bank stays there unchanged.
 
-With no other traffic, the first cycle of ``cC_rd_valid`` comes 9 cycles after
-the cycle of ``cC_req_valid`` for a read that hits in the own bank at W = 256,
-and 256/W - 1 cycles later at a smaller W. For a read that an owner in the
-peer bank supplies it comes at most 11 cycles after the request. The
-testbench prints these as ``FIGURE read_hit_latency_cycles`` and
-``FIGURE intervention_latency_cycles``. The limit is 11 cycles for both.
+With no other traffic, the first cycle of ``cC_rd_valid`` comes 10 cycles after
+the cycle of ``cC_req_valid`` for a read that hits in the own bank, and 11
+cycles after it for a read that an owner in the peer bank supplies, at the
+built W = 128. The testbench prints these as
+``FIGURE read_hit_latency_cycles`` and ``FIGURE intervention_latency_cycles``.
+The limit is 11 cycles for both.
 
 Write data
 ~~~~~~~~~~
@@ -363,8 +365,8 @@ The rules that you can observe at the port are these:
   returned on R is the one delivered to the cluster and filled.
 * A read that hits or finds an owner can also cause one read on AR, whose data
   is accepted and dropped. The design sends one only when a tag-write hold
-  splits the two answers of the read (see Where requests meet), but a
-  testbench must accept it for any read.
+  delays the killing answer behind the other answer of the read (see Where
+  requests meet), but a testbench must accept it for any read.
 * ``axi_arid`` names the fetch queue entry. An id is not used again before its
   R beat has been accepted. ``axi_awid`` names the victim buffer, and it is
   not used again before its B beat has been accepted.
@@ -372,8 +374,8 @@ The rules that you can observe at the port are these:
   or S is dropped.
 * Once ``axi_arvalid``, ``axi_awvalid`` or ``axi_wvalid`` is high it stays
   high, with its address or data unchanged, until its handshake completes.
-* ``axi_rready`` and ``axi_bready`` can be low. R can be held low while all four
-  fill buffers are in use.
+* ``axi_rready`` and ``axi_bready`` can be low. ``axi_rready`` is low whenever a
+  beat taken at the coming edge would leave no fill buffer free.
 * R beats and B beats can return in any order of their ids.
 * A read error (``axi_rresp[1]``) on a needed line delivers the line with
   ``cC_rd_err`` high and leaves no copy in the cache. A read error on a
@@ -480,8 +482,10 @@ address outside the map reads 0, ignores a write and completes with
    * - ``ECC_ADDR``
      - [26:0]
      - RO
-     - Line address of the last event. For a tag parity error the tag field
-       is the tag as read from the faulty entry.
+     - Line address of the last event. For a data error it is the line that
+       left the bank. For a tag parity error it is the line of the op that
+       read the faulty entry, so the set is that of the entry and the tag is
+       the op's. Bits [31:27] read 0.
    * - ``ECC_INJECT``
      - [0]
      - RW
@@ -605,53 +609,70 @@ in which two requests or events meet on one line, set or resource.
    * - case
      - outcome
    * - Both clusters on one line
-     - The line's requests are issued one at a time in the pair's total order,
-       and a later request waits until the earlier transaction has ended.
-       Which cluster goes first when both arrive together is free. Reads
-       return the last write before them in that order.
+     - The line's requests are issued one at a time in the pair's total order.
+       A later request waits until the earlier transaction has sent its
+       ``FILL`` to the bank, or, for a read hit, until the earlier entry is
+       released. Which cluster goes first when both arrive together is free,
+       and the credits show the order. Reads return the last write before
+       them in that order.
    * - One cluster, two requests on one line
      - Issued in arrival order. A read after your own write returns that
        write's data.
    * - Both clusters on one set, different lines
      - One transaction at a time on each set of a pair, so the second waits.
        The order between the clusters is free.
+   * - Both clusters on one pair in one cycle, with neither blocked
+     - They issue in turn, one a cycle. Which goes first is free.
    * - One cluster, requests to both pairs
-     - The order is free. A wait on one pair never holds the other.
+     - The order is free, and the credit bits show it. A wait on one pair
+       never holds the other pair's head.
    * - A request to a line that is being evicted
      - The request waits until the victim has been accepted by a victim
        buffer and its B beat has arrived. It then finds the line in memory
        with the written-back data.
    * - A request to a line whose fill is pending
-     - The request waits until the fill has written the tag, and then sees
-       the filled line and state.
+     - The request waits until the ``FILL`` has been sent, and then sees the
+       filled line and state.
    * - A request to a set whose miss has a victim in the outbound queue
      - The set stays held until the victim is in a victim buffer, so a read
        of the victim's line never reaches memory before the write-back.
+   * - A write hit, then a miss in the same set
+     - The write hit holds its set until its ``FILL`` has been sent, so the
+       miss cannot evict the written line as a clean victim.
    * - A kill against an AR issue
-     - A kill that arrives in the cycle in which the fetch would first drive
-       ``axi_arvalid`` wins, and no AR is made. Once ``axi_arvalid`` is high the
-       fetch counts as issued, and its data is accepted and dropped.
+     - A kill that arrives before the fetch has been handed to the AXI4
+       slice wins, and no AR is made. The hand-over comes in the cycle after
+       the read's first answer at the earliest. Once the fetch is in the
+       slice it counts as issued, the AR is made at a later ``axi_phase``
+       edge, and its data is accepted and dropped.
    * - Own hit delayed behind the peer's answer by a tag-write hold
      - The fetch can be sent before the kill arrives. Its data is dropped and
        the read returns the own bank's line. Only memory bandwidth is lost.
    * - Own hit in S while the peer holds the line in O
      - Both banks send the line. The read returns the own bank's line and the
-       peer's identical line is dropped.
+       peer's identical line is dropped at the peer's cluster port.
    * - Fetch queue full
      - A read goes on without a speculative fetch. If it then needs memory,
-       its fetch is queued when an entry frees.
+       its fetch takes a free entry ahead of any new speculative fetch.
    * - Fill or victim buffers full
      - The transaction waits. ``axi_rready`` can go low, and a victim waits in
-       its bank's outbound queue.
+       its bank's outbound queue. Each cluster port is kept one free victim
+       buffer while it has a victim waiting, and the ports take turns for
+       the last one.
    * - Two lines for one cluster in one cycle
-     - The cluster port takes one source a cycle. The other line waits in its
-       bank's outbound queue, and it returns in a later cycle.
+     - The cluster port takes one source a cycle, a line from the crossbar
+       centre first. The other line waits in its bank's outbound queue, and
+       it returns in a later cycle.
+   * - Interventions in both directions with both outbound queues full
+     - Every request completes. A ``FILL`` needs only the bank's ``ready``,
+       so a full outbound queue never blocks the op that frees an inbound
+       register.
    * - Write-line buffers full
      - Covered by the write-line credits. No write data arrives without a free
        buffer.
    * - APB write-1-to-clear against an ECC event in the same cycle
-     - The event wins for the flag it sets and for the count. The clear of
-       the other flags takes effect.
+     - The event wins for the flag it sets, and the count restarts from the
+       events of that cycle. The clear of the other flags takes effect.
    * - APB write of ``WAY_ENABLE`` during traffic
      - Every lookup issued after the access completes uses the new enables.
        A lookup in flight during the access uses the old or the new value.
@@ -677,8 +698,9 @@ Bank partition ports
 ``l2c_bank`` is hardened once and placed four times. Every output is driven
 straight from a flop. The top registers the outputs that it uses for control
 on its own side where the wire is long. All ports are in the ``clk_core``
-domain. Bank cycle 0 of an op is the cycle after the one in which the top
-drives ``op_valid``.
+domain. Bank cycle 0 of an op is the cycle in which it sits in the bank's
+input register. That is the cycle after the one in which the top drives
+``op_valid``, unless the op waited in the skid buffer.
 
 .. list-table:: Ports of l2c_bank
    :header-rows: 1
@@ -732,8 +754,15 @@ drives ``op_valid``.
    * - ``ready``
      - out
      - 1
-     - The top may drive ``op_valid`` in cycle *t* only if ``ready`` was high in
-       cycle *t* - 2.
+     - Room in the skid buffer. The top may drive ``op_valid`` in cycle *t* only
+       if ``ready`` was high in cycle *t* - 2. It alone admits a ``FILL`` or a
+       ``SNOOP_INVAL``.
+   * - ``line_ready``
+     - out
+     - 1
+     - Room in the outbound queue. A ``LOOKUP_READ``, ``LOOKUP_WRITE`` or
+       ``SNOOP_READ`` in cycle *t* needs both ``ready`` and ``line_ready`` high
+       in cycle *t* - 2.
    * - ``init_done``
      - out
      - 1
@@ -741,7 +770,7 @@ drives ``op_valid``.
    * - ``ans_valid``
      - out
      - 1
-     - Answer of one op.
+     - Answer of one op, in its bank cycle 3.
    * - ``ans_txn``
      - out
      - 4
@@ -822,7 +851,8 @@ drives ``op_valid``.
    * - ``in_free``
      - out
      - 1
-     - Registered pulse: a ``FILL`` has consumed the inbound line register.
+     - Registered pulse in the ``FILL``'s bank cycle 4: the ``FILL`` has
+       consumed the inbound line register.
    * - ``way_enable``
      - in
      - 4
@@ -834,7 +864,8 @@ drives ``op_valid``.
    * - ``ecc_valid``
      - out
      - 1
-     - One error event in this cycle.
+     - One error event in this cycle, in the bank cycle 6 of the op that saw
+       it.
    * - ``ecc_kind``
      - out
      - 2
@@ -842,7 +873,8 @@ drives ``op_valid``.
    * - ``ecc_line``
      - out
      - 26
-     - ``{tag, set}`` of the line.
+     - ``{tag, set}`` of the line that left the bank, or of the op that found
+       a tag parity error.
 
 Bank rules
 ~~~~~~~~~~
@@ -853,8 +885,9 @@ Protocol). The bank also keeps these rules:
 
 * The MOESI encoding on every port and in the tags is I = 0, S = 1, E = 2,
   O = 3 and M = 4. Other codes are never written.
-* Every op gets exactly one answer, in op order. The answer comes in the op's
-  bank cycle 3, or later when the op waited in the skid buffer or was held.
+* Every op gets exactly one answer, in op order, in the op's bank cycle 3.
+  Its first outbound beat, if it makes a line, can leave in its bank cycle 5
+  at the earliest.
 * A lookup miss picks its victim from the enabled ways, the lowest-numbered
   I way first and otherwise the pseudo-LRU choice. The lookup does not change the victim's
   tag. A hit of ``LOOKUP_READ`` and every ``FILL`` update the pseudo-LRU
@@ -862,22 +895,33 @@ Protocol). The bank also keeps these rules:
 * The answer of a ``FILL`` has ``ans_hit``, ``ans_kill``, ``ans_data`` and
   ``ans_victim`` low, ``ans_state`` equal to ``op_state`` and ``ans_way`` equal
   to ``op_way``.
-* Lines leave the outbound queue in the order of their ops. The queue depth
-  is the parameter ``OUT_DEPTH``. The bank keeps the queue from overflowing by
-  dropping ``ready`` while its free entries could not take a line from every op
-  already accepted, or still allowed to arrive, that might produce one.
-* ``ready`` is also low during the sweep, and it falls ahead of tag-write holds
-  early enough that the skid buffer never overflows.
+* Lines leave the outbound queue in the order of their ops. The queue holds
+  ``OUT_DEPTH`` lines (8). The bank reserves an entry for every cycle in which
+  ``line_ready`` is high and lowers ``line_ready`` while every entry is
+  reserved. An entry is released when its slot passes with no line op, when
+  the op's compare finds no line, or when the line's last beat has been loaded
+  into the beat register.
+* ``ready`` is high only while the skid buffer could take every op that
+  ``ready`` may still admit, even if every snoop then in bank cycles 0 to 2
+  changes a state and holds the op behind it. A state change writes its tag in
+  its bank cycle 4, and the op four places behind it waits one cycle in the
+  skid buffer.
+* ``ready`` and ``line_ready`` are low during the sweep.
+* The top starts at most one op that can make a line every 256/W cycles in a
+  bank, because a line takes 256/W cycles on the outbound link.
 * The top sends a ``FILL`` only after every beat of its line is in the inbound
   register. It may start the next inbound line in the cycle after
   ``in_free``.
 * A ``FILL`` writes the line from the inbound register, with injected errors
   when ``ecc_inject`` asks for them, and the tag, state and parity into
   ``op_way``.
-* The bank reports at most one event a cycle on ``ecc_valid``. A data event
-  takes precedence, and a tag parity event in the same cycle is dropped,
-  because the faulty entry is reported again at its next read.
+* The bank reports at most one event a cycle on ``ecc_valid``. A data error
+  is reported for a line that leaves the bank, and a tag parity error for
+  every lookup or snoop that reads the faulty entry. When one op has both,
+  the data event is reported and the tag parity event is dropped, because the
+  faulty entry is reported again at its next read.
 * After reset the bank writes I into all four ways of its 64 sets, holds
   ``ready`` low meanwhile and then raises ``init_done``.
-* The ordering point never sends an op on a set that has a ``FILL`` or another
-  op in flight in either bank of its pair, so the bank has no tag bypass.
+* The ordering point never sends an op on a set that has a ``FILL`` still to
+  be sent, or another op in flight, in either bank of its pair, so the bank
+  has no tag bypass.

@@ -10,8 +10,9 @@ intervention and a speculative memory fetch.
 The design is built in two levels. The bank partition ``l2c_bank`` is hardened
 once and placed four times as ``u_bank0`` to ``u_bank3``. The top ``l2c_top``
 holds the ordering point, the data crossbar, the memory interface and the
-APB3 registers. It is planned at about 23,000 cells for each bank and 31,000 for
-the top, 123,000 in all, with 28 SRAM macros. The ports, registers and reset
+APB3 registers. There are 28 SRAM macros. The plan set about 23,000 cells for
+each bank and 31,000 for the top. Synthesis gives about 9,700 for a bank and
+61,700 for the top's own logic (see Outline). The ports, registers and reset
 rules are given in the Tapaculo-L2C interface document, and this document
 refers to them without repeating them.
 
@@ -28,8 +29,11 @@ refers to them without repeating them.
    * - snoop pairs
      - pair 0 is banks 0 and 2, pair 1 is banks 1 and 3
    * - internal transfer width
-     - ``TRANSFER_WIDTH`` (W) in ``l2c_pkg``, 64 to 256, planned 256, and the
-       RTL works at 128 and 256
+     - ``TRANSFER_WIDTH`` (W) in ``l2c_pkg``, 64 to 256. It is set to 128,
+       because the top did not route at the planned 256 (see Floorplan). The
+       RTL also works at 256
+   * - outbound queue of a bank
+     - ``OUT_DEPTH`` in ``l2c_pkg``, 8 lines (see Stalls)
    * - beats for a line on a bank link
      - 256/W
    * - clocks
@@ -216,34 +220,51 @@ Serialization
 ~~~~~~~~~~~~~
 
 The ordering point serializes each line, and it also keeps one transaction at
-a time on each set of a pair. A transaction holds its set from issue until the event in the list below:
+a time on each set of a pair. A transaction holds its set from issue until the
+event in the list below:
 
 * both answers are in, for a read that hits in the own bank
-* its ``FILL`` has written the tag, for a read miss and for every write, hit
-  or miss
+* its ``FILL`` has been sent to the own bank, for a read miss and for every
+  write, hit or miss
 * also the victim line has been accepted by a victim buffer, for a lookup
   with ``ans_victim``
+
+A bank runs its ops in order, so a ``FILL`` sent before a later op of the same
+set has written its tag before that op reads the tags. A write hit holds its
+set like a miss, because a later miss in the same set could otherwise choose
+the written way as a clean victim before the write's ``FILL`` arrives (see
+Model check). A request to a line that has a transaction in flight waits until
+that transaction has sent its ``FILL``, or, for a read hit, until its entry is
+released.
 
 A victim buffer compares its line with every request, so a request to a line
 that waits in a victim buffer waits for the write response. The victim, the
 fill and every tag write of a set therefore happen with no other op of that set
 in either bank of the pair, and the banks need no tag bypass. Each cluster
 keeps one queue head for each pair and issues in order within a pair, so a
-wait on one pair never blocks the other. Order between the pairs is free.
+wait on one pair never blocks the other. Order between the pairs is free, and
+the pair bit of each returned credit tells the cluster which of its requests
+was issued.
 
 Speculative fetch
 ~~~~~~~~~~~~~~~~~
 
-Every read queues a fetch of its line when the fetch queue has a free entry.
-The fetch becomes eligible in the cycle in which the first answer of its read
-arrives, which is cycle 6 of the latency table when no hold delays it. In that
-cycle the kill compare takes the registered answers of both banks, and an
-eligible fetch goes out on AR at the next ``axi_phase`` edge unless a kill has
-matched it. A fetch is needed whenever there is no own hit and no M or O
-answer, so a read that found the queue full queues its fetch when its answers
-are in. Such a needed fetch takes the next free entry ahead of any new
-speculative fetch, so it cannot starve. A fetch that was issued before its kill has its data accepted and
-dropped.
+Every read queues a fetch of its line in its issue cycle when the fetch queue
+has a free entry. The fetch becomes eligible in the cycle in which the first
+answer of its read arrives, which is cycle 6 of the latency table when no hold
+delays it. In that cycle the kill compare takes the registered answers of all
+four banks, and an answer that kills frees the entry. An eligible fetch is
+handed to the AXI4 slice at the pins in the next cycle at the earliest. The
+slice holds two read addresses and drives AR at a following ``axi_phase``
+edge. A kill that arrives before the fetch has been handed over still frees
+it, so the compare of each cycle gates only the hand-over. Once the fetch is
+in the slice it counts as issued, and a later kill only marks it, so its data
+is accepted and dropped.
+
+A fetch is needed whenever there is no own hit and no M or O answer, so a read
+that found the queue full queues its fetch when its answers are in. Such a
+needed fetch is eligible at once and takes a free entry ahead of any new
+speculative fetch, so it cannot starve.
 
 Top units
 ---------
@@ -255,22 +276,29 @@ Top units
    * - unit
      - contents
    * - cluster port (two)
-     - request queue of 8 entries with credit return and one head for each
-       pair, 4 write-line buffers with their own credit return, read data
-       output register, and the local half of the crossbar
+     - request input register and queue of 8 entries, which shows the two
+       oldest requests of each pair to the ordering point, request credits on
+       one bit for each pair, 4 write-line buffers with their own credit
+       return, read data output register, and the local half of the crossbar
+       with a copy of each own bank's outbound queue
    * - ordering point
      - in-flight table of 16 transactions with line and set compare, issue to
-       the banks with one op for each bank in a cycle, bank ready and outbound
-       queue tracking, response collection
+       the banks with one op for each bank in a cycle, registered ``ready`` and
+       ``line_ready`` of every bank, ownership of each bank's inbound register,
+       fetch allocation, response collection
    * - crossbar
      - a local half at each cluster port between the cluster and its two
        banks, and one line bus each way between each half and the centre for
-       interventions, fills and victims. Each destination takes one source a
-       cycle and assembles a line from 256/W beats
+       interventions, fills and victims. The centre registers every beat
+       toward a cluster port and every victim beat toward the victim buffers.
+       Each destination takes one source a cycle and assembles a line from
+       256/W beats
    * - memory interface
      - fetch queue of 8 entries (27-bit line, ARID 0 to 7) with the kill
        compare and issue gate, 4 fill buffers and 4 victim buffers in flops,
-       AXI4 AR, R, AW, W and B with one 256-bit beat a line
+       and the AXI4 slice beside the pins, which holds a queue of two read
+       addresses and the AR, R, AW, W and B registers with one 256-bit beat a
+       line
    * - registers
      - APB3 slave in the ``pclk`` domain, handshake into ``clk_core``, way
        enables, ECC log and status
@@ -278,25 +306,47 @@ Top units
      - reset synchronizers with a ``scan_mode`` bypass, clock gates behind a
        wrapper
 
-A request issues in a cycle when its line is not in flight, its set is free in
-the pair, its line is in no victim buffer, an in-flight entry is free and both
-banks of the pair allow an op (``ready`` two cycles earlier). When the heads of
-both clusters can issue on one pair, the ordering point alternates between
-them. A pending ``FILL`` goes ahead of a new request in its bank, because it
-ends a transaction and frees its set. The credit of a request is returned two
-cycles after its issue.
+Every interface between the units is registered at the sending side, because
+the units lie up to 1.5 mm apart in the band and the spine.
 
-A hit's in-flight entry is released when both answers are in. The line's
-requester and id travel in the ordering point's copy of the bank's outbound
-queue, which it keeps from ``ans_data`` and ``ans_victim``, so the entry is not
-held while the line drains.
+A request issues in a cycle when its line has no transaction that is still to
+send its ``FILL``, its set is free in the pair, its line is in no victim
+buffer and an in-flight entry is free. Both banks of the pair must allow the
+op, as seen in their registered ``ready`` and ``line_ready`` two cycles
+earlier. A ``LOOKUP_READ``, ``LOOKUP_WRITE`` or ``SNOOP_READ`` needs both, and a
+``SNOOP_INVAL`` or ``FILL`` needs ``ready`` alone. For W below 256, a bank is
+sent no other op that can make a line in the 256/W - 1 cycles after such an
+op, so that its outbound link keeps up. A pending ``FILL`` goes ahead of a new
+request in its bank, because it ends a transaction and frees its set.
+
+When the heads of both clusters can issue on one pair, the ordering point
+alternates between them. The cluster of each pair is picked from the previous
+cycle's compare results, and the compares of the current cycle gate only the
+op's valid, so a head that was blocked in the last cycle gives way to the
+other cluster's head. When
+a single in-flight entry is free, the two pairs take turns at it. Issue starts
+6 cycles after every bank has swept its tags, after the initial credits. The
+credit of a request is returned on its pair's bit two cycles after its issue.
+
+A hit's in-flight entry is released when both answers are in and a line from
+the peer, if any, has been dropped. The line's requester and id travel in the
+cluster port's copy of the bank's outbound queue, which it keeps from
+``ans_data`` and ``ans_victim``, so the entry is not held while the line drains.
 
 An intervention line leaves the peer bank once and is taken in the same beat
 by the requester's cluster port and by the own bank's inbound link, where the
-own bank's ``FILL`` writes it as S. A write's data moves from its write-line
-buffer into the own bank's inbound register after the lookup answers, and
-then its ``FILL`` writes it with state M. The write-line credit returns when
-the data has left the buffer.
+own bank's ``FILL`` writes it as S. Interventions into one bank take its
+inbound register in the order of their lines in the peer bank's outbound
+queue, because a later line could otherwise wait for ever behind an earlier
+one. A write's data moves from its write-line buffer into the own bank's
+inbound register after both answers are in, and then its ``FILL`` writes it
+with state M. The write-line credit returns when the data has left the
+buffer. A line from the centre takes the cluster's read data register ahead
+of a line from an own bank, because the centre cannot hold it.
+
+The ``FILL`` of a miss writes state M for a write, I after a memory or ECC
+error, S when the peer answered in any valid state, and E when the peer
+missed.
 
 Bank units and pipeline
 -----------------------
@@ -310,7 +360,10 @@ sweep after reset and the ECC error report.
 
 Every SRAM access belongs to an op in the pipeline, so the single ports
 collide only where the stalls below say. Bank cycle 0 is the cycle in which an
-op sits in the input register.
+op sits in the input register. With no wait in the skid buffer, that is the
+cycle after the top drives ``op_valid``. A macro performs an access at the
+rising edge that ends the cycle in which its address and enable are at its
+pins.
 
 .. list-table:: Bank pipeline
    :header-rows: 1
@@ -319,26 +372,48 @@ op sits in the input register.
    * - bank cycle
      - work
    * - 0
-     - op in the input register, tag address and enable to both 64x64 macros
+     - op in the input register, tag address and enable at both 64x64 macros
+       from the port registers (a ``FILL`` writes its tag here)
    * - 1
-     - tag read, both words registered at the macro pins
+     - both tag words registered at the macro pins, pseudo-LRU bits read
    * - 2
-     - compare four ways, parity, state and next state, victim choice, data
-       address to the four 256x64 and the 256x32
+     - compare four ways, parity, state and next state, victim choice. The
+       data and check macros are addressed from the compare (a ``FILL`` writes
+       its line here)
    * - 3
-     - answer registered and sent to the top, data read or write, tag write
-       data registered
+     - answer registered and sent to the top, read words registered at the
+       macro pins, state change and pseudo-LRU update registered, the
+       pseudo-LRU bits written
    * - 4
-     - tag write where the state changes, SEC-DED decode and correction into
-       the outbound register
+     - tag write of a state change at the tag macros, SEC-DED decode and
+       correction, the line pushed into the outbound queue, ``in_free`` after
+       a ``FILL``
    * - 5
-     - the outbound register drives the first beat on the link
+     - the outbound beat register drives the first beat on the link
+   * - 6
+     - ECC event on ``ecc_valid``, for a data error in a line that left or a
+       tag parity error seen in bank cycle 2
 
-A ``FILL`` writes its tag in its own cycle-1 slot and its data in its own
-cycle-3 slot, so it needs no extra port cycle. A miss reads its victim in its
-own cycle-3 slot, and its ``FILL`` writes the new line later. Tags are written
-one way at a time through the macro's bit mask, so a write never carries the
-other way of its word.
+The data macros take their address straight from the stage-2 compare. The
+address arrives about 3.2 ns into the cycle against a setup of about -0.2 ns
+at the slow corner, and the chip selects and write enables come from flops
+decoded from the op kind one stage earlier. Every lookup and ``SNOOP_READ``
+reads its way whether or not a line leaves, so the enables do not wait for the
+compare. A miss reads the pseudo-LRU way, because a dirty victim exists only
+when no enabled way is free, and this keeps the free-way search off the path
+to the address pins.
+
+A ``FILL`` writes its tag and its data in its own port slots, so it needs no
+extra port cycle. A miss reads its victim in its own data slot, and its
+``FILL`` writes the new line later. Tags are written one way at a time through
+the macro's bit mask, so a write never carries the other way of its word.
+
+The state change of a snoop and the pseudo-LRU update are applied from
+stage-3 registers, one cycle later than in the first plan, so that no compare
+result reaches the tag port registers, the skid buffer or ``ready`` in the
+cycle of the compare. The pseudo-LRU state changes on a ``LOOKUP_READ`` hit and
+on every ``FILL``. The next op of the same set reads it two cycles later at the
+earliest, under the set rule.
 
 Stalls
 ~~~~~~
@@ -351,28 +426,49 @@ Stalls
      - cause
      - effect
    * - tag-write hold
-     - A state change takes the tag port at the edge that starts its bank
-       cycle 4, which is the port slot of the op three behind it.
-     - That op stays in bank cycle 0 for one more cycle. ``ready`` falls early
+     - A state change takes the tag port in its bank cycle 4, which is the
+       port slot of the op four places behind it.
+     - That op waits one more cycle in the skid buffer. ``ready`` falls early
        enough that the skid buffer never holds more than two ops.
-   * - outbound space
-     - The free entries of the outbound queue could not take a line from
-       every accepted op that might still produce one.
-     - ``ready`` goes low until entries drain.
+   * - outbound room
+     - Every outbound entry is reserved, for a line in the queue or for an
+       op slot that ``line_ready`` has already granted.
+     - ``line_ready`` goes low until an entry is released.
+   * - link rate
+     - For W below 256, a line takes 256/W cycles on the link.
+     - The top starts at most one op that can make a line every 256/W
+       cycles in a bank.
    * - sweep
      - After reset the bank writes I into all sets.
-     - ``ready`` stays low for the sweep.
+     - ``ready`` and ``line_ready`` stay low for the sweep.
 
-Because the top sees ``ready`` two cycles late, up to two ops arrive after
-``ready`` first goes low, and the skid buffer takes them. These are the only
-stalls in the bank, and there is no bypass. A lookup or snoop counts as a
-possible line until its compare in bank cycle 2, so the outbound rule counts
-every op in the skid buffer and in bank cycles 0 to 2, the resolved ops that
-will produce a line, and two ops that ``ready`` may still let in. At the
-sustained rate each bank takes about 0.85 ops a cycle, of which about 0.4
-produce a line, and the count is about 6 entries. ``OUT_DEPTH`` starts at 4,
-which will drop ``ready`` often, and it is set from the sustained workload's
-figure.
+These are the only stalls in the bank, and there is no bypass.
+
+The bank has two registered flow-control outputs, and the top registers both,
+so an op can arrive two cycles after either falls. ``ready`` is high only while
+the skid buffer could take every op that ``ready`` may still admit, even if
+every snoop now in bank cycles 0 to 2 turns out to change a state. It admits a
+``FILL`` or ``SNOOP_INVAL`` on its own. ``line_ready`` gives the room in the
+outbound queue, and an op that can make a line (``LOOKUP_READ``,
+``LOOKUP_WRITE``, ``SNOOP_READ``) needs both. A full outbound queue therefore
+never blocks the ``FILL`` that frees an inbound register, which is the
+deadlock across a pair that a single ``ready`` allowed (see Model check).
+
+The bank reserves an outbound entry for every cycle in which ``line_ready`` is
+high, three cycles before the op can arrive. It releases the entry when the
+slot passes with no line op, when the compare finds no line, or when the
+line's last beat has been loaded into the beat register. Every release comes
+from a register, so neither the compare nor ``out_ready`` lies on the path to
+``line_ready``, and an entry is held for about ten cycles from grant to
+release. With ``OUT_DEPTH`` = 8, a bank can start about 0.8 line ops a cycle,
+against the 0.75 that the sustained workload needs. The depth was set from
+four findings: the second reading's estimate of about eight lines for the
+issue-to-drain loop at 0.75 ops a cycle, the model check's finding that the
+ops already admitted need three entries beyond those of the workload, the
+0.80 ops a cycle that read hits reach at full rate in one bank, and the bank
+outline, which the eight-line queue fills to the planned utilization (run
+``bank-p2-depth8``). The depth is a package parameter, so the banks and the
+top's copies of their queues always agree.
 
 The SRAMs' slow-corner clock-to-output is 5.15 to 5.3 ns of the 6.666 ns
 period, so every read port is captured by a register beside the macro's pins
@@ -381,7 +477,7 @@ with no logic in between.
 Latency and throughput
 ----------------------
 
-.. list-table:: Latency at W = 256, without contention
+.. list-table:: Latency at W = 128, without contention
    :header-rows: 1
    :widths: 10 45 45
 
@@ -395,30 +491,45 @@ Latency and throughput
      - ordering point, issue register
      - the same, with the snoop to the peer
    * - 2
-     - wire into the bank's input register
+     - wire into the bank's skid buffer
      - wire into both banks
    * - 3 to 7
      - bank cycles 0 to 4
      - peer bank cycles 0 to 4
    * - 8
-     - link and crossbar into the cluster output register
-     - link across the die and crossbar
+     - first beat on the link, taken by the cluster port
+     - first beat across the band into the crossbar centre's register
    * - 9
+     - second beat, the line into the cluster output register
+     - first beat from the centre to the requester's port
+   * - 10
      - first data at the cluster port
-     - the same, or up to 11 (see below)
+     - second beat, the line into the cluster output register
+   * - 11
+     - 
+     - first data at the cluster port
 
 The registered hit and owner answers leave the banks in cycle 6, and the kill
-compare and issue gate of the fetch queue use them in that cycle. A read hit
-takes 9 cycles. An intervention takes 9 cycles if its line crosses from the
-peer's end of the band to the requester's output register in one cycle, which
-is about 3 mm of wire and two crossbar stages. Each register stage added on
-the line buses adds one cycle, and the limit of 11 allows two.
+compare and issue gate of the fetch queue use them in that cycle. A line needs
+256/W link beats before the 256-bit port can present it, which adds
+256/W - 1 cycles to both paths. The intervention path has one register stage
+on the line buses, in the crossbar centre. At W = 256 a read hit would take 9
+cycles and an intervention 10. W = 64 would give 12 for a read hit, which
+breaks the limit, so W stays at 128 or more.
 
-With W below 256 a line needs 256/W link beats before the 256-bit port can
-present it, which adds 256/W - 1 cycles to both paths. W = 128 gives 10 cycles
-for a read hit, and it leaves room for only one added stage on the line buses.
-W = 64 would give 12, which breaks the limit. If trial synthesis calls for
-W below 128, the latency target stands and the size estimate is revisited.
+.. list-table:: Latency measured by the testbench at W = 128
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - measured
+     - limit
+   * - ``read_hit_latency_cycles`` (all four banks)
+     - 10
+     - 11
+   * - ``intervention_latency_cycles`` (all four banks)
+     - 11
+     - 11
 
 Kill path
 ~~~~~~~~~
@@ -426,8 +537,11 @@ Kill path
 A bank's registered owner hit must stop a pending fetch in one cycle. The path
 runs from the answer flops at the bank's pins, across about 1.5 mm of band to
 the fetch queue at the centre, through an 8-entry compare of 27 bits and into
-the issue gate. The estimate below has no extracted wire and is only a
-budget.
+the issue gate, which loads the register that hands a fetch to the AXI4 slice.
+The estimate below has no extracted wire and is only a budget. The placed top
+(run ``top-p16``, placement wires, with the bank's timing views) has no
+negative endpoint at the slow corner, and its least slack is 0.238 ns, on the
+``out_ready`` paths from the cluster ports into the banks.
 
 .. list-table:: Kill path budget (estimate, slow corner)
    :header-rows: 1
@@ -441,7 +555,7 @@ budget.
      - 0.9
    * - 27-bit compare of 8 entries
      - 0.8
-   * - kill merge, entry select and AR register input
+   * - kill merge, entry select and the slice's input register
      - 1.0
    * - setup, uncertainty (0.2) and 5% OCV of the clock tree
      - 0.6
@@ -455,8 +569,8 @@ Each request takes one tag slot in both banks of its pair, so the block can
 start at most two requests a cycle, one for each pair. Each cluster's output
 register takes one source a cycle and needs 256/W beats for a line, so each
 cluster receives at most W/256 lines a cycle. The peak is therefore 2W/256 line
-transfers a cycle, 2 at W = 256. The target of 3W/512 (1.5 at W = 256) is 75%
-of the peak. It leaves a quarter for fills, tag-write holds, set waits and
+transfers a cycle, 1 at the built W = 128. The target of 3W/512 (0.75 at
+W = 128) is 75% of the peak. It leaves a quarter for fills, tag-write holds, set waits and
 misses. With a single in-order head for each cluster, pair conflicts alone
 would cost that quarter (1.5 of 2 requests a cycle with address bit 5 random),
 which is why each cluster has one head for each pair.
@@ -597,9 +711,21 @@ the estimate leaves them out. The fetch queue is often full of entries that
 will be killed, so about half the misses queue their fetch when their answers
 are in. That costs those misses about 5 cycles and no throughput.
 
-At W = 128 each cluster's output register takes half a line a cycle. Reads are
-38 of 40 requests, so the port limit is 2 x 0.5 x 40/38, or about 1,050 lines a
+The estimate above was made at the planned W = 256. At the built W = 128 each
+cluster's output register takes half a line a cycle. Reads are 38 of 40
+requests, so the port limit is 2 x 0.5 x 40/38, or about 1,050 lines a
 kilocycle, against a goal of 750.
+
+.. list-table:: Sustained workload measured by the testbench at W = 128
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - measured
+     - goal
+   * - ``line_transfers_per_kcycle``
+     - 1,000 (950 reads, 50 writes)
+     - at least 750
 
 Memories
 --------
@@ -665,37 +791,45 @@ plain channel is needed.
      - 30 + 870 + 480 + 870 + 30 = 2280 um
    * - die area and aspect
      - 6.84 mm2 of the 7 mm2 allowed, 3000/2280 = 1.32
+   * - bank core
+     - 1288.32 x 854.28 um inside the 1300 x 870 outline, 1.101 mm2
    * - macro column
-     - 2 x 64.36 + 4 x 118.78 = 603.8 um of macros, plus 6 corridors of
-       40 um, is 844 um of the bank's 870
+     - 2 x 64.36 + 4 x 118.78 = 603.8 um of macros, plus one 80 um corridor
+       shared by the tag macros and four of 40 um, is 844 um of the core's
+       854
    * - logic strip beside the column
-     - 1300 - 784.48 = 515.5 um wide
+     - 1294.08 - 784.48 = 509.6 um, of which 503.5 um on the site grid
    * - macro area in a bank
      - 784.48 x 603.84 + 416.64 x 118.78 = 0.523 mm2
    * - standard-cell area in a bank
-     - 1.131 - 0.523 = 0.608 mm2
+     - 1.101 - 0.523 = 0.577 mm2
    * - bank utilization
-     - 23,000 cells at 16.4 um2 on average is 0.377 mm2, or 62% of 0.608
+     - planned: 23,000 cells at 16.4 um2 on average, 0.377 mm2, 62% of
+       0.608 mm2 (die less macros). Built: 9,733 cells and 0.244 mm2 at
+       synthesis (25.1 um2 on average), placed at 60.0% of 0.577 mm2 and at
+       63.4% after the scan swap, the tree, hold repair and routing (run
+       ``bank-p21``)
    * - top area
-     - band 3000 x 480 plus spine 340 x 1740 is 2.03 mm2, and 31,000 cells
-       at 16.4 um2 fill about 25% of it. The band's height is set by routing,
-       not by cells
+     - band 3000 x 480 plus spine 340 x 1740 is 2.03 mm2. Planned: 31,000
+       cells at 16.4 um2, about 25%. Built: 61,710 cells and 1.04 mm2 at
+       synthesis, placed at 67.6% (run ``top-p16``)
    * - cut between a band end and the spine
-     - 2W + 349 nets, 861 at W = 256 (see below)
+     - 2W + 403 nets by the count below, 659 at W = 128. The placed top
+       carries 1,600 to 3,100 routed nets across the band's cuts (see below)
    * - horizontal tracks in the band
-     - 480 / 0.42 = 1,142 on each of Metal3 and Metal5, 2,285 in all, so the
-       cut uses 38% (26% at W = 128)
+     - 480 / 0.42 = 1,142 on each of Metal3 and Metal5, 2,285 in all. With
+       the router's layer adjustments 1,999 are usable
    * - cluster pins on a band end
-     - 569 pins in 480 um. Metal3 and Metal5 at every second track give
+     - 570 pins in 480 um. Metal3 and Metal5 at every second track give
        1,142 places, 50% used
    * - AXI4 pins on the north end of the spine
      - 601 pins in 340 um. Metal2 and Metal4 (0.48 um pitch) give 1,416
        places at every track and 708 at every second track (85%). Pins that
        do not fit spread into the 30 um north margins
    * - bank pins
-     - 168 + 2W pins, 680 at W = 256, need 163 um of the bank's south edge
-       at every track of Metal2 and Metal4, or 326 um at every second track,
-       within the 515 um strip
+     - 169 + 2W pins, 425 at W = 128, need 102 um of the bank's south edge
+       at every track of Metal2 and Metal4, or 204 um at every second track,
+       within the 503 um strip. They are spread over x = 10 to 499 um
    * - static IR drop
      - 1.5% of the supply in each bank and 1.5% in the top, so their sum
        stays within 3% on each rail (18 mV each at 1.2 V)
@@ -708,21 +842,21 @@ plain channel is needed.
      - nets
    * - two line buses, data and control (valid, last, txn, victim, err)
      - 2W + 16
-   * - two queue heads to the ordering point (valid, write, line) and their
-       issue strobes
-     - 60
+   * - the two oldest requests of each pair to the ordering point (valid,
+       write, line)
+     - 2 x 2 x 28 = 112
    * - ops to two banks
      - 2 x 39 = 78
    * - answers from two banks
      - 2 x 60 = 120
-   * - ``ready``, ``init_done`` and ``in_free`` of two banks
-     - 6
+   * - ``ready``, ``line_ready``, ``init_done`` and ``in_free`` of two banks
+     - 8
    * - ECC events of two banks
      - 2 x 29 = 58
    * - way enables and injection
      - 11
    * - total
-     - 2W + 349
+     - 2W + 403
 
 .. list-table:: Bank placement
    :header-rows: 1
@@ -750,13 +884,32 @@ plain channel is needed.
      - (1670, 30)
 
 Inside a bank in R0, six macros (the two 64x64 and the four 256x64) stand in a
-column along the inner (east) edge, in R0 with their pins facing south, each
-over a 40 um corridor of logic that holds its pin registers. The tag macros
-sit at the column's south end, and the 256x32 sits in the northwest corner
-over its own corridor. The logic fills the west strip. The bank's pins, the
-W-bit links and ``clk_core`` among them, sit on the south edge at its west end,
-where the band meets the cluster's edge. The mirrored copies all face the band
-at the outer ends of the die.
+column along the inner (east) edge. The two tag macros sit at the column's
+south end and face each other across one 80 um corridor: ``u_tag0`` is placed
+in MX at the core's south edge with its pins north, and ``u_tag1`` above the
+corridor in R0 with its pins south. The four data macros stand above them in
+R0 with their pins south, each over a 40 um corridor of logic that holds its
+pin registers, and the 256x32 sits in the northwest corner over its own
+corridor. The logic fills the west strip. The bank's pins, the W-bit links and
+``clk_core`` among them, sit on the south edge at its west end, where the band
+meets the cluster's edge. The mirrored copies all face the band at the outer
+ends of the die.
+
+The first plan had every column macro in R0 over its own corridor. That left
+the compare logic of the four ways split between two corridors, with 141 nets
+across ``u_tag0`` on TopMetal1, and global routing overflowed by 1,294 tracks
+over and between the tag macros. With the tag macros facing, the overflow was
+283 tracks (runs ``bank-p10-pin-registers`` and ``bank-p11-facing-pins``), and
+the wire and the placed timing improved as well (``bank-p5-facing-tags``).
+The registers at the SRAM pins are fixed in front of their macros before
+global placement, and the inbound line registers, which also feed the
+check-bit encoders, sit beside their corridor's mouth in the west strip (run
+``bank-p19-anchors``).
+
+The bank is closed at sign-off in run ``bank-p21``. It was placed at 60.0% of
+the area outside the macros and routed with no router marker. Sign-off gives
++0.384 ns of setup and +0.021 ns of hold slack over both modes and all
+corners, with 0.11 ns of clock skew, and its DRC and LVS pass.
 
 The cluster 0 pins are on the west edge of the band and the cluster 1 pins on
 the east edge. Each cluster port and its crossbar half sit at the outer end of
@@ -764,9 +917,22 @@ the band, between the cluster's pins and its two banks' pins, so a cluster's
 own reads and writes never cross to the centre. Only the line buses, the
 requests and the banks' ops and answers cross the cut. The ordering point and
 the fetch queue sit at the centre, so the kill path from each bank is about
-1.5 mm of wire. The AXI4 pins are on the north end of the spine, with the AR
-register, the fill and victim buffers and the rest of the memory interface
+1.5 mm of wire. The AXI4 pins are on the north end of the spine, with the
+AXI4 slice, the fill and victim buffers and the rest of the memory interface
 below them. The APB3 pins and the registers are on its south end.
+
+The top does not route yet. At the planned W = 256, global routing of the
+first placement asked for 104% of the band's and spine's capacity (Metal2
+138%, Metal3 134%), with about 2,100 nets leaving each band end. The bank
+links and the line buses carry about 1,500 of the long nets at W = 256, so W
+was halved to 128, which the sizing range and the latency limit both allow.
+That took 100 to 200 nets off the cuts outside the cluster ports, but the
+ports' own wiring (four write-line buffers, the line assembly and the read
+data register on 256-bit buses) and the ordering point fill the band and the
+spine. In run ``top-p16``, with the banks' own views, placement meets timing,
+and global routing still overflows by 238,405 tracks at 80.8% demand, mostly
+inside both cluster ports and in the spine south of the crossing. The band's
+cuts carry 82% to 156% of their usable tracks.
 
 Banks route on Metal1 to TopMetal1, with their grid on Metal5 and TopMetal1 and
 their supply pins on TopMetal1. Metal5 straps cross the SRAM supply pins, which
@@ -800,13 +966,15 @@ Clocks
      - 10 ns input and output delay, on ``pclk``
 
 The only crossings between ``clk_core`` and ``pclk`` are the APB request and
-acknowledge through two-flop synchronizers, the synchronized ``rst_core_n`` seen
-by the APB half, and the holding flops of address, write data, read data and
-the error flag. The core half answers an access during the sweep with the
-error flag, and the APB half answers one during the core reset from the
-synchronized ``rst_core_n``. The holding flops are stable for at least two synchronizer cycles before they
-are used, so their paths carry a data-path-only maximum delay of one
-``clk_core`` period instead of a false path.
+acknowledge through two-flop synchronizers, the core-ready flag seen by the
+APB half through a third, and the holding flops of the write flag, register
+index, write data and read data. The core-ready flag is low while the core
+domain is in reset or sweeping its tags, and the APB half answers an access
+with the error flag from its synchronized copy. The core half ignores a
+request while it is not ready. The holding flops are stable for at least two
+synchronizer cycles before they are used, so the paths between the clocks
+carry a maximum delay of one ``clk_core`` period, measured without clock
+latency, instead of a false path.
 
 The clock pin is on the south edge at the southwest corner, beside the chip's
 clock pad. A trunk runs north in the west margin to the band and east along
@@ -825,7 +993,8 @@ are delayed to the banks' internal latency, taken from their timing views.
      - 1.1
    * - H-tree, 1,500 um to each band end
      - 0.7
-   * - inside a bank
+   * - inside a bank (run ``bank-p21``: 0.89 to 1.18 ns at the slow corner,
+       0.11 ns of skew)
      - 1.8
    * - insertion, against at most 5.1
      - 3.6
@@ -833,7 +1002,8 @@ are delayed to the banks' internal latency, taken from their timing views.
      - 0.8
 
 The flat budget is measured over both levels by the project's own flat timing
-script.
+script. The top's tree has not been built yet, so only the bank's part is
+measured.
 
 Modes and scan
 --------------
@@ -852,9 +1022,9 @@ Resets
 ------
 
 Each level synchronizes ``rst_core_n`` itself, so a bank is a complete block at
-its own level. The APB slave synchronizes ``rst_apb_n`` and sees ``rst_core_n``
-through a further synchronizer. The reset synchronizers are bypassed by
-``scan_mode``.
+its own level. The APB slave synchronizes ``rst_apb_n`` and sees the core-ready
+flag, which ``rst_core_n`` clears, through a further synchronizer. The reset
+synchronizers are bypassed by ``scan_mode``.
 
 After ``rst_core_n`` ends, each bank sweeps its 64 sets to I, one set a cycle
 with both tag macros written whole, and raises ``init_done``. The top returns
@@ -865,8 +1035,8 @@ is a four-phase request and acknowledge, both low in reset. A reset of
 the cache and its registers intact.
 
 The minimum lengths in the interface document follow from the slowest clock
-that each reset must clear. ``rst_core_n`` must be seen by the APB half through
-its synchronizer, which takes up to 3 ``pclk`` cycles (60 ns), and by the
+that each reset must clear. The core-ready flag that ``rst_core_n`` clears
+must be seen by the APB half through its synchronizer, which takes up to 3 ``pclk`` cycles (60 ns), and by the
 memory controller's port at 75 MHz. ``rst_apb_n`` must outlast the core half's
 view of the falling request, up to 4 ``clk_core`` cycles (27 ns), plus the
 2-cycle release of its own synchronizer. Both minimums are 100 ns, which
@@ -875,71 +1045,267 @@ covers each with margin.
 Outline
 -------
 
-The outline is fixed at RTL freeze and is the floorplan above: a die of
-3000 x 2280 um with banks of 1300 x 870 um, a band of 480 um and a spine of
-340 um. It is confirmed from trial synthesis of both levels, which must show
-the bank's cells at 62% of its free area and the top's cells within the band
-and spine. The trial figures are entered here from the trial synthesis
-record.
+The outline is the floorplan above: a die of 3000 x 2280 um with banks of
+1300 x 870 um, a band of 480 um and a spine of 340 um. It was to be confirmed
+from trial synthesis of both levels, with the bank's cells at 62% of its free
+area and the top's cells within the band and spine. Both levels came out far
+from the plan's cell counts, in opposite directions. The bank has fewer but
+larger cells, because more than a third of them are flops, so it still fits its outline
+at about the planned utilization. The top's own logic is twice the plan and
+fills the band and spine beyond 62%.
 
 .. list-table:: Outline check
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 44
 
    * - item
      - plan
-     - trial synthesis
-   * - bank cells
+     - built (run)
+   * - bank cells at synthesis
      - 23,000
-     - not yet run
+     - 9,733, 3,648 of them flops, W = 128 (``bank-s2``)
    * - bank cell area
      - 0.377 mm2 (62%)
-     - not yet run
-   * - top cells
+     - 0.244 mm2 at synthesis. Placed at 60.0% of the area outside the
+       macros, 63.4% after routing (``bank-p21``)
+   * - top cells at synthesis, banks excluded
      - 31,000
-     - not yet run
+     - 61,710, 11,755 of them flops (``top-p16``). 60,768 before the top's
+       unit interfaces were registered (``top-s2``)
+   * - top cell area in the band and spine
+     - about 25%
+     - 67.6% placed, against 62% (``top-p16``)
    * - SRAM macros
      - 28
-     - not yet run
+     - 28
+
+The transfer width could not bring the counts nearer the plan. Synthesized
+flat, the block has 100,582 cells at W = 128 and 102,448 at W = 256, a change
+of under 2%, because W sets only the link, line bus and beat registers, while
+the 256-bit line registers of the ports and buffers stay. The outline stays at
+3000 x 2280 um with banks of 1300 x 870 um. The 7 mm2 bound would allow the
+band to grow by only about 50 um, so the top's routing must be closed with
+less wiring in the cluster ports and the ordering point.
 
 Model check
 -----------
 
-Coherence and the ordering rules are the block's main job, so the protocol is
-model-checked in Murphi before the RTL is written. Two models run with
-``make model``, outside CI, each within five minutes.
+Coherence and the ordering rules are the block's main job, so the protocol was
+model-checked in Murphi before the RTL was written. Two models run with
+``make model``, outside CI. They are generated with rumur, compiled with
+``-O2 -mcx16`` and run on 4 threads, and each finishes within a minute. Both
+pass with the fixes below. Each fix is a constant at the top of its model, so
+setting it to false shows its counterexample again.
 
-The message model covers the protocol of this document at the smallest size
-at which requests collide. It has two clusters, one snoop pair with one set of
-one way in each bank, three line addresses in that set, four requests in all,
-a queue of two requests for each cluster, two transactions in flight, a fetch
-queue of one entry, one fill buffer, one victim buffer, three ops in flight in
-each bank, an outbound queue of two lines, and memory on AXI4 with its write
-response. A message that a state does not expect is an error. It checks that
-at most one bank owns a line, that every read returns the last write in issue
-order, that each cluster's order within a pair holds, and that no state is
-dead.
+Message model
+~~~~~~~~~~~~~
 
-The pipeline model covers one bank and the ordering point's issue to it,
-cycle by cycle at W = 256, with every table of the Bank units and pipeline
-section, six sets, the two-entry skid buffer, the tag-write hold, the
-two-cycle ``ready`` loop, an outbound queue of three lines and the ordering
-point's set rules, and no other stall or bypass. Tag contents are not kept,
-so each op's compare result is chosen freely in bank cycle 2. It checks that no op is lost or
-duplicated, that answers come in op order, that the tag port and the
-outbound queue never overflow, that no op reads a set whose tag write is
-pending, and that the pipeline never stops for good.
+``model/l2c_protocol.m`` has the two banks of snoop pair 0 (bank 0 for cluster
+0, bank 2 for cluster 1), one set with one way in each bank and three lines of
+that set. The clusters send five reads and full-line writes in all, through a
+queue of two requests each. The ordering point has two in-flight entries with
+the line and set compare and the victim-buffer line compare. The model also
+has a fetch queue of one entry with its kill, one fill buffer, one victim
+buffer, an op queue of three, an outbound queue of two lines and an inbound
+register in each bank, and memory with separate AR, R, AW, W and B steps.
 
-The message model leaves out the other pair, ECC, memory error responses,
-way enables, the APB registers, resets, credits and the link beats (a line
-moves in one step). The pipeline model leaves out the peer bank (its answer is
-taken to come no later than this bank's), the inbound link, pseudo-LRU, ECC,
-way enables and W below 256.
+A message that a state does not expect is an error: an answer for a free
+transaction, a second answer from one bank, a line that nobody waits for, a
+fill op without its line, or read data for a transaction without a fetch. The
+invariants are:
+
+* at most one bank holds a line in M or O
+* a line in M or E has no other valid copy
+* a line sits in at most one way of a bank
+* every copy of a line with no transaction in flight holds the last write
+* memory holds the last write of a line that has no owner and no victim in
+  flight
+
+Every read is checked on delivery against the last write issued before it.
+
+The model leaves out the second pair and the order between pairs (which is
+free), ECC, memory error responses, way enables, the APB registers, resets,
+credits and the link beats (a line moves in one step). Victim choice takes an
+I way first and otherwise any way, which covers every pseudo-LRU order.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/l2c_pipeline.m`` has one bank and the ordering point's issue to it,
+clock edge by clock edge at W = 256. It has the issue register, the registered
+``ready`` and the top's registered copy of it, the two-entry skid buffer, the
+input register, bank cycles 1 to 4, the tag port, an outbound queue of three
+lines that drains whenever ``out_ready`` allows, and the in-flight table for six
+sets. Tag contents are not kept, so each op's compare result is chosen freely
+in bank cycle 2. A state change writes its tag at the edge that starts its
+bank cycle 4 and holds the op then in the input register.
+
+It checks that no op is lost or overwritten in the skid buffer, that the tag
+port is never taken twice at one edge, that no op reads the tags of a set
+while a tag write of that set is in the pipeline, that the outbound queue never
+overflows, that answers arrive only for sets with a transaction, and that the
+bank can always drain. The data port cannot collide, because holds happen only
+before bank cycle 0 and each later stage holds one op.
+
+The model leaves out the peer bank (its answer is taken to come no later than
+this bank's), the inbound link, pseudo-LRU, ECC, way enables and the issue
+spacing for W below 256. It has the first plan's timing, in which a state
+change writes its tag one cycle earlier than the built bank and the held op
+waits in the input register. The model has not been run again for the built
+timing. It checks the ``ready`` rules in the form given below, which the RTL
+implements with a wider margin (see Bank units and pipeline).
+
+Both models check deadlock, and a liveness property that from every state the
+block can reach an idle state with every request done. Their covers are all
+hit: interventions, a peer line dropped after an own hit, a fetch queued late
+with the queue full, a killed fetch waiting for its data, a request waiting
+for a write response, two transactions in flight, a held input register with
+the skid buffer in use, a full outbound queue and back-to-back state changes.
+
+.. list-table:: Model runs
+   :header-rows: 1
+   :widths: 16 36 16 12 10 10
+
+   * - model
+     - configuration
+     - result
+     - states
+     - rules fired
+     - time
+   * - message
+     - as committed
+     - pass
+     - 935,674
+     - 3,289,100
+     - 39 s
+   * - message
+     - two ways a set
+     - pass
+     - 788,302
+     - 2,579,948
+     - 32 s
+   * - message
+     - four requests, two fetch entries, two victim buffers
+     - pass
+     - 110,630
+     - 370,631
+     - 4 s
+   * - message
+     - ``VICTIM_HOLD`` false
+     - data error
+     - 85,841
+     - 266,757
+     - 1 s
+   * - message
+     - ``WRITE_HIT_HOLD`` false
+     - lost write
+     - 29,213
+     - 91,277
+     - 0.3 s
+   * - pipeline
+     - as committed
+     - pass
+     - 180,594
+     - 1,113,463
+     - 28 s
+   * - pipeline
+     - ``EARLY_READY`` false (``ready`` falls with the hold)
+     - skid overflow
+     - 129,559
+     - 467,618
+     - 2 s
+   * - pipeline
+     - ``ready`` held low while the skid buffer holds an op, not early
+     - skid overflow
+     - 130,910
+     - 526,138
+     - 2 s
+   * - pipeline
+     - ``COUNT_IN_FLIGHT`` false (accepted ops only)
+     - outbound overflow
+     - 1,405,848
+     - 6,041,871
+     - 22 s
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-This list is filled from the model runs before this specification lands.
-Each counterexample becomes a testbench case.
+The testbench cases that cover the findings below are named in the
+Tapaculo-L2C design review. The write hit released early has no directed
+case yet.
 
-* No model run has been recorded yet.
+Dirty victim in the outbound queue (``VICTIM_HOLD``). With the first plan's set
+rule alone, lines A, X and Y of one set show it. Cluster 0 reads A, which
+fills bank 0 as E. Cluster 0 writes X, which drops A as a clean victim and
+fills X as M. Cluster 0 writes Y, whose lookup reads X as a dirty victim into
+the outbound queue, where no victim buffer has taken it yet. The ``FILL`` of Y
+writes the tag and releases the set. Cluster 1 then reads X, which no victim
+buffer holds, so the read issues, both banks miss, and memory returns the old
+X. The check fails with a read of other data than the last write. At the
+ports the case needs every victim buffer waiting for its write response. The
+set is now held until the victim line is in a victim buffer, whose line
+compare then holds the line until its write response (Serialization).
+
+Write hit released early (``WRITE_HIT_HOLD``). The first plan released the set
+of every own hit when both answers were in, but a write hit still has a
+``FILL`` to come. Cluster 0 reads A, which fills bank 0 as E. Cluster 0 writes
+A, which hits, and the set is released. Cluster 0 writes B, whose lookup runs
+before the ``FILL`` of A, still sees A in E and chooses its way as a clean
+victim. The ``FILL`` of B writes B in M into that way, and then the ``FILL`` of
+A writes A over it. B's data is lost, and memory holds its old value. A write
+hit now holds its set, as a miss does, until its ``FILL``.
+
+Skid overflow with ``ready`` falling with the hold (``EARLY_READY``). Three
+``SNOOP_INVAL`` ops that find valid lines reach bank 0 in consecutive cycles,
+then a fourth that finds I and three lookups. The three tag writes hold the
+fourth op for three cycles, and the three lookups all arrive before the top
+sees ``ready`` low, so the third finds both skid entries full. Keeping
+``ready`` low while the skid buffer holds an op gives the same trace. The
+model's fix drops ``ready`` also in the cycle after bank cycle 2 sees a state
+change, one cycle ahead of the hold, and keeps it low while the skid buffer
+holds an op. With that, two entries are enough. The RTL goes further and
+assumes a hold for every snoop in bank cycles 0 to 2.
+
+Outbound overflow counting accepted ops only (``COUNT_IN_FLIGHT``). A rule that
+drops ``ready`` only when the free outbound entries could not take a line from
+every accepted op lets the ops already admitted behind a falling ``ready``
+overflow the queue. With three entries and ``out_ready`` low, four lookups on
+consecutive cycles that each make a line (three read hits and a write miss
+with a dirty victim) overflow it, and with four entries one more op is
+needed. The model's fix keeps room for the op on the port, the two that the
+last two ``ready`` cycles admitted and the one that the next would admit. The
+RTL reserves an entry for every granted ``line_ready`` cycle, and
+``OUT_DEPTH`` allows for it.
+
+Deadlock across a pair with a single ``ready``. Neither model contains it,
+because the pipeline model has no peer bank and no inbound link, and the
+message model never holds a ``FILL`` behind the outbound queue. Its writer
+found the wait at the models' boundary. Bank 0's outbound queue is full of
+interventions for bank 2's inbound register, and bank 2's of interventions for
+bank 0's. An inbound register is freed only by a ``FILL``, and each ``FILL``
+waits for its bank's ``ready``, which the full outbound queue holds low. The
+bank now has ``line_ready`` beside
+``ready``, and a ``FILL`` or ``SNOOP_INVAL`` needs only ``ready``, so a full
+outbound queue never blocks the op that frees an inbound register.
+
+The models' writer also settled these points, which the first plan left open:
+
+* An own hit in S can meet a peer in O, and both banks send a line. The
+  ordering point routes a peer's line only when both answers are in. It drops
+  the line after an own hit, and after an own miss sends it to the cluster
+  port and the own inbound register.
+* A transaction keeps its in-flight entry, and so its line compare, until its
+  read data is delivered, its ``FILL`` is done, every line it caused has left
+  the outbound queues and its victim line is in a victim buffer. No
+  transaction index is reused while a line tagged with it is queued.
+* A killed fetch whose AR has gone keeps its entry and ARID until its R beat
+  arrives, and its data is dropped. A killed entry matches no later
+  transaction.
+* Fill buffer data goes to the cluster and the own bank only when both
+  answers show no own hit and no M or O answer. A kill frees the fill buffer.
+* Write data can move into the own bank's inbound register any time after
+  issue, and the ``FILL`` is sent after both answers.
+* The top registers each answer, and the in-flight table changes at the edge
+  after bank cycle 3, which is the earliest release the boundary allows.
+* An op may make a line while it is a lookup or ``SNOOP_READ`` whose compare
+  result is not yet known. After bank cycle 2 its result counts.

@@ -31,6 +31,40 @@ sdc = ["constraints/l2c_top.sdc"]
 name = "shift"
 sdc = ["constraints/l2c_top_shift.sdc"]
 
+# scan ports meet the tester or the chip's test logic, with 40% of the period outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.666]
+output_ns = [0.0, 2.666]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# clocks and resets come from the chip's buffers
+[[timing.port]]
+name = "clk_core"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pclk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+# scan shift keeps 40% of the shift period outside on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
