@@ -1,0 +1,60 @@
+# Tapaculo-L2C
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export NUM_CORES ?= 8
+PYTHON ?= python3
+
+include tools/tools.mk
+include tools/sky130.mk
+include model/model.mk
+include scripts/checks.mk
+
+BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank
+TOP = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_top
+
+.PHONY: all test bench kit-maps flow flow-bank flow-top early check-floorplan eqcheck signoff clean
+
+all: flow
+
+# quick checks of the sources
+test: kit-maps bench four-state-bank four-state-top
+
+# generated wrappers equal a fresh generation from the installed kits
+kit-maps:
+	$(PYTHON) scripts/gen_kit_maps.py --check
+
+# every testbench run in Verilator and in the four-state simulator
+bench:
+	$(PYTHON) scripts/run_bench.py --sim "$(SIM) --threads 1"
+
+# layout of each level as far as it goes, the bank first; the top is placed, as it does not route yet
+flow: flow-bank flow-top
+
+flow-bank:
+	$(BANK) l2c_bank-final
+	$(BANK) l2c_bank-placed l2c_bank-views
+
+flow-top: flow-bank
+	$(TOP) l2c_top-placed
+
+# early sign-off on each placed layout
+early:
+	$(BANK) l2c_bank-early
+	$(TOP) l2c_top-early
+
+# floorplan and scan targets
+check-floorplan:
+	$(BANK) l2c_bank-check
+	$(TOP) l2c_top-check
+
+# equivalence of the sky130 reference netlists with the RTL
+eqcheck: sky130-synth sky130-equiv
+
+# whole sign-off of every level, the bank first
+signoff: flow
+	signoff run signoff/l2c_bank.toml -j 8
+	signoff run signoff/l2c_top.toml -j 8
+	$(MAKE) scan-shift-bank four-state-bank four-state-top
+
+clean:
+	rm -rf build/l2c_bank build/l2c_top build/sky130 build/model build/bench

@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+# Testbench runs
+
+import argparse
+import json
+import os
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SRAM_MODELS = [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+]
+
+# The clock gate is a kit cell whose kit model uses a primitive that the Verilator build
+# cannot take, so a behavioural model with the same pins is written at run time.
+CLOCK_GATE_MODEL = """module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+  reg enable_latch;
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latch = GATE | SCE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+"""
+
+
+def file_list(design, out):
+    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+    gate = out / "sg13g2_slgcp_1.v"
+    gate.write_text(CLOCK_GATE_MODEL)
+    names = [str(gate)] + [str(sram / name) for name in SRAM_MODELS]
+    names += [str(ROOT / name) for name in design["files"]]
+    names += [str(ROOT / name) for name in design["bench"]["files"]]
+    listing = out / "files.f"
+    listing.write_text("\n".join(names) + "\n")
+    return listing
+
+
+def run(command, log, cwd=ROOT):
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode, time.time() - start
+
+
+def verdict(log):
+    lines = [line.strip() for line in Path(log).read_text(errors="replace").splitlines() if line.strip()]
+    bench = [line for line in lines if line.startswith("BENCH ")]
+    if not bench:
+        return "no BENCH line"
+    if any(line.startswith("BENCH FAIL") for line in bench):
+        return bench[-1]
+    if bench[-1] != "BENCH PASS":
+        return bench[-1]
+    return "PASS"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="designs/l2c_top.json")
+    parser.add_argument("--out", default="build/bench")
+    parser.add_argument("--sim", default="", help="four-state simulator command, reading -f FILES")
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+
+    design = json.loads((ROOT / args.design).read_text())
+    period = design["clocks"][0]["period_ns"]
+    out = ROOT / args.out
+    out.mkdir(parents=True, exist_ok=True)
+    listing = file_list(design, out)
+    passed = 0
+    failed = 0
+    unlisted = 0
+    pending = set()
+    pending_file = ROOT / "tb/pending"
+    if pending_file.exists():
+        for line in pending_file.read_text().splitlines():
+            if line.strip():
+                pending.add(line.split()[0].split(":")[-1])
+
+    # build in Verilator
+    print(f"bench: building {design['bench']['top']} in Verilator", flush=True)
+    build = out / "verilator"
+    command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-ZERODLY", "-Wno-MODDUP", "-DFUNCTIONAL", "--timescale", "1ns/1ps",
+               "--top-module", design["bench"]["top"], "--Mdir", str(build), "-f", str(listing), "-o", "bench"]
+    code, seconds = run(command, out / "verilator_build.log")
+    print(f"bench: build exit {code} in {seconds:.0f} s", flush=True)
+    if code != 0:
+        print("bench: build failed, see", out / "verilator_build.log")
+        print("0 passed, 1 failed")
+        return 1
+
+    # run every plusargs entry
+    runs = design["bench"]["plusargs"]
+    for plusargs in runs:
+        name = plusargs.replace("+", "").replace(" ", ",")
+        log = out / f"verilator.{name}.log"
+        code, seconds = run([str(build / "bench")] + plusargs.split() + [f"+period_ns={period}"], log)
+        result = verdict(log) if code == 0 else f"exit {code}"
+        listed = name in pending
+        if result == "PASS":
+            passed += 1
+        else:
+            failed += 1
+            unlisted += 0 if listed else 1
+        note = " (listed in tb/pending)" if listed and result != "PASS" else ""
+        print(f"bench: verilator {name}: {result} in {seconds:.1f} s{note}", flush=True)
+
+    # the same runs in the four-state simulator
+    if args.sim:
+        for plusargs in runs:
+            name = plusargs.replace("+", "").replace(" ", ",")
+            log = out / f"four_state.{name}.log"
+            command = shlex.split(args.sim) + ["-f", str(listing), "--top", design["bench"]["top"],
+                                               "-DFUNCTIONAL", "--timescale", "1ns/1ps"]
+            command += plusargs.split() + [f"+period_ns={period}"]
+            code, seconds = run(command, log)
+            result = verdict(log) if code == 0 else f"exit {code}, {verdict(log)}"
+            if result == "PASS":
+                passed += 1
+            else:
+                failed += 1
+                unlisted += 0 if name in pending else 1
+            note = " (listed in tb/pending)" if name in pending and result != "PASS" else ""
+            print(f"bench: four-state {name}: {result} in {seconds:.1f} s{note}", flush=True)
+
+    print(f"bench: {failed - unlisted} failing runs are listed in tb/pending, {unlisted} are not")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if unlisted == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
