@@ -35,6 +35,7 @@ flow-bank:
 	$(BANK) l2c_bank-placed l2c_bank-views
 
 flow-top: flow-bank
+	$(TOP) l2c_top-place
 	$(TOP) l2c_top-placed
 
 # early sign-off on each placed layout
