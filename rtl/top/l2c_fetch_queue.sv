@@ -78,7 +78,7 @@ module l2c_fetch_queue
   // kill compare and issue
   logic [ENTRIES-1:0] kill_now;
   logic [ENTRIES-1:0] answer_now;
-  logic [ENTRIES-1:0] issue_go;
+  logic [ENTRIES-1:0] ready_entries;
   logic [1:0] credits_q;
   logic push;
   logic [2:0] ar_turn_q;
@@ -137,18 +137,18 @@ module l2c_fetch_queue
     end
   end
 
-  // send a fetch once its first answer is in, unless that answer kills it
+  // Send a fetch in the cycle after its first answer. The pick and the address come from
+  // the entry states alone, and the kill compare of this cycle gates only the push.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      issue_go[e] = ((state_q[e] == FETCH_READY) | ((state_q[e] == FETCH_WAIT) & answer_now[e])) & ~kill_now[e];
+      ready_entries[e] = state_q[e] == FETCH_READY;
     end
   end
 
-  // Pick one-hot, so that the address is an AND-OR of the entries on the kill path.
   always_comb begin
     logic [7:0] rotated;
     logic [7:0] first;
-    rotated = 8'({issue_go, issue_go} >> ar_turn_q);
+    rotated = 8'({ready_entries, ready_entries} >> ar_turn_q);
     first = rotated & (~rotated + 8'd1);
     ar_grant = 8'({first, first} >> (4'd8 - 4'(ar_turn_q)));
     ar_pick = '0;
@@ -161,7 +161,7 @@ module l2c_fetch_queue
     end
   end
 
-  assign push = (credits_q != 2'd0) & (|issue_go);
+  assign push = (credits_q != 2'd0) & (|(ar_grant & ~kill_now));
 
   // A line reported into a buffer is dropped when its fetch was killed.
   assign report_drop = killed_q[report_id] | kill_now[report_id];
@@ -295,6 +295,8 @@ module l2c_fetch_queue
   assign free_count = free_count_q;
 
   // Show each waiting line under its txn, so that the ordering point needs no compare.
+  // A buffer freed in this cycle still shows for one more, which no txn can use: a kill
+  // comes with an answer that takes the txn out of the memory class first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       present_q <= '0;
@@ -305,7 +307,7 @@ module l2c_fetch_queue
       error_q <= '0;
       buffer_q <= '0;
       for (int f = 0; f < 4; f++) begin
-        if (buffer_valid_q[f] & buffer_valid_d[f]) begin
+        if (buffer_valid_q[f]) begin
           present_q[buffer_txn_q[f]] <= 1'b1;
           error_q[buffer_txn_q[f]] <= buffer_err_q[f];
           buffer_q[buffer_txn_q[f]] <= 2'(f);
@@ -331,6 +333,8 @@ module l2c_fetch_queue
       push_q <= push;
       if (push) begin
         ar_turn_q <= ar_pick + 3'd1;
+      end
+      if (|ready_entries) begin
         push_line_q <= ar_line;
         push_id_q <= ar_pick;
       end

@@ -125,7 +125,8 @@ module l2c_order_point
   logic [3:0] order_skip;
   logic [3:0] order_grant;
   logic [3:0] order_pop;
-  logic [3:0][3:0] order_head;
+  logic [3:0][ENTRIES-1:0] order_head_onehot;
+  logic [3:0][ENTRIES-1:0] inbound_grant_onehot;
   logic [ENTRIES-1:0] in_order_q;
   logic [3:0] fill_go;
   logic [3:0][2:0] fill_state;
@@ -260,19 +261,39 @@ module l2c_order_point
     logic [ORDER_BITS:0] order_count_q;
     logic order_push;
     logic [3:0] head;
-    logic order_valid;
     logic [ENTRIES-1:0] requests;
+    logic [ORDER_BITS:0] order_kept;
+    logic [3:0] head_d;
+    logic [3:0] head_q;
+    logic [ENTRIES-1:0] head_onehot_q;
+    logic [3:0] pick;
 
     // only snoops of this bank's cluster, not the peer bank's own hits
     assign order_push = ans_valid[PEER] & ans_data[PEER] & (cluster_q[ans_txn[PEER]] == 1'(b / 2));
-    assign head = order_txn_q[order_read_q];
-    assign order_valid = order_count_q != '0;
+    assign head = head_q;
 
     // a dropped line needs no register, so its entry leaves the order at once
-    assign order_skip[b] = order_valid & class_hit[head];
-    assign order_grant[b] = order_valid & class_intervention[head] & inbound_idle[b];
+    assign order_skip[b] = |(head_onehot_q & class_hit);
+    assign order_grant[b] = (|(head_onehot_q & class_intervention)) & inbound_idle[b];
     assign order_pop[b] = order_skip[b] | order_grant[b];
-    assign order_head[b] = head;
+    assign order_head_onehot[b] = head_onehot_q;
+
+    // Keep the head in a register of its own and one-hot, so that the grant needs no lookup.
+    assign order_kept = order_count_q - (ORDER_BITS + 1)'(order_pop[b]);
+    assign head_d = (order_kept == '0) ? ans_txn[PEER] : order_txn_q[order_read_q + ORDER_BITS'(order_pop[b])];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_q <= '0;
+        head_onehot_q <= '0;
+      end else begin
+        head_q <= head_d;
+        head_onehot_q <= '0;
+        if ((order_kept != '0) | order_push) begin
+          head_onehot_q[head_d] <= 1'b1;
+        end
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -302,8 +323,18 @@ module l2c_order_point
       end
     end
 
+    assign pick = rotate_pick(requests, inbound_turn_q[b]);
     assign inbound_grant[b] = order_grant[b] | (inbound_idle[b] & (|requests));
-    assign inbound_grant_txn[b] = order_grant[b] ? head : rotate_pick(requests, inbound_turn_q[b]);
+    assign inbound_grant_txn[b] = order_grant[b] ? head : pick;
+
+    always_comb begin
+      inbound_grant_onehot[b] = '0;
+      if (order_grant[b]) begin
+        inbound_grant_onehot[b] = head_onehot_q;
+      end else if (inbound_idle[b] & (|requests)) begin
+        inbound_grant_onehot[b][pick] = 1'b1;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -365,7 +396,7 @@ module l2c_order_point
       cmd_txn_q <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        cmd_valid_q[b] <= inbound_grant[b] & write_q[inbound_grant_txn[b]];
+        cmd_valid_q[b] <= |(inbound_grant_onehot[b] & write_q);
         cmd_txn_q[b] <= inbound_grant_txn[b];
       end
     end
@@ -714,10 +745,10 @@ module l2c_order_point
     assign intervention_side = cluster_q[e];
     assign intervention_here = intervention_done[intervention_side] & (intervention_txn[intervention_side] == 4'(e));
     assign victim_here = (victim_done[0] & (victim_txn[0] == 4'(e))) | (victim_done[1] & (victim_txn[1] == 4'(e)));
-    assign granted = inbound_grant[own_bank[e]] & (inbound_grant_txn[own_bank[e]] == 4'(e));
+    assign granted = inbound_grant_onehot[own_bank[e]][e];
     assign fill_sent = fill_cmd_take[cluster_q[e]] & (fill_cmd_next_txn[cluster_q[e]] == 4'(e));
     assign ordered = peer_answer & ans_data[peer_bank[e]];
-    assign unordered = order_pop[own_bank[e]] & (order_head[own_bank[e]] == 4'(e));
+    assign unordered = order_pop[own_bank[e]] & order_head_onehot[own_bank[e]][e];
     assign fill_issue = fill_go[own_bank[e]] & (inbound_txn_q[own_bank[e]] == 4'(e));
     assign late_fetch = (fetch_slots[0] & (late_txn[0] == 4'(e))) | (fetch_slots[1] & (late_txn[1] == 4'(e)));
 

@@ -36,8 +36,11 @@ module l2c_request_queue (
   logic [26:0] line_q [ENTRIES];
   logic [1:0] buffer_q [ENTRIES];
 
-  // older_q[i][j] is set when entry i arrived before entry j
-  logic [ENTRIES-1:0][ENTRIES-1:0] older_q;
+  // order of the entries of each pair, oldest first, [pair][position]
+  logic [1:0][ENTRIES-1:0][2:0] order_q;
+  logic [1:0][3:0] count_q;
+  logic [1:0][ENTRIES-1:0][2:0] order_d;
+  logic [1:0][3:0] count_d;
 
   // registered heads of each pair, [pair][rank]
   logic [1:0][1:0] rank_valid_q;
@@ -50,12 +53,8 @@ module l2c_request_queue (
   logic [1:0][1:0][25:0] rank_line_d;
 
   logic [ENTRIES-1:0] pop_onehot;
-  logic [ENTRIES-1:0] free;
+  logic [2:0] push_slot;
   logic [ENTRIES-1:0] push_onehot;
-  logic [ENTRIES-1:0] valid_d;
-  logic [ENTRIES-1:0][ENTRIES-1:0] older_d;
-  logic [ENTRIES-1:0] write_d;
-  logic [26:0] line_d [ENTRIES];
 
   // take the request link straight into the input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,44 +91,22 @@ module l2c_request_queue (
   assign pop_buffer[1] = buffer_q[rank_slot_q[1][0]];
 
   // pick the lowest free entry for the input register
-  assign free = ~valid_q;
-
   always_comb begin
-    push_onehot = '0;
+    push_slot = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (free[i]) begin
-        push_onehot = '0;
-        push_onehot[i] = input_valid_q;
+      if (!valid_q[i]) begin
+        push_slot = 3'(i);
       end
     end
-  end
-
-  // next state of the entries
-  assign valid_d = (valid_q & ~pop_onehot) | push_onehot;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (push_onehot[i]) begin
-          older_d[i][j] = 1'b0;
-        end else if (push_onehot[j]) begin
-          older_d[i][j] = valid_q[i] & ~pop_onehot[i];
-        end else begin
-          older_d[i][j] = older_q[i][j];
-        end
-      end
-      write_d[i] = push_onehot[i] ? input_write_q : write_q[i];
-      line_d[i] = push_onehot[i] ? input_line_q : line_q[i];
-    end
+    push_onehot = '0;
+    push_onehot[push_slot] = input_valid_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
-      older_q <= '0;
     end else begin
-      valid_q <= valid_d;
-      older_q <= older_d;
+      valid_q <= (valid_q & ~pop_onehot) | push_onehot;
     end
   end
 
@@ -144,53 +121,35 @@ module l2c_request_queue (
     end
   end
 
-  // rank the entries of each pair after the coming edge
+  // Each pair keeps its entries in arrival order. A pop shifts the order down by one and
+  // a push joins at the end, so the next heads are a short choice.
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      logic [ENTRIES-1:0] member;
-      logic [ENTRIES-1:0] first;
-      logic [ENTRIES-1:0] rest;
-      logic [ENTRIES-1:0] second;
-
-      for (int i = 0; i < ENTRIES; i++) begin
-        member[i] = valid_d[i] & (line_d[i][0] == pair[0]);
-      end
-
-      for (int i = 0; i < ENTRIES; i++) begin
-        first[i] = member[i];
-        for (int j = 0; j < ENTRIES; j++) begin
-          if (member[j] & older_d[j][i]) begin
-            first[i] = 1'b0;
-          end
+      logic push_here;
+      logic [3:0] kept;
+      push_here = input_valid_q & (input_line_q[0] == pair[0]);
+      kept = count_q[pair] - 4'(pop[pair]);
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (pop[pair] & (k < ENTRIES - 1)) begin
+          order_d[pair][k] = order_q[pair][(k + 1) % ENTRIES];
+        end else begin
+          order_d[pair][k] = order_q[pair][k];
+        end
+        if (push_here & (kept == 4'(k))) begin
+          order_d[pair][k] = push_slot;
         end
       end
+      count_d[pair] = kept + 4'(push_here);
 
-      rest = member & ~first;
-
-      for (int i = 0; i < ENTRIES; i++) begin
-        second[i] = rest[i];
-        for (int j = 0; j < ENTRIES; j++) begin
-          if (rest[j] & older_d[j][i]) begin
-            second[i] = 1'b0;
-          end
-        end
-      end
-
-      rank_valid_d[pair][0] = |first;
-      rank_valid_d[pair][1] = |second;
-      rank_slot_d[pair] = '0;
-      rank_write_d[pair] = '0;
-      rank_line_d[pair] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (first[i]) begin
-          rank_slot_d[pair][0] = 3'(i);
-          rank_write_d[pair][0] = write_d[i];
-          rank_line_d[pair][0] = line_d[i][26:1];
-        end
-        if (second[i]) begin
-          rank_slot_d[pair][1] = 3'(i);
-          rank_write_d[pair][1] = write_d[i];
-          rank_line_d[pair][1] = line_d[i][26:1];
+      for (int rank = 0; rank < 2; rank++) begin
+        rank_valid_d[pair][rank] = count_d[pair] > 4'(rank);
+        rank_slot_d[pair][rank] = order_d[pair][rank];
+        if (push_here & (kept == 4'(rank))) begin
+          rank_write_d[pair][rank] = input_write_q;
+          rank_line_d[pair][rank] = input_line_q[26:1];
+        end else begin
+          rank_write_d[pair][rank] = write_q[order_d[pair][rank]];
+          rank_line_d[pair][rank] = line_q[order_d[pair][rank]][26:1];
         end
       end
     end
@@ -198,11 +157,15 @@ module l2c_request_queue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      order_q <= '0;
+      count_q <= '0;
       rank_valid_q <= '0;
       rank_slot_q <= '0;
       rank_write_q <= '0;
       rank_line_q <= '0;
     end else begin
+      order_q <= order_d;
+      count_q <= count_d;
       rank_valid_q <= rank_valid_d;
       rank_slot_q <= rank_slot_d;
       rank_write_q <= rank_write_d;
