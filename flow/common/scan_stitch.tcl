@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set band 30.0
+set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1}
 
 # The top's own chains follow the banks' on its scan ports.
 set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
@@ -10,7 +11,7 @@ set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST
 # collect the scan flops and their places
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+  if {[[$inst getMaster] getName] ni $scan_masters} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
@@ -32,7 +33,7 @@ foreach entry $flops {
   if {[llength $loads] != 1} continue
   set load [lindex $loads 0]
   set target [$load getInst]
-  if {[[$target getMaster] getName] ne "sg13g2_sdfrbp_1" || [[$load getMTerm] getName] ne "D"} continue
+  if {[[$target getMaster] getName] ni $scan_masters || [[$load getMTerm] getName] ne "D"} continue
   if {$target eq $inst || [dict exists $previous $target]} continue
   dict set next $inst $target
   dict set previous $target $inst

@@ -69,6 +69,8 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+# Flops without Q_N take the smaller scan flop without it.
+export SCAN_FLOP_Q = sg13g2_sdfrbpq_1
 
 # placement
 export PLACE_DENSITY = 0.70

@@ -75,6 +75,9 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_FIRST_CHAIN = 32
+# Flops without Q_N take the scan flop without it, which is 5.4 um2 smaller, because flops are
+# over half of the top's cell area.
+export SCAN_FLOP_Q = sg13g2_sdfrbpq_1
 
 # placement
 # The unit regions are made before the first placement, so that the pins follow them, and
