@@ -11,13 +11,13 @@ from pathlib import Path
 # Targets of each level. Lengths are in um.
 LEVELS = {
     "l2c_top": {
-        "die": (3000.0, 2280.0),
+        "die": (3040.0, 2300.0),
         "max_area_mm2": 7.0,
         "aspect": (1.2, 1.4),
         "max_start_utilization": 62.0,
         "partition_master": "l2c_bank",
         "partition_size": (1300.0, 870.0),
-        "edge_margin": 30.0,
+        "edge_margin": 20.0,
         # instance: quadrant, orientation, side of the die that its pins face
         "partitions": {
             "u_bank0": ("northwest", "R0"),
@@ -25,7 +25,7 @@ LEVELS = {
             "u_bank2": ("northeast", "MY"),
             "u_bank3": ("southeast", "R180"),
         },
-        "top_regions": {"band": 480.0, "spine": 340.0},
+        "top_regions": {"band": 520.0, "spine": 400.0},
         "max_channel": 40.0,
         # port pattern: die edge, span ("band", "spine" or "west_margin")
         "pin_sides": [

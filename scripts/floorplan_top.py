@@ -7,11 +7,11 @@ import sys
 from pathlib import Path
 
 # Die and partitions (um)
-DIE_WIDTH = 3000.0
-DIE_HEIGHT = 2280.0
+DIE_WIDTH = 3040.0
+DIE_HEIGHT = 2300.0
 BANK_WIDTH = 1300.0
 BANK_HEIGHT = 870.0
-EDGE_MARGIN = 30.0
+EDGE_MARGIN = 20.0
 BAND_HEIGHT = DIE_HEIGHT - 2 * (EDGE_MARGIN + BANK_HEIGHT)
 SPINE_WIDTH = DIE_WIDTH - 2 * (EDGE_MARGIN + BANK_WIDTH)
 
@@ -24,7 +24,7 @@ ROW_HEIGHT = 3.78
 CORE_X0 = 6 * SITE_WIDTH
 CORE_Y0 = ROW_HEIGHT
 CORE_X1 = DIE_WIDTH - 6 * SITE_WIDTH
-CORE_ROWS = 600
+CORE_ROWS = int((DIE_HEIGHT - 2 * CORE_Y0) / ROW_HEIGHT)
 CORE_Y1 = CORE_Y0 + CORE_ROWS * ROW_HEIGHT
 
 # Halo around a bank that stays free of top cells
@@ -47,7 +47,7 @@ PIN_INSET = 6.0
 
 # The clock pin sits on a track in the west margin, beside the chip's
 # clock pad
-CLOCK_PIN_X = 32 * SITE_WIDTH
+CLOCK_PIN_X = 20 * SITE_WIDTH
 
 # Units of the top and the site of each. A unit inside another unit takes
 # its own site and leaves the outer one. A module that is instantiated
