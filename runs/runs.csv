@@ -45,3 +45,4 @@ place,top-p13,2ed2d29,-1.016,-15.158,-0.689,236421,,1387383,75857,"top-p12 with 
 place,top-p14,2ed2d29,-1.157,-81.115,-0.687,235032,,1382194,75732,"top-p13 with repair_timing -setup called without the flow's margins; hold delay cells still added on setup paths; rejected"
 place,top-p15,2ed2d29,0.241,0.000,-0.690,236223,,1383319,75605,"adopted: setup repair at placement, then the repair's hold delay cells taken out; trial RTL and the bank's first views; 78.6% demand; flow constraints (scan free) -1.317 on 8 shift paths"
 place,top-p16,37011ff,0.238,0.000,-0.630,238405,,1386971,76196,"make l2c_top-synth, -place, -placed into build/l2c_top: revised top RTL of the working tree (uncommitted, as top-p12) with the bank's views of build/l2c_bank/views; 80.8% demand (Metal1 203%, Metal2 113%, Metal3 87%); band cuts 82-156%, spine ends 109-160%; 67.6% of band and spine; early sign-off fails only sdc on missing port limits"
+route,bank-p22,f2efb57,0.356,0.000,0.042,,0,348053,,"make flow-bank from the current RTL (double-error injection) with sdfrbpq_1 scan flops for all 3648 flops; whole sign-off OPEN on mutants only (20 of 30); 57.0% placed utilization outside macros"

@@ -1,0 +1,21 @@
+name,figure,value
+l2c_bank,bench_cycles,16826
+l2c_bank,bench_intervention_latency_cycles,11
+l2c_bank,bench_line_transfers_per_kcycle,1000
+l2c_bank,bench_read_hit_latency_cycles,10
+l2c_bank,bench_transfer_width,128
+l2c_bank,bench_window_end_ns,111889
+l2c_bank,bench_window_start_ns,45229
+l2c_bank,cell_area_um2,348053
+l2c_bank,core_area_um2,1.10059e+06
+l2c_bank,die_area_um2,1.131e+06
+l2c_bank,excepted_endpoints,6
+l2c_bank,exceptions,4
+l2c_bank,hold_slack_ns,0.042335
+l2c_bank,max_delays_ns,6.666
+l2c_bank,period_ns,6.666
+l2c_bank,power_mw,26.407
+l2c_bank,setup_slack_ns,0.356007
+l2c_bank,synth_cells,9746
+l2c_bank,timed_endpoints,18003
+l2c_bank,wire_length_um,1.25329e+06
