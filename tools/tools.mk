@@ -12,6 +12,9 @@ SYNTH_REFERENCE = gatesyn ref
 ROUTER_EXE = /usr/local/bin/laypnr
 ROUTER = $(ROUTER_EXE) -exit -no_init
 
+# the router on a fixed thread count, for scripts that run several sessions: $(call ROUTER_THREADS,N)
+ROUTER_THREADS = $(ROUTER_EXE) -threads $(1) -exit -no_init
+
 # The router's own command that makes its wire estimates follow the extraction rules, and keeps
 # them when the platform's scripts set layer values. A level's layer script adds the rules file.
 export ROUTER_ESTIMATE_RULES = set_extraction_rules_file -flow
@@ -21,6 +24,8 @@ VIEWER = openroad -exit -no_init
 
 # simulation: $(SIM) -f FILES --top TB --seed N
 SIM = poppy sim
+# one thread a run, for runs that go side by side
+SIM_SERIAL = poppy sim --threads 1
 SIM_VERILATE = poppy verilate
 
 # equivalence: $(EQUIV) JOB
