@@ -8,6 +8,8 @@ include tools/tools.mk
 include tools/sky130.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/flat.mk
+include scripts/kitlog.mk
 
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank
 TOP = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_top
@@ -17,7 +19,7 @@ TOP = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_top
 all: flow
 
 # quick checks of the sources
-test: kit-maps bench four-state-bank four-state-top
+test: kit-maps bench kit-logs four-state-bank four-state-top
 
 # generated wrappers equal a fresh generation from the installed kits
 kit-maps:
@@ -25,7 +27,7 @@ kit-maps:
 
 # every testbench run in Verilator and in the four-state simulator
 bench:
-	$(PYTHON) scripts/run_bench.py --sim "$(SIM) --threads 1"
+	$(PYTHON) scripts/run_bench.py --sim "$(SIM_SERIAL)"
 
 # layout of each level as far as it goes, the bank first; the top is placed, as it does not route yet
 flow: flow-bank flow-top
@@ -55,7 +57,7 @@ eqcheck: sky130-synth sky130-equiv
 signoff: flow
 	signoff run signoff/l2c_bank.toml -j 8
 	signoff run signoff/l2c_top.toml -j 8
-	$(MAKE) scan-shift-bank four-state-bank four-state-top
+	$(MAKE) scan-shift-bank scan-shift-top four-state-bank four-state-top flat-timing
 
 clean:
 	rm -rf build/l2c_bank build/l2c_top build/sky130 build/model build/bench

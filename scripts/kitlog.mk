@@ -1,0 +1,7 @@
+# Port logs of both kits
+
+.PHONY: kit-logs
+
+# every bench run with the IHP and the sky130 models, port logs compared line by line
+kit-logs:
+	$(PYTHON) scripts/compare_kit_logs.py --sim "$(SIM_SERIAL)" --out build/kitlog
