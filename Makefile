@@ -14,7 +14,7 @@ include scripts/kitlog.mk
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank
 TOP = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_top
 
-.PHONY: all test bench kit-maps flow flow-bank flow-top early check-floorplan eqcheck signoff clean
+.PHONY: all test bench kit-maps flow flow-bank flow-top place-top early check-floorplan eqcheck signoff clean
 
 all: flow
 
@@ -29,7 +29,7 @@ kit-maps:
 bench:
 	$(PYTHON) scripts/run_bench.py --sim "$(SIM_SERIAL)"
 
-# layout of each level as far as it goes, the bank first; the top is placed, as it does not route yet
+# layout of each level to GDS, the bank first
 flow: flow-bank flow-top
 
 flow-bank:
@@ -37,6 +37,11 @@ flow-bank:
 	$(BANK) l2c_bank-placed l2c_bank-views
 
 flow-top: flow-bank
+	$(TOP) l2c_top-final
+	$(TOP) l2c_top-placed
+
+# the top placed only, for the early sign-off
+place-top: flow-bank
 	$(TOP) l2c_top-place
 	$(TOP) l2c_top-placed
 

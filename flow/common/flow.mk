@@ -98,9 +98,12 @@ FLOORPLAN_l2c_top =
 # The stock flow, with the router in place of openroad. Once the netlist is copied in, its two
 # files are named as old, or make would run every stage again.
 ORFS_OLD = $(if $(wildcard $(ORFS_RESULTS)/1_2_yosys.v),-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc)
+# The top's first routing pass leaves shorts, which stop the flow's extraction, so its final
+# report takes global-route estimates. Sign-off extracts the layout itself.
+ORFS_ARGS_l2c_top = RCX_RULES=
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_OLD) DESIGN_CONFIG=$(LEVEL_CONFIG) \
   WORK_HOME=$(FLOW_BUILD)/orfs FLOW_VARIANT=$(FLOW_VARIANT) FLOW_BUILD=$(FLOW_BUILD) BANK_VIEWS=$(BANK_VIEWS) \
-  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
+  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES) $(ORFS_ARGS_$(LEVEL))
 
 .PHONY: $(LEVEL)-floorplan $(LEVEL)-place $(LEVEL)-cts $(LEVEL)-route $(LEVEL)-orfs
 $(LEVEL)-floorplan: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))

@@ -110,6 +110,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
 
+# routing, first pass
+# The placed top overflows global routing by about 188,000 tracks (run top-p19), so global
+# routing may leave congestion, its repair is skipped, and detailed routing stops after eight
+# iterations. The layout that this gives is not clean.
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 8
+
 # finishing
 # Fill cells only, because the decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
