@@ -167,7 +167,7 @@ TOP_CHECK = $(PYTHON) $(ROOT)/scripts/check_floorplan.py --level l2c_top --lef $
   --settings $(LEVEL_CONFIG) --limits $(ROOT)/signoff/l2c_top.limits.toml
 $(LEVEL)-check: $(FLOW_BUILD)/$(FLOW_VARIANT)/placed.def
 	$(TOP_CHECK) --def $<
-	$(if $(wildcard $(FLOW_BUILD)/final/l2c_top.def),$(TOP_CHECK) --def $(FLOW_BUILD)/final/l2c_top.def)
+	$(if $(wildcard $(FLOW_BUILD)/final/l2c_top.def),$(TOP_CHECK) --routed --def $(FLOW_BUILD)/final/l2c_top.def)
 else
 # The placed bank starts at the plan's 62% outside the macros, within 5 points.
 CHECK_UTILIZATION_l2c_bank = 57 67
