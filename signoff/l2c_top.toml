@@ -71,6 +71,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in and stitched after the floorplan"
 
+# Each bank synchronises rst_core_n itself, so the raw reset stops at the bank's pin here.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_bank0.rst_core_n", "u_bank1.rst_core_n", "u_bank2.rst_core_n", "u_bank3.rst_core_n"]
+modes = ["func"]
+reason = "each bank releases rst_core_n through its own two-flop synchronizer, which the bank's own crossings check passes"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_apb_n"]
@@ -81,3 +89,19 @@ reason = "asynchronous assert, released through each level's own two-flop synchr
 workload = "test=sustained"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready_q", "u_regs.u_apb_slave.request_q", "u_regs.u_core.acknowledge_q"]
+reason = "four-phase request and acknowledge of the APB3 crossing, and the core's ready, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb_slave.hold_wdata_q", "u_regs.u_apb_slave.hold_index_q", "u_regs.u_apb_slave.hold_write_q"]
+reason = "address, data and direction are held from the request until its acknowledge, and the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.read_data_q"]
+to = ["u_regs.u_apb_slave.prdata_q"]
+reason = "read data is held from the acknowledge until the request falls, and the APB side takes it only on the synchronized acknowledge"
