@@ -72,8 +72,6 @@ module l2c_order_point
 
   localparam int ENTRIES = 16;
   localparam int LIMIT_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
-  localparam int ORDER_DEPTH = 1 << $clog2(OUT_DEPTH + 2);
-  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
 
   // in-flight table
   logic [ENTRIES-1:0] valid_q;
@@ -97,6 +95,8 @@ module l2c_order_point
   logic [ENTRIES-1:0] fill_cmd_sent_q;
   logic [ENTRIES-1:0] fill_issued_q;
   logic [ENTRIES-1:0] fill_done_q;
+  logic [ENTRIES-1:0] in_order_q;
+  logic [3:0] order_place_q [ENTRIES];
 
   // entry classes once both answers are in
   logic [ENTRIES-1:0] answered;
@@ -107,29 +107,41 @@ module l2c_order_point
   logic [ENTRIES-1:0] release_entry;
   logic [ENTRIES-1:0][1:0] own_bank;
   logic [ENTRIES-1:0][1:0] peer_bank;
-  logic [ENTRIES-1:0] fill_match;
   logic [ENTRIES-1:0] deliver_q;
   logic [ENTRIES-1:0] drop_q;
+
+  // entries of each bank and txn decodes of each source, [source][entry]
+  logic [3:0][ENTRIES-1:0] owned_by;
+  logic [3:0][ENTRIES-1:0] answer_hot;
+  logic [3:0][ENTRIES-1:0] answer_data_hot;
+  logic [3:0][ENTRIES-1:0] inbound_hot;
+  logic [3:0][ENTRIES-1:0] fill_hot;
+  logic [1:0][ENTRIES-1:0] intervention_hot;
+  logic [1:0][ENTRIES-1:0] victim_hot;
+  logic [1:0][ENTRIES-1:0] send_hot;
+  logic [3:0] answer_shared;
 
   // inbound line register of each bank
   logic [3:0] inbound_busy_q;
   logic [3:0][3:0] inbound_txn_q;
   logic [3:0] inbound_line_in_q;
   logic [3:0] inbound_fill_issued_q;
-  logic [3:0][3:0] inbound_turn_q;
+  logic [3:0] inbound_used_q;
   logic [3:0] in_free_q;
   logic [3:0] inbound_idle;
   logic [3:0] inbound_grant;
   logic [3:0][3:0] inbound_grant_txn;
   logic [ENTRIES-1:0] inbound_request;
-  logic [3:0] order_skip;
-  logic [3:0] order_grant;
-  logic [3:0] order_pop;
-  logic [3:0][ENTRIES-1:0] order_head_onehot;
   logic [3:0][ENTRIES-1:0] inbound_grant_onehot;
-  logic [ENTRIES-1:0] in_order_q;
   logic [3:0] fill_go;
   logic [3:0][2:0] fill_state;
+
+  // order of interventions into each bank
+  logic [ENTRIES-1:0] ordered;
+  logic [ENTRIES-1:0] order_first;
+  logic [3:0][ENTRIES-1:0] order_head;
+  logic [3:0] order_pop;
+  logic [3:0][3:0] order_place;
 
   // issue
   logic [3:0] ready_q;
@@ -155,19 +167,25 @@ module l2c_order_point
   logic [1:0][25:0] issue_line;
   logic [1:0][3:0] issue_txn;
   logic [ENTRIES-1:0] free_entries;
+  logic [ENTRIES-1:0] free_low;
+  logic [ENTRIES-1:0] free_high;
   logic free_none;
   logic free_short;
-  logic [3:0] free_low;
-  logic [3:0] free_high;
   logic [1:0][1:0] candidate_free;
   logic [1:0][1:0] blocked_q;
 
   // fetch allocation
   logic [ENTRIES-1:0] late_request;
+  logic [1:0][ENTRIES-1:0] late_hot;
   logic [1:0] late_valid;
   logic [1:0][3:0] late_txn;
+  logic [1:0][26:0] late_line;
+  logic [3:0] fetch_free;
+  logic [1:0] fetch_room;
+  logic [1:0] issue_room;
   logic [1:0] fetch_slots;
   logic [1:0] issue_fetch;
+  logic [1:0][2:0] fetch_source;
   logic [1:0] fetch_valid_d;
   logic [1:0][26:0] fetch_line_d;
   logic [1:0][3:0] fetch_txn_d;
@@ -179,8 +197,6 @@ module l2c_order_point
 
   // memory line commands to the crossbar centre, [cluster]
   logic [1:0] fill_cmd_load;
-  logic [1:0] fill_cmd_take;
-  logic [1:0][3:0] fill_cmd_next_txn;
 
   // port commands
   logic [3:0] cmd_valid_q;
@@ -202,33 +218,64 @@ module l2c_order_point
   logic [3:0][1:0] op_way_d;
   logic [3:0][2:0] op_state_d;
 
-  function automatic logic [3:0] lowest16(logic [15:0] vector);
-    logic [3:0] index;
-    index = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (vector[i]) begin
-        index = 4'(i);
-      end
-    end
-    return index;
+  function automatic logic [15:0] decode16(logic [3:0] index);
+    logic [15:0] onehot;
+    onehot = '0;
+    onehot[index] = 1'b1;
+    return onehot;
   endfunction
 
-  function automatic logic [3:0] highest16(logic [15:0] vector);
+  // An empty vector gives txn 0.
+  function automatic logic [3:0] encode16(logic [15:0] onehot);
     logic [3:0] index;
     index = 4'd0;
     for (int i = 0; i < 16; i++) begin
-      if (vector[i]) begin
-        index = 4'(i);
-      end
+      index = index | (onehot[i] ? 4'(i) : 4'd0);
     end
     return index;
   endfunction
 
-  // round-robin pick: rotate so that turn comes first, then take the lowest
-  function automatic logic [3:0] rotate_pick(logic [15:0] vector, logic [3:0] turn);
-    logic [15:0] rotated;
-    rotated = 16'({vector, vector} >> turn);
-    return lowest16(rotated) + turn;
+  function automatic logic [15:0] lowest_onehot(logic [15:0] vector);
+    logic [15:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < 16; i++) begin
+      below[i] = below[i - 1] | vector[i - 1];
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [15:0] highest_onehot(logic [15:0] vector);
+    logic [15:0] above;
+    above[15] = 1'b0;
+    for (int i = 14; i >= 0; i--) begin
+      above[i] = above[i + 1] | vector[i + 1];
+    end
+    return vector & ~above;
+  endfunction
+
+  // take the lowest request above the last grant, else the lowest of all
+  function automatic logic [15:0] turn_onehot(logic [15:0] vector, logic used, logic [3:0] last);
+    logic [31:0] both;
+    logic [31:0] below;
+    for (int i = 0; i < 16; i++) begin
+      both[i] = vector[i] & used & (4'(i) > last);
+      both[i + 16] = vector[i];
+    end
+    below[0] = 1'b0;
+    for (int i = 1; i < 32; i++) begin
+      below[i] = below[i - 1] | both[i - 1];
+    end
+    both = both & ~below;
+    return both[15:0] | both[31:16];
+  endfunction
+
+  function automatic logic [25:0] line_of(logic [15:0] onehot, logic [25:0] lines [ENTRIES]);
+    logic [25:0] line;
+    line = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      line = line | (lines[e] & {26{onehot[e]}});
+    end
+    return line;
   endfunction
 
   // entry classes
@@ -241,10 +288,24 @@ module l2c_order_point
     assign class_memory[e] = answered[e] & ~write_q[e] & ~own_hit_q[e] & ~peer_owner_q[e];
     assign class_write[e] = answered[e] & write_q[e];
     assign release_entry[e] = answered[e] & ~peer_line_pending_q[e] & ~victim_pending_q[e] & ~in_order_q[e] & (class_hit[e] | fill_done_q[e]);
-    assign fill_match[e] = fill_present[e];
 
-    assign inbound_request[e] = valid_q[e] & ~got_inbound_q[e] & (class_write[e] | (class_memory[e] & fill_match[e]));
+    assign inbound_request[e] = valid_q[e] & ~got_inbound_q[e] & (class_write[e] | (class_memory[e] & fill_present[e]));
     assign late_request[e] = class_memory[e] & ~has_fetch_q[e];
+  end
+
+  // decode each txn source once for all entries
+  for (genvar b = 0; b < 4; b++) begin : g_bank_decode
+    assign owned_by[b] = (b / 2 == 1 ? cluster_q : ~cluster_q) & (b % 2 == 1 ? pair_q : ~pair_q);
+    assign answer_hot[b] = ans_valid[b] ? decode16(ans_txn[b]) : '0;
+    assign answer_data_hot[b] = ans_data[b] ? answer_hot[b] : '0;
+    assign answer_shared[b] = ans_state[b] != 3'(STATE_I);
+    assign inbound_hot[b] = decode16(inbound_txn_q[b]);
+    assign fill_hot[b] = fill_go[b] ? inbound_hot[b] : '0;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_cluster_decode
+    assign intervention_hot[c] = intervention_done[c] ? decode16(intervention_txn[c]) : '0;
+    assign victim_hot[c] = victim_done[c] ? decode16(victim_txn[c]) : '0;
   end
 
   // inbound line register ownership
@@ -252,89 +313,43 @@ module l2c_order_point
 
   // Interventions into a bank take its inbound register in the order of their lines
   // in the peer bank's outbound queue, or a later line could wait for it forever.
+  // An entry keeps its place in that order, 0 at the head, and moves up when the head leaves.
   for (genvar b = 0; b < 4; b++) begin : g_inbound
-    localparam int PEER = b ^ 2;
-
-    logic [ORDER_DEPTH-1:0][3:0] order_txn_q;
-    logic [ORDER_BITS-1:0] order_write_q;
-    logic [ORDER_BITS-1:0] order_read_q;
-    logic [ORDER_BITS:0] order_count_q;
+    logic [4:0] order_count_q;
     logic order_push;
-    logic [3:0] head;
+    logic order_skip;
+    logic order_grant;
     logic [ENTRIES-1:0] requests;
-    logic [ORDER_BITS:0] order_kept;
-    logic [3:0] head_d;
-    logic [3:0] head_q;
-    logic [ENTRIES-1:0] head_onehot_q;
+    logic [ENTRIES-1:0] pick_onehot;
+    logic [3:0] turn;
     logic [3:0] pick;
 
-    // only snoops of this bank's cluster, not the peer bank's own hits
-    assign order_push = ans_valid[PEER] & ans_data[PEER] & (cluster_q[ans_txn[PEER]] == 1'(b / 2));
-    assign head = head_q;
+    assign order_head[b] = order_first & owned_by[b];
+    assign order_push = |(ordered & owned_by[b]);
 
     // a dropped line needs no register, so its entry leaves the order at once
-    assign order_skip[b] = |(head_onehot_q & class_hit);
-    assign order_grant[b] = (|(head_onehot_q & class_intervention)) & inbound_idle[b];
-    assign order_pop[b] = order_skip[b] | order_grant[b];
-    assign order_head_onehot[b] = head_onehot_q;
-
-    // Keep the head in a register of its own and one-hot, so that the grant needs no lookup.
-    assign order_kept = order_count_q - (ORDER_BITS + 1)'(order_pop[b]);
-    assign head_d = (order_kept == '0) ? ans_txn[PEER] : order_txn_q[order_read_q + ORDER_BITS'(order_pop[b])];
+    assign order_skip = |(order_head[b] & class_hit);
+    assign order_grant = (|(order_head[b] & class_intervention)) & inbound_idle[b];
+    assign order_pop[b] = order_skip | order_grant;
+    assign order_place[b] = 4'(order_count_q - 5'(order_pop[b]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_q <= '0;
-        head_onehot_q <= '0;
-      end else begin
-        head_q <= head_d;
-        head_onehot_q <= '0;
-        if ((order_kept != '0) | order_push) begin
-          head_onehot_q[head_d] <= 1'b1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        order_write_q <= '0;
-        order_read_q <= '0;
         order_count_q <= '0;
       end else begin
-        if (order_push) begin
-          order_write_q <= order_write_q + ORDER_BITS'(1);
-        end
-        if (order_pop[b]) begin
-          order_read_q <= order_read_q + ORDER_BITS'(1);
-        end
-        order_count_q <= order_count_q + (ORDER_BITS + 1)'(order_push) - (ORDER_BITS + 1)'(order_pop[b]);
+        order_count_q <= order_count_q + 5'(order_push) - 5'(order_pop[b]);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (order_push) begin
-        order_txn_q[order_write_q] <= ans_txn[PEER];
-      end
-    end
+    // pick the next request from the one after the last grant
+    assign requests = inbound_request & owned_by[b];
+    assign turn = inbound_used_q[b] ? inbound_txn_q[b] + 4'd1 : 4'd0;
+    assign pick_onehot = turn_onehot(requests, inbound_used_q[b], inbound_txn_q[b]);
+    assign pick = (requests != '0) ? encode16(pick_onehot) : turn;
 
-    always_comb begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        requests[e] = inbound_request[e] & (own_bank[e] == 2'(b));
-      end
-    end
-
-    assign pick = rotate_pick(requests, inbound_turn_q[b]);
-    assign inbound_grant[b] = order_grant[b] | (inbound_idle[b] & (|requests));
-    assign inbound_grant_txn[b] = order_grant[b] ? head : pick;
-
-    always_comb begin
-      inbound_grant_onehot[b] = '0;
-      if (order_grant[b]) begin
-        inbound_grant_onehot[b] = head_onehot_q;
-      end else if (inbound_idle[b] & (|requests)) begin
-        inbound_grant_onehot[b][pick] = 1'b1;
-      end
-    end
+    assign inbound_grant[b] = order_grant | (inbound_idle[b] & (requests != '0));
+    assign inbound_grant_txn[b] = order_grant ? encode16(order_head[b]) : pick;
+    assign inbound_grant_onehot[b] = order_grant ? order_head[b] : (inbound_idle[b] ? pick_onehot : '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -342,7 +357,7 @@ module l2c_order_point
         inbound_txn_q[b] <= '0;
         inbound_line_in_q[b] <= 1'b0;
         inbound_fill_issued_q[b] <= 1'b0;
-        inbound_turn_q[b] <= '0;
+        inbound_used_q[b] <= 1'b0;
         in_free_q[b] <= 1'b0;
       end else begin
         in_free_q[b] <= in_free[b];
@@ -351,7 +366,7 @@ module l2c_order_point
           inbound_txn_q[b] <= inbound_grant_txn[b];
           inbound_line_in_q[b] <= 1'b0;
           inbound_fill_issued_q[b] <= 1'b0;
-          inbound_turn_q[b] <= inbound_grant_txn[b] + 4'd1;
+          inbound_used_q[b] <= 1'b1;
         end else begin
           if (in_free_q[b]) begin
             inbound_busy_q[b] <= 1'b0;
@@ -370,16 +385,14 @@ module l2c_order_point
     assign fill_go[b] = inbound_busy_q[b] & inbound_line_in_q[b] & ~inbound_fill_issued_q[b] & ready_q[b];
 
     always_comb begin
-      logic [3:0] txn;
-      txn = inbound_txn_q[b];
-      if (write_q[txn]) begin
+      if (|(inbound_hot[b] & write_q)) begin
         fill_state[b] = 3'(STATE_M);
-      end else if (line_err_q[txn]) begin
+      end else if (|(inbound_hot[b] & line_err_q)) begin
         fill_state[b] = 3'(STATE_I);
-      end else if (peer_owner_q[txn]) begin
+      end else if (|(inbound_hot[b] & (peer_owner_q | peer_shared_q))) begin
         fill_state[b] = 3'(STATE_S);
       end else begin
-        fill_state[b] = peer_shared_q[txn] ? 3'(STATE_S) : 3'(STATE_E);
+        fill_state[b] = 3'(STATE_E);
       end
     end
   end
@@ -408,22 +421,28 @@ module l2c_order_point
   // hand memory lines to the centre once the inbound register is owned
   for (genvar c = 0; c < 2; c++) begin : g_fill_cmd
     logic [ENTRIES-1:0] ready_to_send;
-    logic [3:0] txn;
+    logic [ENTRIES-1:0] send_onehot;
+    logic [ENTRIES-1:0] send_select;
+    logic [1:0] buffer;
     logic send_valid_q;
     logic [3:0] send_txn_q;
     logic [1:0] send_buffer_q;
     logic send_pair_q;
 
+    assign ready_to_send = class_memory & (c == 1 ? cluster_q : ~cluster_q) & got_inbound_q & ~fill_cmd_sent_q & fill_present;
+    assign send_onehot = lowest_onehot(ready_to_send);
+    assign fill_cmd_load[c] = ~send_valid_q | fill_cmd_ready[c];
+    assign send_hot[c] = fill_cmd_load[c] ? send_onehot : '0;
+
+    // read entry 0 when there is nothing to send
     always_comb begin
+      send_select = send_onehot;
+      send_select[0] = send_onehot[0] | (ready_to_send == '0);
+      buffer = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        ready_to_send[e] = class_memory[e] & (cluster_q[e] == 1'(c)) & got_inbound_q[e] & ~fill_cmd_sent_q[e] & fill_match[e];
+        buffer = buffer | (fill_buffer[e] & {2{send_select[e]}});
       end
     end
-
-    assign txn = lowest16(ready_to_send);
-    assign fill_cmd_load[c] = ~send_valid_q | fill_cmd_ready[c];
-    assign fill_cmd_take[c] = fill_cmd_load[c] & (|ready_to_send);
-    assign fill_cmd_next_txn[c] = txn;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -432,10 +451,10 @@ module l2c_order_point
         send_buffer_q <= '0;
         send_pair_q <= 1'b0;
       end else if (fill_cmd_load[c]) begin
-        send_valid_q <= |ready_to_send;
-        send_txn_q <= txn;
-        send_buffer_q <= fill_buffer[txn];
-        send_pair_q <= pair_q[txn];
+        send_valid_q <= ready_to_send != '0;
+        send_txn_q <= encode16(send_onehot);
+        send_buffer_q <= buffer;
+        send_pair_q <= |(send_select & pair_q);
       end
     end
 
@@ -496,12 +515,12 @@ module l2c_order_point
 
   assign issue_enable = enable_count_q == 4'd6;
 
-  // free entries
+  // free entries, lowest for pair 0 and highest for pair 1
   assign free_entries = ~valid_q;
-  assign free_low = lowest16(free_entries);
-  assign free_high = highest16(free_entries);
+  assign free_low = lowest_onehot(free_entries);
+  assign free_high = highest_onehot(free_entries);
   assign free_none = valid_q == '1;
-  assign free_short = free_low == free_high;
+  assign free_short = (free_entries & ~free_low) == '0;
 
   // A FILL or SNOOP_INVAL needs ready, and an op that can make a line also line_ready.
   assign bank_any_ok = ready_q & ~fill_go;
@@ -510,6 +529,8 @@ module l2c_order_point
   // The head issued last cycle is still shown, so take the one behind it.
   for (genvar c = 0; c < 2; c++) begin : g_candidate_cluster
     for (genvar p = 0; p < 2; p++) begin : g_candidate_pair
+      logic [ENTRIES-1:0] watch_set;
+      logic [ENTRIES-1:0] watch_line;
       logic [ENTRIES-1:0] entry_conflict;
       logic [3:0] buffer_conflict;
       logic banks_ok;
@@ -520,9 +541,14 @@ module l2c_order_point
       assign candidate_write[c][p] = head_write[c][p][rank];
       assign candidate_line[c][p] = head_line[c][p][rank];
 
+      // entries of this pair that hold their set, or their line until the FILL
+      assign watch_set = valid_q & (p == 1 ? pair_q : ~pair_q) & holds_set_q;
+      assign watch_line = valid_q & (p == 1 ? pair_q : ~pair_q) & ~fill_issued_q;
+
       always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
-          entry_conflict[e] = valid_q[e] & (pair_q[e] == 1'(p)) & (line_q[e][5:0] == candidate_line[c][p][5:0]) & (holds_set_q[e] | (~fill_issued_q[e] & (line_q[e][25:6] == candidate_line[c][p][25:6])));
+          entry_conflict[e] = (line_q[e][5:0] == candidate_line[c][p][5:0])
+                              & (watch_set[e] | (watch_line[e] & (line_q[e][25:6] == candidate_line[c][p][25:6])));
         end
         for (int v = 0; v < 4; v++) begin
           buffer_conflict[v] = victim_hold[v] & (victim_line[v] == {candidate_line[c][p], 1'(p)});
@@ -530,7 +556,7 @@ module l2c_order_point
       end
 
       assign banks_ok = bank_line_ok[c * 2 + p] & (candidate_write[c][p] ? bank_any_ok[(1 - c) * 2 + p] : bank_line_ok[(1 - c) * 2 + p]);
-      assign candidate_ok[c][p] = issue_enable & candidate_valid[c][p] & banks_ok & ~(|entry_conflict) & ~(|buffer_conflict);
+      assign candidate_ok[c][p] = issue_enable & candidate_valid[c][p] & banks_ok & (entry_conflict == '0) & (buffer_conflict == '0);
 
       // a head that could not go last cycle is passed over by the early pick
       assign candidate_free[c][p] = candidate_valid[c][p] & ~blocked_q[c][p];
@@ -563,8 +589,8 @@ module l2c_order_point
   end
 
   // With one entry free both pairs point at it, and the pair whose turn it is fills it.
-  assign issue_txn[0] = free_low;
-  assign issue_txn[1] = free_high;
+  assign issue_txn[0] = encode16(free_low);
+  assign issue_txn[1] = encode16(free_high);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -591,45 +617,46 @@ module l2c_order_point
   end
 
   // Needed fetches that found the queue full take free entries first.
-  assign late_valid[0] = |late_request;
-  assign late_txn[0] = lowest16(late_request);
-  assign late_txn[1] = highest16(late_request);
-  assign late_valid[1] = late_valid[0] & (late_txn[1] != late_txn[0]);
+  assign late_hot[0] = lowest_onehot(late_request);
+  assign late_hot[1] = highest_onehot(late_request);
+  assign late_valid[0] = late_request != '0;
+  assign late_valid[1] = (late_request & ~late_hot[0]) != '0;
+
+  for (genvar s = 0; s < 2; s++) begin : g_late
+    assign late_txn[s] = encode16(late_hot[s]);
+    assign late_line[s] = {line_of(late_hot[s], line_q), |(late_hot[s] & pair_q)};
+  end
 
   // Allocation is registered, so the entries asked for last cycle are not yet counted.
-  always_comb begin
-    logic [3:0] free;
-    logic [2:0] slots;
-    logic [2:0] used;
-    free = fetch_free_count - 4'(fetch_valid_q[0]) - 4'(fetch_valid_q[1]);
-    slots = (free >= 4'd2) ? 3'd2 : 3'(free);
-    used = 3'd0;
-    fetch_valid_d = '0;
-    fetch_line_d = '0;
-    fetch_txn_d = '0;
-    fetch_eligible_d = '0;
-    fetch_slots = '0;
-    issue_fetch = '0;
-    for (int s = 0; s < 2; s++) begin
-      if (late_valid[s] & (used < slots)) begin
-        fetch_valid_d[used[0]] = 1'b1;
-        fetch_line_d[used[0]] = {line_q[late_txn[s]], pair_q[late_txn[s]]};
-        fetch_txn_d[used[0]] = late_txn[s];
-        fetch_eligible_d[used[0]] = 1'b1;
-        fetch_slots[s] = 1'b1;
-        used = used + 3'd1;
-      end
-    end
-    for (int p = 0; p < 2; p++) begin
-      if (issue_valid[p] & ~issue_write[p] & (used < slots)) begin
-        fetch_valid_d[used[0]] = 1'b1;
-        fetch_line_d[used[0]] = {issue_line[p], 1'(p)};
-        fetch_txn_d[used[0]] = issue_txn[p];
-        fetch_eligible_d[used[0]] = 1'b0;
-        issue_fetch[p] = 1'b1;
-        used = used + 3'd1;
-      end
-    end
+  assign fetch_free = fetch_free_count - 4'(fetch_valid_q[0]) - 4'(fetch_valid_q[1]);
+  assign fetch_room[0] = fetch_free != 4'd0;
+  assign fetch_room[1] = fetch_free >= 4'd2;
+
+  // give the slots to the late fetches, then to the reads issued now
+  assign fetch_slots[0] = late_valid[0] & fetch_room[0];
+  assign fetch_slots[1] = late_valid[1] & fetch_room[1];
+  assign issue_room[0] = fetch_room[1] ? ~fetch_slots[1] : (fetch_room[0] & ~fetch_slots[0]);
+  assign issue_room[1] = fetch_room[1] & ~fetch_slots[0];
+  assign issue_fetch[0] = issue_valid[0] & ~issue_write[0] & issue_room[0];
+  assign issue_fetch[1] = issue_valid[1] & ~issue_write[1] & (issue_fetch[0] ? issue_room[1] : issue_room[0]);
+
+  // fill slot 0 with the first of them and slot 1 with the second, [slot][late, pair 0, pair 1]
+  assign fetch_source[0][0] = fetch_slots[0];
+  assign fetch_source[0][1] = ~fetch_slots[0] & issue_fetch[0];
+  assign fetch_source[0][2] = ~fetch_slots[0] & ~issue_fetch[0] & issue_fetch[1];
+  assign fetch_source[1][0] = fetch_slots[1];
+  assign fetch_source[1][1] = ~fetch_slots[1] & fetch_slots[0] & issue_fetch[0];
+  assign fetch_source[1][2] = ~fetch_slots[1] & issue_fetch[1] & (fetch_slots[0] ? ~issue_fetch[0] : issue_fetch[0]);
+
+  for (genvar s = 0; s < 2; s++) begin : g_fetch_slot
+    assign fetch_valid_d[s] = fetch_source[s] != '0;
+    assign fetch_eligible_d[s] = fetch_source[s][0];
+    assign fetch_txn_d[s] = (late_txn[s] & {4{fetch_source[s][0]}})
+                            | (issue_txn[0] & {4{fetch_source[s][1]}})
+                            | (issue_txn[1] & {4{fetch_source[s][2]}});
+    assign fetch_line_d[s] = (late_line[s] & {27{fetch_source[s][0]}})
+                             | ({issue_line[0], 1'b0} & {27{fetch_source[s][1]}})
+                             | ({issue_line[1], 1'b1} & {27{fetch_source[s][2]}});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -655,13 +682,18 @@ module l2c_order_point
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic p;
+      logic [1:0] way;
       p = 1'(b % 2);
+      way = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        way = way | (own_way_q[e] & {2{inbound_hot[b][e]}});
+      end
       op_go[b] = fill_go[b] | issue_valid[p];
       op_load[b] = fill_go[b] | pair_has[p];
       if (fill_go[b]) begin
         op_kind_d[b] = 3'(OP_FILL);
         op_txn_d[b] = inbound_txn_q[b];
-        op_line_d[b] = line_q[inbound_txn_q[b]];
+        op_line_d[b] = line_of(inbound_hot[b], line_q);
       end else begin
         if (issue_cluster[p] == 1'(b / 2)) begin
           op_kind_d[b] = issue_write[p] ? 3'(OP_LOOKUP_WRITE) : 3'(OP_LOOKUP_READ);
@@ -671,7 +703,7 @@ module l2c_order_point
         op_txn_d[b] = issue_txn[p];
         op_line_d[b] = issue_line[p];
       end
-      op_way_d[b] = own_way_q[inbound_txn_q[b]];
+      op_way_d[b] = way;
       op_state_d[b] = fill_state[b];
     end
   end
@@ -714,6 +746,10 @@ module l2c_order_point
 
   // in-flight entries
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic [3:0] answer_at;
+    logic [3:0] answer_data_at;
+    logic [3:0] grant_at;
+    logic [3:0] fill_at;
     logic allocate;
     logic allocate_pair;
     logic load_here;
@@ -726,37 +762,72 @@ module l2c_order_point
     logic intervention_side;
     logic victim_here;
     logic granted;
-    logic ordered;
+    logic order_moves;
     logic unordered;
     logic fill_sent;
     logic fill_issue;
     logic late_fetch;
 
-    assign allocate = (issue_valid[0] & (issue_txn[0] == 4'(e))) | (issue_valid[1] & (issue_txn[1] == 4'(e)));
-    assign allocate_pair = (issue_txn[1] == 4'(e)) & (~free_short | entry_turn_q);
-    assign load_here = ~valid_q[e] & ((issue_txn[0] == 4'(e)) | (issue_txn[1] == 4'(e)));
+    // this entry's bit of each bank's decode
+    for (genvar b = 0; b < 4; b++) begin : g_at
+      assign answer_at[b] = answer_hot[b][e];
+      assign answer_data_at[b] = answer_data_hot[b][e];
+      assign grant_at[b] = inbound_grant_onehot[b][e];
+      assign fill_at[b] = fill_hot[b][e];
+    end
 
-    assign own_answer = ans_valid[own_bank[e]] & (ans_txn[own_bank[e]] == 4'(e));
-    assign peer_answer = ans_valid[peer_bank[e]] & (ans_txn[peer_bank[e]] == 4'(e));
+    assign allocate = (issue_valid[0] & free_low[e]) | (issue_valid[1] & free_high[e]);
+    assign allocate_pair = free_high[e] & (~free_short | entry_turn_q);
+    assign load_here = free_low[e] | free_high[e];
+
+    assign own_answer = answer_at[own_bank[e]];
+    assign peer_answer = answer_at[peer_bank[e]];
     assign lookup_answer = own_answer & own_pending_q[e];
     assign fill_answer = own_answer & ~own_pending_q[e];
 
     assign line_dropped = dropped[0][e] | dropped[1][e];
     assign intervention_side = cluster_q[e];
-    assign intervention_here = intervention_done[intervention_side] & (intervention_txn[intervention_side] == 4'(e));
-    assign victim_here = (victim_done[0] & (victim_txn[0] == 4'(e))) | (victim_done[1] & (victim_txn[1] == 4'(e)));
-    assign granted = inbound_grant_onehot[own_bank[e]][e];
-    assign fill_sent = fill_cmd_take[cluster_q[e]] & (fill_cmd_next_txn[cluster_q[e]] == 4'(e));
-    assign ordered = peer_answer & ans_data[peer_bank[e]];
-    assign unordered = order_pop[own_bank[e]] & order_head_onehot[own_bank[e]][e];
-    assign fill_issue = fill_go[own_bank[e]] & (inbound_txn_q[own_bank[e]] == 4'(e));
-    assign late_fetch = (fetch_slots[0] & (late_txn[0] == 4'(e))) | (fetch_slots[1] & (late_txn[1] == 4'(e)));
+    assign intervention_here = intervention_hot[intervention_side][e];
+    assign victim_here = victim_hot[0][e] | victim_hot[1][e];
+    assign granted = grant_at[own_bank[e]];
+    assign fill_sent = send_hot[0][e] | send_hot[1][e];
+    assign fill_issue = fill_at[own_bank[e]];
+    assign late_fetch = (fetch_slots[0] & late_hot[0][e]) | (fetch_slots[1] & late_hot[1][e]);
+
+    // join the own bank's order on the peer's line, and leave it from the head
+    assign ordered[e] = valid_q[e] & answer_data_at[peer_bank[e]];
+    assign order_first[e] = in_order_q[e] & (order_place_q[e] == 4'd0);
+    assign order_moves = in_order_q[e] & order_pop[own_bank[e]];
+    assign unordered = order_moves & order_first[e];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q[e] <= 1'b0;
-        holds_set_q[e] <= 1'b0;
         own_pending_q[e] <= 1'b0;
+        in_order_q[e] <= 1'b0;
+      end else if (allocate) begin
+        valid_q[e] <= 1'b1;
+        own_pending_q[e] <= 1'b1;
+        in_order_q[e] <= 1'b0;
+      end else if (valid_q[e]) begin
+        if (release_entry[e]) begin
+          valid_q[e] <= 1'b0;
+        end
+        if (lookup_answer) begin
+          own_pending_q[e] <= 1'b0;
+        end
+        if (ordered[e]) begin
+          in_order_q[e] <= 1'b1;
+        end else if (unordered) begin
+          in_order_q[e] <= 1'b0;
+        end
+      end
+    end
+
+    // A free entry's flags are read by nothing, so they stand ready for its allocation.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        holds_set_q[e] <= 1'b0;
         peer_pending_q[e] <= 1'b0;
         victim_pending_q[e] <= 1'b0;
         peer_line_pending_q[e] <= 1'b0;
@@ -765,11 +836,8 @@ module l2c_order_point
         fill_issued_q[e] <= 1'b0;
         fill_done_q[e] <= 1'b0;
         has_fetch_q[e] <= 1'b0;
-        in_order_q[e] <= 1'b0;
-      end else if (allocate) begin
-        valid_q[e] <= 1'b1;
+      end else if (~valid_q[e]) begin
         holds_set_q[e] <= 1'b1;
-        own_pending_q[e] <= 1'b1;
         peer_pending_q[e] <= 1'b1;
         victim_pending_q[e] <= 1'b0;
         peer_line_pending_q[e] <= 1'b0;
@@ -778,16 +846,11 @@ module l2c_order_point
         fill_issued_q[e] <= 1'b0;
         fill_done_q[e] <= 1'b0;
         has_fetch_q[e] <= issue_fetch[allocate_pair];
-        in_order_q[e] <= 1'b0;
-      end else if (valid_q[e]) begin
-        if (release_entry[e]) begin
-          valid_q[e] <= 1'b0;
-        end
+      end else begin
         if (class_hit[e] | (fill_issued_q[e] & ~victim_pending_q[e])) begin
           holds_set_q[e] <= 1'b0;
         end
         if (lookup_answer) begin
-          own_pending_q[e] <= 1'b0;
           victim_pending_q[e] <= ans_victim[own_bank[e]];
         end else if (victim_here) begin
           victim_pending_q[e] <= 1'b0;
@@ -813,11 +876,6 @@ module l2c_order_point
         if (late_fetch) begin
           has_fetch_q[e] <= 1'b1;
         end
-        if (ordered) begin
-          in_order_q[e] <= 1'b1;
-        end else if (unordered) begin
-          in_order_q[e] <= 1'b0;
-        end
       end
     end
 
@@ -840,6 +898,11 @@ module l2c_order_point
         write_q[e] <= issue_write[allocate_pair];
         line_q[e] <= issue_line[allocate_pair];
       end
+      if (ordered[e]) begin
+        order_place_q[e] <= order_place[own_bank[e]];
+      end else if (order_moves) begin
+        order_place_q[e] <= order_place_q[e] - 4'd1;
+      end
       if (allocate) begin
         line_err_q[e] <= 1'b0;
       end else begin
@@ -850,7 +913,7 @@ module l2c_order_point
         end
         if (peer_answer) begin
           peer_owner_q[e] <= ans_data[peer_bank[e]];
-          peer_shared_q[e] <= ans_state[peer_bank[e]] != 3'(STATE_I);
+          peer_shared_q[e] <= answer_shared[peer_bank[e]];
         end
         if (intervention_here) begin
           line_err_q[e] <= intervention_err[intervention_side];
