@@ -4,6 +4,14 @@
 # registers' mean clock arrival, then repair against them.
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
+
+# Drop the early clock of the banks' pins that placement used, since the tree now clocks them.
+# Left in place, it has hold repair see every bank launch about 4 ns early.
+set bank_clock_pins [get_pins -quiet u_bank*/clk_core]
+if {[llength $bank_clock_pins]} {
+  unset_clock_latency $bank_clock_pins
+  set_propagated_clock $bank_clock_pins
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

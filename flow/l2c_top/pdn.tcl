@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # banks and end in the supply pins at both edges.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 21.0 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 35.6 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 40.0 -offset 6.0 \
   -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
