@@ -105,3 +105,14 @@ scheme = "qualified"
 from = ["u_regs.u_core.read_data_q"]
 to = ["u_regs.u_apb_slave.prdata_q"]
 reason = "read data is held from the acknowledge until the request falls, and the APB side takes it only on the synchronized acknowledge"
+
+# Lines are 32 bytes, so every AXI4 address is line-aligned.
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "AXI4 addresses of whole 32-byte lines, so bits 4 to 0 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "axi_rresp[0]", "axi_bresp[0]"]
+reason = "registers are 16 bits wide, and SLVERR and DECERR both set bit 1 of a response, which alone marks an error"
