@@ -774,8 +774,8 @@ netlist is an estimate.
 Floorplan
 ---------
 
-The die is 3000 x 2280 um. Banks are 1300 x 870 um in the four quadrants with
-a 30 um margin at the die edges. Between them the top has a horizontal band
+The die is 3040 x 2300 um. Banks are 1300 x 870 um in the four quadrants with
+a 20 um margin at the die edges. Between them the top has a horizontal band
 across the middle and a vertical spine, so no two partitions touch and no
 plain channel is needed.
 
@@ -786,11 +786,12 @@ plain channel is needed.
    * - quantity
      - derivation
    * - die width
-     - 30 + 1300 + 340 + 1300 + 30 = 3000 um
+     - 20 + 1300 + 400 + 1300 + 20 = 3040 um
    * - die height
-     - 30 + 870 + 480 + 870 + 30 = 2280 um
+     - 20 + 870 + 520 + 870 + 20 = 2300 um. The band is 138 rows of
+       3.78 um, 521.6 um, and the southern margin 18.3 um
    * - die area and aspect
-     - 6.84 mm2 of the 7 mm2 allowed, 3000/2280 = 1.32
+     - 6.99 mm2 of the 7 mm2 allowed, 3040/2300 = 1.32
    * - bank core
      - 1288.32 x 854.28 um inside the 1300 x 870 outline, 1.101 mm2
    * - macro column
@@ -805,27 +806,26 @@ plain channel is needed.
      - 1.101 - 0.523 = 0.577 mm2
    * - bank utilization
      - planned: 23,000 cells at 16.4 um2 on average, 0.377 mm2, 62% of
-       0.608 mm2 (die less macros). Built: 9,733 cells and 0.244 mm2 at
-       synthesis (25.1 um2 on average), placed at 60.0% of 0.577 mm2 and at
-       63.4% after the scan swap, the tree, hold repair and routing (run
-       ``bank-p21``)
+       0.608 mm2 (die less macros). Built: 9,746 cells at synthesis, placed at
+       57.0% of 0.577 mm2 and at 60.3% (0.348 mm2) after the tree, hold repair
+       and routing (run ``bank-p22``)
    * - top area
-     - band 3000 x 480 plus spine 340 x 1740 is 2.03 mm2. Planned: 31,000
-       cells at 16.4 um2, about 25%. Built: 61,710 cells and 1.04 mm2 at
-       synthesis, placed at 67.6% (run ``top-p16``)
+     - band 3034.2 x 521.6 um plus spine 399.5 x 1769.0 um is 2.29 mm2.
+       Planned: 31,000 cells at 16.4 um2, about 25%. Built: 60,931 cells and
+       1.04 mm2 at synthesis, 1.30 mm2 placed, 57% (run ``top-p18``)
    * - cut between a band end and the spine
      - 2W + 403 nets by the count below, 659 at W = 128. The placed top
-       carries 1,600 to 3,100 routed nets across the band's cuts (see below)
+       carries 1,600 to 3,100 routed nets across the band's cuts (run
+       ``top-p16``)
    * - horizontal tracks in the band
-     - 480 / 0.42 = 1,142 on each of Metal3 and Metal5, 2,285 in all. With
-       the router's layer adjustments 1,999 are usable
+     - 521.6 / 0.42 = 1,241 on each of Metal3 and Metal5, 2,483 in all. With
+       the router's layer adjustments 2,170 are usable
    * - cluster pins on a band end
-     - 570 pins in 480 um. Metal3 and Metal5 at every second track give
-       1,142 places, 50% used
+     - 570 pins in 521.6 um. Metal3 and Metal5 at every second track give
+       1,241 places, 46% used
    * - AXI4 pins on the north end of the spine
-     - 601 pins in 340 um. Metal2 and Metal4 (0.48 um pitch) give 1,416
-       places at every track and 708 at every second track (85%). Pins that
-       do not fit spread into the 30 um north margins
+     - 601 pins in 400 um. Metal2 and Metal4 (0.48 um pitch) give 1,666
+       places at every track and 833 at every second track (72%)
    * - bank pins
      - 169 + 2W pins, 425 at W = 128, need 102 um of the bank's south edge
        at every track of Metal2 and Metal4, or 204 um at every second track,
@@ -869,19 +869,19 @@ plain channel is needed.
    * - ``u_bank0``
      - northwest
      - R0
-     - (30, 1380)
+     - (20.16, 1409.94)
    * - ``u_bank1``
      - southwest
      - MX
-     - (30, 30)
+     - (20.16, 18.3)
    * - ``u_bank2``
      - northeast
      - MY
-     - (1670, 1380)
+     - (1719.68, 1409.94)
    * - ``u_bank3``
      - southeast
      - R180
-     - (1670, 30)
+     - (1719.68, 18.3)
 
 Inside a bank in R0, six macros (the two 64x64 and the four 256x64) stand in a
 column along the inner (east) edge. The two tag macros sit at the column's
@@ -906,10 +906,11 @@ global placement, and the inbound line registers, which also feed the
 check-bit encoders, sit beside their corridor's mouth in the west strip (run
 ``bank-p19-anchors``).
 
-The bank is closed at sign-off in run ``bank-p21``. It was placed at 60.0% of
-the area outside the macros and routed with no router marker. Sign-off gives
-+0.384 ns of setup and +0.021 ns of hold slack over both modes and all
-corners, with 0.11 ns of clock skew, and its DRC and LVS pass.
+The bank is closed at sign-off in run ``bank-p22``, with every check passing
+but the mutant bar. It was placed at 57.0% of the area outside the macros and
+routed with no router marker. Sign-off gives +0.356 ns of setup and +0.042 ns
+of hold slack over both modes and all corners, its DRC and LVS pass, and its
+static IR drop is 0.094%.
 
 The cluster 0 pins are on the west edge of the band and the cluster 1 pins on
 the east edge. Each cluster port and its crossbar half sit at the outer end of
@@ -921,18 +922,17 @@ the fetch queue sit at the centre, so the kill path from each bank is about
 AXI4 slice, the fill and victim buffers and the rest of the memory interface
 below them. The APB3 pins and the registers are on its south end.
 
-The top does not route yet. At the planned W = 256, global routing of the
-first placement asked for 104% of the band's and spine's capacity (Metal2
-138%, Metal3 134%), with about 2,100 nets leaving each band end. The bank
-links and the line buses carry about 1,500 of the long nets at W = 256, so W
-was halved to 128, which the sizing range and the latency limit both allow.
-That took 100 to 200 nets off the cuts outside the cluster ports, but the
-ports' own wiring (four write-line buffers, the line assembly and the read
-data register on 256-bit buses) and the ordering point fill the band and the
-spine. In run ``top-p16``, with the banks' own views, placement meets timing,
-and global routing still overflows by 238,405 tracks at 80.8% demand, mostly
-inside both cluster ports and in the spine south of the crossing. The band's
-cuts carry 82% to 156% of their usable tracks.
+The top does not route clean yet. At the planned W = 256, global routing of the
+first placement asked for 104% of the band's and spine's capacity, with about
+2,100 nets leaving each band end. W was halved to 128, which the sizing range
+and the latency limit both allow, and that took 100 to 200 nets off the cuts
+outside the cluster ports. The ports' own wiring (four write-line buffers, the
+line assembly and the read data register on 256-bit buses) and the ordering
+point still overflow. The widened outline, the smaller scan flop, the bank
+pins' clock after the tree, thinner TopMetal1 straps and a smaller ordering
+point took the overflow from 238,405 tracks (run ``top-p16``) to 148,421 (run
+``top-p22``), and the first routing pass to GDS left 157,899 router
+violations (run ``top-p20``).
 
 Banks route on Metal1 to TopMetal1, with their grid on Metal5 and TopMetal1 and
 their supply pins on TopMetal1. Metal5 straps cross the SRAM supply pins, which
@@ -1002,15 +1002,16 @@ are delayed to the banks' internal latency, taken from their timing views.
      - 0.8
 
 The flat budget is measured over both levels by the project's own flat timing
-script. The top's tree has not been built yet, so only the bank's part is
-measured.
+script. The top's tree is built in the first routing pass (run ``top-p20``), and
+the flat figures wait for a clean routing of the top.
 
 Modes and scan
 --------------
 
 In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1 and both
-clock ports carry the 25 MHz shift clock. Scan flops are mux-D
-(``sg13g2_sdfrbp_1``), with eight chains in each bank and eight in the top, 40
+clock ports carry the 25 MHz shift clock. Scan flops are mux-D:
+``sg13g2_sdfrbpq_1`` where ``Q_N`` is unused, which is 5.4 um2 smaller, and
+``sg13g2_sdfrbp_1`` elsewhere. There are eight chains in each bank and eight in the top, 40
 in all. The top's ``scan_in[39:0]`` and ``scan_out[39:0]`` carry chains 8\ *p* to
 8\ *p* + 7 through bank *p* and chains 32 to 39 through the top. A chain that
 joins the ``pclk`` and ``clk_core`` domains has a lockup latch. Clock gates are
@@ -1045,14 +1046,40 @@ covers each with margin.
 Outline
 -------
 
-The outline is the floorplan above: a die of 3000 x 2280 um with banks of
-1300 x 870 um, a band of 480 um and a spine of 340 um. It was to be confirmed
-from trial synthesis of both levels, with the bank's cells at 62% of its free
-area and the top's cells within the band and spine. Both levels came out far
-from the plan's cell counts, in opposite directions. The bank has fewer but
-larger cells, because more than a third of them are flops, so it still fits its outline
-at about the planned utilization. The top's own logic is twice the plan and
-fills the band and spine beyond 62%.
+The outline is fixed at a die of 3040 x 2300 um (6.99 mm2, 1.32:1), with banks
+of 1300 x 870 um at a 20 um margin from the die edges, a band of 521.64 um (138
+rows) and a spine of 399.52 um. It follows from the partitions at 62%
+utilization and the top's own need, within the 7 mm2 and about 1.3:1 of the
+requirements:
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+   :widths: 34 66
+
+   * - step
+     - figure
+   * - bank outline
+     - set by its macros: the column of six macros and its corridors is 844 um
+       of the 854 um core, and the 784.48 um macros plus the 509.6 um logic
+       strip fill the 1294 um core width. At 62%, the bank's 0.348 mm2 of
+       routed cell area (run ``bank-p22``) needs 0.561 mm2 of the 0.577 mm2
+       outside the macros, so the bank outline holds
+   * - four banks
+     - 4 x 1300 x 870 um = 4.524 mm2
+   * - the top's need
+     - 1.31 mm2 of placed cells with scan flops (run ``top-p20``), which at 62%
+       is 2.11 mm2 of band and spine
+   * - die at 1.32:1
+     - the largest die within 7 mm2 at about 1.3:1 is 3040 x 2300 um. With
+       20 um margins, which hold the clock trunk's buffers in the west, it
+       leaves a band of 521.64 um and a spine of 399.52 um, 2.30 mm2 for the
+       top
+   * - the top's start utilization
+     - 57.0% of band and spine (run ``top-p20``)
+
+Both levels came out far from the plan's cell counts, in opposite directions.
+The bank has fewer but larger cells, because more than a third of them are
+flops. The top's own logic is about twice the plan:
 
 .. list-table:: Outline check
    :header-rows: 1
@@ -1063,29 +1090,35 @@ fills the band and spine beyond 62%.
      - built (run)
    * - bank cells at synthesis
      - 23,000
-     - 9,733, 3,648 of them flops, W = 128 (``bank-s2``)
-   * - bank cell area
-     - 0.377 mm2 (62%)
-     - 0.244 mm2 at synthesis. Placed at 60.0% of the area outside the
-       macros, 63.4% after routing (``bank-p21``)
+     - 9,746, 3,648 of them flops, W = 128 (``bank-p22``)
    * - top cells at synthesis, banks excluded
      - 31,000
-     - 61,710, 11,755 of them flops (``top-p16``). 60,768 before the top's
-       unit interfaces were registered (``top-s2``)
+     - 58,234, 11,496 of them flops (commit 4a20b63)
    * - top cell area in the band and spine
      - about 25%
-     - 67.6% placed, against 62% (``top-p16``)
+     - 57.0% placed (``top-p20``)
    * - SRAM macros
      - 28
      - 28
 
-The transfer width could not bring the counts nearer the plan. Synthesized
-flat, the block has 100,582 cells at W = 128 and 102,448 at W = 256, a change
-of under 2%, because W sets only the link, line bus and beat registers, while
-the 256-bit line registers of the ports and buffers stay. The outline stays at
-3000 x 2280 um with banks of 1300 x 870 um. The 7 mm2 bound would allow the
-band to grow by only about 50 um, so the top's routing must be closed with
-less wiring in the cluster ports and the ordering point.
+The outline is now the largest that the requirements allow, so utilization no
+longer limits the top, but its wiring does. Global routing of the placed top
+overflows by 148,421 tracks (run ``top-p22``), nearly all of it inside the two
+cluster ports, where the 256-bit write-line buffers, the line assembly and the
+read data register meet the banks' links, and less in the spine south, where
+the ordering point sits. The top can only close with less wiring in the
+cluster ports, which is an RTL change.
+
+RTL freeze
+----------
+
+The bank's RTL is frozen at commit 4a20b63 (``rtl/l2c_bank.sv``, ``rtl/bank``,
+``rtl/common``, ``rtl/kit`` and ``rtl/l2c_pkg.sv``). It is signed off in every
+check but the mutant bar (run ``bank-p22``). A later change to these files
+needs a reason from a report, a review or a failing test.
+
+The top's RTL is not frozen. Its routing calls for less wiring in the cluster
+ports (see Outline), and that change is still to be made.
 
 Model check
 -----------

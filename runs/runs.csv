@@ -46,3 +46,10 @@ place,top-p14,2ed2d29,-1.157,-81.115,-0.687,235032,,1382194,75732,"top-p13 with 
 place,top-p15,2ed2d29,0.241,0.000,-0.690,236223,,1383319,75605,"adopted: setup repair at placement, then the repair's hold delay cells taken out; trial RTL and the bank's first views; 78.6% demand; flow constraints (scan free) -1.317 on 8 shift paths"
 place,top-p16,37011ff,0.238,0.000,-0.630,238405,,1386971,76196,"make l2c_top-synth, -place, -placed into build/l2c_top: revised top RTL of the working tree (uncommitted, as top-p12) with the bank's views of build/l2c_bank/views; 80.8% demand (Metal1 203%, Metal2 113%, Metal3 87%); band cuts 82-156%, spine ends 109-160%; 67.6% of band and spine; early sign-off fails only sdc on missing port limits"
 route,bank-p22,f2efb57,0.356,0.000,0.042,,0,348053,,"make flow-bank from the current RTL (double-error injection) with sdfrbpq_1 scan flops for all 3648 flops; whole sign-off OPEN on mutants only (20 of 30); 57.0% placed utilization outside macros"
+place,top-p17,a2bc245,0.189,0.000,-0.651,188790,,1376754,74188,"netlist of a2bc245 in the widened outline of 103602f (3040 x 2300 um, band 521.6 um, spine 399.5 um), sdfrbp_1 scan flops, port regions at 60%; 60% of band and spine; global-route probe overflow 188,790 (238,405 in top-p16)"
+place,top-p18,a2bc245,-0.242,-0.451,-0.608,200693,,1303318,73996,"top-p17 with sdfrbpq_1 scan flops and port regions at 50%; the ports' congestion spread with them and overflow rose; regions back to 60%"
+route,top-p19,a2bc245,,,,187723,218170,,,"trial to GDS with top-p17's floorplan and sdfrbpq_1: global route allowed to leave congestion, 8 detailed-route iterations; 218,170 router violations; the final report stopped on the extraction of shorts"
+route,top-p20,a99b0bf,-5.007,-10477.816,-3.084,199479,157899,1591704,92166,"make flow-top to GDS (first pass); hold repair after the tree still saw the bank pins' early placement clock and added 15,069 hold buffers (1.31 -> 1.59 mm2); slacks at 4_cts with propagated clocks; whole sign-off run made"
+grt,top-p21,a99b0bf,0.150,,,167329,,,,"top-p20 from its placement with the bank pins' early clock dropped after the tree: 2,294 hold buffers in place of 15,069; clk_core WNS +0.150 ns at 4_cts; overflow 167,329"
+grt,top-p22,6135e33,,,,148421,,,,"top-p21 with TopMetal1 straps of 2.2 um every 37.8 um in place of 4.0 um every 25 um; Metal2 overflow 32,832 -> 22,564, Metal4 9,587 -> 4,678"
+route,top-p23,6135e33,-1.724,-460.9,-2.890,93878,3226,,,"make flow-top to GDS with the smaller ordering point (58,234 cells at synthesis), the bank pins' clock after the tree and thinner straps; 1,415 hold buffers; sign-off slack -1.724 ns setup (1,377 ends), hold -2.890 ns in shift mode on one synchronizer input; 498 antenna nets"
