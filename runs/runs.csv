@@ -53,3 +53,4 @@ route,top-p20,a99b0bf,-5.007,-10477.816,-3.084,199479,157899,1591704,92166,"make
 grt,top-p21,a99b0bf,0.150,,,167329,,,,"top-p20 from its placement with the bank pins' early clock dropped after the tree: 2,294 hold buffers in place of 15,069; clk_core WNS +0.150 ns at 4_cts; overflow 167,329"
 grt,top-p22,6135e33,,,,148421,,,,"top-p21 with TopMetal1 straps of 2.2 um every 37.8 um in place of 4.0 um every 25 um; Metal2 overflow 32,832 -> 22,564, Metal4 9,587 -> 4,678"
 route,top-p23,6135e33,-1.724,-460.9,-2.890,93878,3226,,,"make flow-top to GDS with the smaller ordering point (58,234 cells at synthesis), the bank pins' clock after the tree and thinner straps; 1,415 hold buffers; sign-off slack -1.724 ns setup (1,377 ends), hold -2.890 ns in shift mode on one synchronizer input; 498 antenna nets"
+route,top-p24,6135e33,,,,93878,3805,,,"trial from top-p23's tree with the repair at global route (713 buffers, 508 more for timing) and 24 detailed-route iterations; 3,805 router violations against 3,226, so the first-pass settings stay; slack not measured"
