@@ -7,6 +7,7 @@ package l2c_ref_pkg;
   localparam int WRITE_CREDITS = 4;
   localparam int INITIAL_CREDIT_CYCLES = 4;
   localparam int INITIAL_CREDIT_LIMIT = 100;
+  localparam int SWEEP_CYCLES = 64;
   localparam int CREDIT_DELAY = 2;
   localparam int READ_HIT_LATENCY_256 = 9;
   localparam int LATENCY_LIMIT = 11;
@@ -124,6 +125,7 @@ package l2c_ref_pkg;
     longint at = 0;
     bit fence = 0;
     logic [11:0] id = 0;
+    bit chosen = 0;
     logic [255:0] data = 0;
     bit sent = 0;
     longint sent_at = 0;
@@ -269,7 +271,8 @@ package l2c_ref_pkg;
       r.sent = 1;
       r.sent_at = cycle;
       if (r.write) begin
-        r.data = write_value(r.uid, r.cluster, r.line);
+        if (!r.chosen)
+          r.data = write_value(r.uid, r.cluster, r.line);
         writes_sent[r.cluster]++;
       end else begin
         if (read_by_id[r.cluster].exists(int'(r.id)))

@@ -938,6 +938,7 @@ module l2c_tb;
         if (count * 512 < 30000 * W)
           fail($sformatf("sustained workload moved %0d lines in 10000 cycles, goal %0d", count,
                          3000 * W / 512 * 10));
+        reg_check(REG_ECC_STATUS, 32'h0);
         $display("FIGURE transfer_width %0d", W);
         $display("FIGURE line_transfers_per_kcycle %0d", count / 10);
       end
@@ -1102,6 +1103,58 @@ module l2c_tb;
     return 1;
   endfunction
 
+  // A read whose peer copy is clean (E, then S) finds no owner, so it must read memory
+  // once and return the line as a miss. Each bank is the peer in turn. For the S case the
+  // requester's own copy is evicted through a single enabled way.
+  function bit case_peer_clean_copy(int step);
+    logic [26:0] line;
+    logic [26:0] other;
+    l2c_request r;
+    int reads;
+    int bank;
+    int owner;
+    int pair;
+    bank = step / 9;
+    if (bank == 4)
+      return 0;
+    owner = bank / 2;
+    pair = bank % 2;
+    case (step % 9)
+      0: begin
+        line = fresh_line(33 + bank, pair);
+        other = fresh_line(33 + bank, pair);
+        read(owner, line);
+      end
+      1: begin
+        reads = u_memory.reads_of(line);
+        r = probe(1 - owner, line);
+      end
+      2: begin
+        check_miss(r, $sformatf("read with the line in E in bank %0d", bank));
+        if (u_memory.reads_of(line) != reads + 1)
+          fail($sformatf("a read with the line in E in bank %0d made %0d memory reads, expected 1", bank,
+                         u_memory.reads_of(line) - reads));
+        set_ways(2 * (1 - owner) + pair, 4'b0001);
+      end
+      3: read(1 - owner, other);
+      4: begin
+        reads = u_memory.reads_of(line);
+        r = probe(1 - owner, line);
+      end
+      5: begin
+        check_miss(r, $sformatf("read with the line in S in bank %0d", bank));
+        if (u_memory.reads_of(line) != reads + 1)
+          fail($sformatf("a read with the line in S in bank %0d made %0d memory reads, expected 1", bank,
+                         u_memory.reads_of(line) - reads));
+        set_ways(2 * (1 - owner) + pair, 4'b1111);
+      end
+      6: r = probe(owner, line);
+      7: check_hit(r, $sformatf("shared copy in bank %0d", bank));
+      8: $display("  bank %0d as a clean peer done at cycle %0d", bank, cycle);
+    endcase
+    return 1;
+  endfunction
+
   // Cluster 0 reads a line that the peer holds in E, then in S, while the fetch queue is full.
   function bit case_fetch_full_peer_e(int step);
     logic [26:0] line;
@@ -1177,6 +1230,108 @@ module l2c_tb;
         read(0, head);
       end
       default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  // The owner writes eight new lines of a pair while the other cluster writes four lines
+  // that the owner holds and then reads lines of its own. Each SNOOP_INVAL then finds a
+  // valid line, and its tag write holds the ops behind it, while the owner's FILLs take
+  // the cycles that the snoops leave free. The skid buffer fills to two ops, and ready
+  // must keep it from overflowing. Each bank takes the snoops in turn, with the other
+  // cluster's writes starting at stepped offsets.
+  localparam int SKID_WRITES = 4;
+  localparam int SKID_OFFSETS = 12;
+
+  logic [26:0] skid_held[SKID_WRITES];
+  logic [26:0] skid_own[2 * SKID_WRITES];
+  logic [26:0] skid_hits[2 * SKID_WRITES];
+
+  function bit case_skid_state_changes(int step);
+    longint t;
+    int round;
+    int bank;
+    int owner;
+    int pair;
+    int offset;
+    round = step / 3;
+    if (round == 4 * SKID_OFFSETS)
+      return 0;
+    bank = round / SKID_OFFSETS;
+    offset = round % SKID_OFFSETS;
+    owner = bank / 2;
+    pair = bank % 2;
+    case (step % 3)
+      0: begin
+        for (int k = 0; k < SKID_WRITES; k++) begin
+          skid_held[k] = fresh_line(8 * k + offset, pair);
+          read(owner, skid_held[k]);
+        end
+        for (int k = 0; k < 2 * SKID_WRITES; k++) begin
+          skid_hits[k] = fresh_line(48 + k, pair);
+          read(1 - owner, skid_hits[k]);
+        end
+      end
+      1: begin
+        t = soon();
+        for (int k = 0; k < 2 * SKID_WRITES; k++) begin
+          skid_own[k] = fresh_line(4 * k + 2 + offset, pair);
+          write(owner, skid_own[k], k == 0 ? t : 0);
+        end
+        for (int k = 0; k < SKID_WRITES; k++)
+          write(1 - owner, skid_held[k], k == 0 ? t + longint'(offset) : 0);
+        for (int k = 0; k < 2 * SKID_WRITES; k++)
+          read(1 - owner, skid_hits[k]);
+      end
+      2: begin
+        for (int k = 0; k < SKID_WRITES; k++) begin
+          read(owner, skid_held[k]);
+          read(1 - owner, skid_own[k]);
+        end
+        if (offset == SKID_OFFSETS - 1)
+          $display("  bank %0d done at cycle %0d", bank, cycle);
+      end
+    endcase
+    return 1;
+  endfunction
+
+  // Bursts of mixed requests from both clusters meet on one pair, on lines that one
+  // cluster holds in E or M, so that snoops change states in quick succession. The
+  // draw has its own generator, so the bursts do not depend on the run's seed.
+  localparam int STORM_ROUNDS = 24;
+  localparam int STORM_LINES = 24;
+  localparam int STORM_SEED = 76;
+
+  logic [26:0] storm_lines[STORM_LINES];
+  l2c_random storm_rng;
+
+  function bit case_skid_storm(int step);
+    longint t;
+    int round;
+    int bank;
+    int owner;
+    int c;
+    round = step / 2;
+    if (step == 0)
+      storm_rng = new(64'(STORM_SEED));
+    if (round == STORM_ROUNDS)
+      return 0;
+    bank = round % 4;
+    owner = bank / 2;
+    case (step % 2)
+      0: for (int k = 0; k < STORM_LINES; k++) begin
+        storm_lines[k] = fresh_line(k, bank % 2);
+        void'(request(owner, storm_rng.chance(50), storm_lines[k]));
+      end
+      1: begin
+        t = soon();
+        for (int k = 0; k < STORM_LINES; k++) begin
+          c = storm_rng.chance(50) ? 1 - owner : owner;
+          void'(request(c, storm_rng.chance(50), storm_lines[k], t + longint'(storm_rng.range(0, 12))));
+        end
+        if (round % 4 == 3)
+          $display("  storm round %0d sent at cycle %0d", round, cycle);
+      end
     endcase
     return 1;
   endfunction
@@ -1260,6 +1415,73 @@ module l2c_tb;
       3: read(c, lines[4]);
       4, 5, 6, 7: r = probe(c, lines[order[phase - 4]]);
     endcase
+    return 1;
+  endfunction
+
+  // Every set of every bank is filled with four dirty lines, ways 0 to 3 in order, and
+  // four more writes then evict. With no read between them the pseudo-LRU tree picks
+  // ways 0, 2, 1 and 3, which takes each of its three bits both ways, and the victim
+  // written back names the way that was chosen.
+  localparam int PLRU_ROUNDS = 8;
+
+  int plru_tag = 0;
+  int plru_marks[PLRU_ROUNDS];
+  int plru_evicted[4] = '{0, 2, 1, 3};
+
+  function logic [26:0] plru_line(int round, int set, int bank);
+    return make_line(plru_tag + PLRU_ROUNDS * (bank / 2) + round, set, bank % 2);
+  endfunction
+
+  function void plru_check_round(int round);
+    int found[logic [26:0]];
+    int first;
+    int count;
+    int wrong;
+    logic [26:0] expected;
+    string example;
+    first = plru_marks[round];
+    count = u_memory.written_lines.size() - first;
+    for (int k = first; k < u_memory.written_lines.size(); k++)
+      found[u_memory.written_lines[k]] = found.exists(u_memory.written_lines[k])
+                                         ? found[u_memory.written_lines[k]] + 1 : 1;
+    if (round < 4) begin
+      if (count != 0)
+        fail($sformatf("plru round %0d: %0d write-backs while the sets still had free ways", round, count));
+      return;
+    end
+    if (count != 4 * 64)
+      fail($sformatf("plru round %0d: %0d write-backs, expected %0d", round, count, 4 * 64));
+    wrong = 0;
+    for (int bank = 0; bank < 4; bank++)
+      for (int set = 0; set < 64; set++) begin
+        expected = plru_line(plru_evicted[round - 4], set, bank);
+        if (!found.exists(expected) || found[expected] != 1) begin
+          if (wrong == 0)
+            example = $sformatf("bank %0d set %0d", bank, set);
+          wrong++;
+        end
+      end
+    if (wrong > 0)
+      fail($sformatf("plru round %0d: %0d sets did not evict way %0d, the first %s", round, wrong,
+                     plru_evicted[round - 4], example));
+  endfunction
+
+  function bit case_plru_every_set(int step);
+    int round;
+    if (step == 0) begin
+      plru_tag = next_tag + 1;
+      next_tag += 2 * PLRU_ROUNDS;
+    end
+    round = step;
+    if (round > 0)
+      plru_check_round(round - 1);
+    if (round == PLRU_ROUNDS)
+      return 0;
+    $display("  plru round %0d at cycle %0d", round, cycle);
+    plru_marks[round] = u_memory.written_lines.size();
+    for (int set = 0; set < 64; set++)
+      for (int bank = 0; bank < 4; bank++)
+        write(bank / 2, plru_line(round, set, bank));
     return 1;
   endfunction
 
@@ -1660,6 +1882,112 @@ module l2c_tb;
         reg_check(REG_ECC_STATUS, 32'h0, 32'h0000_0007);
       end
       default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  // Walking ones through every word, then all zeros and all ones, are written into each
+  // bank and read back. Every check bit then takes both values in each encoder and
+  // decoder, and clean lines must leave no ECC event.
+  localparam int PATTERNS = 66;
+
+  function logic [255:0] ecc_pattern(int k);
+    logic [255:0] data;
+    if (k == 64)
+      return '0;
+    if (k == 65)
+      return '1;
+    data = '0;
+    for (int word = 0; word < 4; word++)
+      data[64 * word + (k + 16 * word) % 64] = 1'b1;
+    return data;
+  endfunction
+
+  logic [26:0] pattern_lines[4][PATTERNS];
+
+  function bit case_ecc_patterns(int step);
+    l2c_request r;
+    case (step)
+      0: for (int bank = 0; bank < 4; bank++)
+        for (int k = 0; k < PATTERNS; k++) begin
+          pattern_lines[bank][k] = make_line(fresh_tag(), k % 64, bank % 2);
+          r = request(bank / 2, 1, pattern_lines[bank][k]);
+          r.chosen = 1;
+          r.data = ecc_pattern(k);
+        end
+      1: for (int bank = 0; bank < 4; bank++)
+        for (int k = 0; k < PATTERNS; k++)
+          read(bank / 2, pattern_lines[bank][k]);
+      2: begin
+        reg_check(REG_ECC_STATUS, 32'h0);
+        reg_check(REG_ECC_ADDR, 32'h0);
+      end
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  // A line with a double error goes from its owner to the other cluster, which must get
+  // it with rd_err and keep no copy, so that a second read takes it from the owner again.
+  // Misses of pair 1 held at memory fill the in-flight entries from the top down, so
+  // that each round gives the intervention the next lower entry, for each requester.
+  localparam int TXN_ENTRIES = 16;
+
+  logic [26:0] poisoned_line;
+  logic [26:0] waiting_lines[$];
+
+  function bit case_ecc_intervention_entries(int step);
+    l2c_request r;
+    int round;
+    int waiting;
+    int requester;
+    round = step / 6;
+    if (round == 2 * TXN_ENTRIES)
+      return 0;
+    requester = round / TXN_ENTRIES;
+    waiting = TXN_ENTRIES - 1 - round % TXN_ENTRIES;
+    case (step % 6)
+      0: begin
+        reg_write(REG_ECC_STATUS, 32'h7);
+        reg_write(REG_ECC_INJECT, 32'h3);
+      end
+      1: begin
+        poisoned_line = fresh_line(50, 1);
+        write(1 - requester, poisoned_line);
+      end
+      2: begin
+        reg_write(REG_ECC_INJECT, 32'h0);
+        model.poison(poisoned_line);
+        waiting_lines.delete();
+        for (int k = 0; k < waiting; k++) begin
+          waiting_lines.push_back(fresh_line(k, 1));
+          u_memory.held_lines[waiting_lines[k]] = 1;
+          read(k % 2, waiting_lines[k]);
+        end
+        pause(40 + 4 * waiting);
+      end
+      3: begin
+        r = probe(requester, poisoned_line);
+        wait_return(r);
+      end
+      4: begin
+        if (!r.read_error)
+          fail($sformatf("cluster %0d got a line with a double error without rd_err behind %0d waiting misses",
+                         requester, waiting));
+        r = probe(requester, poisoned_line);
+        wait_return(r);
+      end
+      5: begin
+        if (!r.read_error)
+          fail($sformatf("cluster %0d kept a line with a double error behind %0d waiting misses", requester,
+                         waiting));
+        u_memory.held_lines.delete();
+        model.cure(poisoned_line);
+        write(1 - requester, poisoned_line);
+        if (waiting % 4 == 0)
+          $display("  cluster %0d intervention with %0d misses waiting done at cycle %0d", requester, waiting,
+                   cycle);
+      end
     endcase
     return 1;
   endfunction
@@ -2273,6 +2601,8 @@ module l2c_tb;
     if (phase == RANDOM_PHASES) begin
       if (injected)
         reg_check(REG_ECC_STATUS, 32'h1, 32'h0000_000F);
+      else
+        reg_check(REG_ECC_STATUS, 32'h0);
       reg_write(REG_ECC_INJECT, 32'h0);
       reg_write(REG_WAY_ENABLE, WAY_ENABLE_RESET);
       return 0;
@@ -2328,10 +2658,14 @@ module l2c_tb;
       "back_to_back_hits": return case_back_to_back_hits(step);
       "intervention_then_hit": return case_intervention_then_hit(step);
       "fetch_full_peer_e": return case_fetch_full_peer_e(step);
+      "peer_clean_copy": return case_peer_clean_copy(step);
       "eight_writes_head_held": return case_eight_writes_head_held(step);
       "skid_back_to_back": return case_skid_back_to_back(step);
+      "skid_state_changes": return case_skid_state_changes(step);
+      "skid_storm": return case_skid_storm(step);
       "write_miss_dirty_victim": return case_write_miss_dirty_victim(step);
       "plru_victim": return case_plru_victim(step);
+      "plru_every_set": return case_plru_every_set(step);
       "victim_in_outbound": return case_victim_in_outbound(step);
       "cross_pair_order": return case_cross_pair_order(step);
       "outbound_burst": return case_outbound_burst(step);
@@ -2340,6 +2674,8 @@ module l2c_tb;
       "same_line_cycle_apart": return case_cycle_apart(1, step);
       "same_set_cycle_apart": return case_cycle_apart(0, step);
       "ecc_inject": return case_ecc_inject(step);
+      "ecc_patterns": return case_ecc_patterns(step);
+      "ecc_intervention_entries": return case_ecc_intervention_entries(step);
       "ecc_log_clear": return case_ecc_log_clear(step);
       "memory_error": return case_memory_error(step);
       "ecc_two_banks": return case_ecc_two_banks(step);
@@ -2362,14 +2698,17 @@ module l2c_tb;
   function automatic void cases_of(string name, ref string names[$]);
     case (name)
       "sustained": names = '{"sustained"};
-      "latency": names = '{"read_hit_latency", "intervention_latency", "hold_unneeded_fetch"};
+      "latency": names = '{"read_hit_latency", "intervention_latency", "hold_unneeded_fetch",
+                           "peer_clean_copy"};
       "collide": names = '{"same_line_cycle_apart", "same_set_cycle_apart", "victim_race",
                            "write_clean_victim", "fill_vs_state_change", "back_to_back_hits",
-                           "intervention_then_hit", "skid_back_to_back", "outbound_burst",
-                           "cross_intervention_full", "both_clusters_one_line", "cross_pair_order"};
+                           "intervention_then_hit", "skid_back_to_back", "skid_state_changes",
+                           "skid_storm", "outbound_burst", "cross_intervention_full",
+                           "both_clusters_one_line", "cross_pair_order"};
       "buffers": names = '{"fetch_full_peer_e", "eight_writes_head_held", "write_miss_dirty_victim",
-                           "plru_victim", "victim_in_outbound"};
-      "ecc": names = '{"ecc_inject", "ecc_two_banks", "ecc_log_clear", "memory_error", "write_error_count"};
+                           "plru_victim", "plru_every_set", "victim_in_outbound"};
+      "ecc": names = '{"ecc_patterns", "ecc_inject", "ecc_intervention_entries", "ecc_two_banks",
+                       "ecc_log_clear", "memory_error", "write_error_count"};
       "regs": names = '{"register_map", "way_enable_change", "way_enable_traffic", "pslverr_in_reset"};
       "reset_core": names = '{"reset_lengths", "core_reset_axi", "core_reset_mid_traffic"};
       "reset_apb": names = '{"apb_reset_phase", "apb_reset_mid_traffic"};

@@ -98,8 +98,12 @@ module l2c_tb_cluster #(
       if (req_credit !== 2'b11 || wr_credit !== 1'b1)
         fail($sformatf("cluster %0d initial credit cycle %0d shows request credits %b and write credit %b",
                        CLUSTER, initial_cycles, req_credit, wr_credit));
-      if (initial_cycles == 0)
+      if (initial_cycles == 0) begin
         first_credit = cycle;
+        if (cycle - release_cycle < longint'(SWEEP_CYCLES))
+          fail($sformatf("cluster %0d got its initial credits %0d cycles after rst_core_n, before the tag sweep could end",
+                         CLUSTER, cycle - release_cycle));
+      end
       initial_cycles++;
       request_credits += pulses;
       write_credits += int'(wr_credit === 1'b1);
