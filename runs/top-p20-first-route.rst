@@ -74,3 +74,31 @@ banks' links. The flat timing script could not run on top-p23, because the
 extraction refuses a layout with shorts (RCX-0577, 2,231 faults), so it
 reports FAULT. The scan shift of all 40 chains and the four-state reset check
 pass on its netlist.
+
+Whole sign-off of top-p23
+-------------------------
+
+``signoff run signoff/l2c_top.toml -j 5 --record`` at commit 9586a71, with the
+bank's own whole run at the same commit (SIGNOFF OPEN on its mutant bar)::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  antenna      0 of 1: 498 nets break an antenna rule
+    FAIL  electrical   13 of 19: 10 pins over slew, 25 over capacitance
+    FAIL  slack        42 of 48: setup -1.724 ns, 1377 of 23764 endpoints
+    FAIL  clocks       15 of 16: port_skew 0.64739 ns (at most 0.5)
+    FAIL  lvs          9 of 10: 659 shorts
+    PASS  power        4 of 4 items passed
+    FAIL  routing      4 of 20 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  drc          3 of 11: M5.b 817, M4.b 406, M2.b 283, M3.b 130, TM1.b 46
+    OPEN  mutants      20 of 30 caught (66.7%), control passes
+    SIGNOFF FAIL l2c_top (not signed off): 21 passed
+
+The power is 176 mW in the sustained workload, and the static IR drop passes
+over the top's TopMetal2 pins. Every failing check is in ``signoff/pending``
+with its figure. The next step is less wiring in the cluster ports, then a
+detailed routing that is let run to its end.
