@@ -122,8 +122,8 @@ runs are named by their record in runs/.
        clusters' link ends. The testbench resets its models with it.
      - ``tb case core_reset_axi``
    * - R9
-     - Eight request credits against four write-line buffers let a fifth
-       write arrive with no buffer.
+     - Eight request credits against the write-line buffers let a write
+       arrive with no buffer.
      - serious
      - A separate write-line credit, so a write needs both.
      - ``tb case eight_writes_head_held``

@@ -287,11 +287,11 @@ read whose data has not returned, because the block does not check ids.
 Credits
 ~~~~~~~
 
-Each cluster owns 8 request credits and 4 write-line credits, and it starts
+Each cluster owns 8 request credits and 2 write-line credits, and it starts
 with none after reset. When ``rst_core_n`` has ended and every bank has swept
 its tags, the top returns the initial credits from the next cycle on:
 ``cC_req_credit`` is 2'b11 for exactly 4 consecutive cycles and ``cC_wr_credit``
-is high in the same 4 cycles. The initial credits start at most 100
+is high in the first 2 of them. The initial credits start at most 100
 ``clk_core`` cycles after ``rst_core_n`` rises at the port.
 
 A request credit returns on bit *p* of ``cC_req_credit`` exactly 2 cycles after
@@ -339,7 +339,7 @@ The limit is 11 cycles for both.
 Write data
 ~~~~~~~~~~
 
-The top takes the write data into one of the cluster's 4 write-line buffers in
+The top takes the write data into one of the cluster's 2 write-line buffers in
 the cycle of the request. The data is written into the cluster's own bank with
 the line in state M, and every copy in the peer bank is invalidated. No memory
 read is made for a write, because it replaces the whole line.

@@ -278,7 +278,7 @@ Top units
    * - cluster port (two)
      - request input register and queue of 8 entries, which shows the two
        oldest requests of each pair to the ordering point, request credits on
-       one bit for each pair, 4 write-line buffers with their own credit
+       one bit for each pair, 2 write-line buffers with their own credit
        return, read data output register, and the local half of the crossbar
        with a copy of each own bank's outbound queue
    * - ordering point
@@ -701,7 +701,7 @@ S to I snoop of each shared write), counted at one or two slots each. That is
      - 4
    * - write-line buffers of a cluster (0.04 writes a cycle, 10 cycles)
      - under 1
-     - 4
+     - 2
    * - request credits of a cluster (0.8 requests a cycle, 5-cycle loop)
      - about 4
      - 8

@@ -4,7 +4,7 @@ package l2c_ref_pkg;
 
   // link and latency figures
   localparam int REQUEST_CREDITS = 8;
-  localparam int WRITE_CREDITS = 4;
+  localparam int WRITE_CREDITS = 2;
   localparam int INITIAL_CREDIT_CYCLES = 4;
   localparam int INITIAL_CREDIT_LIMIT = 100;
   localparam int SWEEP_CYCLES = 64;

@@ -25,6 +25,11 @@ package l2c_pkg;
   parameter int FETCH_ENTRIES = 8;
   parameter int LINE_BUFFERS = 4;
 
+  // write-line buffers of a cluster port, one write-line credit each
+  // Use two, because four took half of a port's area and overflowed the band's routing.
+  parameter int WRITE_BUFFERS = 2;
+  parameter int WRITE_BUFFER_BITS = 1;
+
   // outbound queue of a bank, in lines
   parameter int OUT_DEPTH = 8;
 

@@ -81,8 +81,9 @@ module l2c_tb_cluster #(
     return id;
   endfunction
 
-  // The initial credits come as both request bits and the write-line credit for exactly
-  // four cycles. Every later request credit names the pair of its request.
+  // The initial credits come as both request bits for exactly four cycles, with the
+  // write-line credit in the first two of them. Every later request credit names the pair of
+  // its request.
   function void count_credits();
     int pulses;
     pulses = int'(req_credit[0] === 1'b1) + int'(req_credit[1] === 1'b1);
@@ -95,7 +96,7 @@ module l2c_tb_cluster #(
         end
         return;
       end
-      if (req_credit !== 2'b11 || wr_credit !== 1'b1)
+      if (req_credit !== 2'b11 || wr_credit !== 1'(initial_cycles < WRITE_CREDITS))
         fail($sformatf("cluster %0d initial credit cycle %0d shows request credits %b and write credit %b",
                        CLUSTER, initial_cycles, req_credit, wr_credit));
       if (initial_cycles == 0) begin

@@ -86,23 +86,23 @@ module l2c_cluster_port
   localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(BEATS - 1);
 
   // write-line buffers
-  logic [3:0] buffer_busy_q;
-  logic [1:0] buffer_alloc_q;
-  logic [255:0] buffer_data [4];
+  logic [WRITE_BUFFERS-1:0] buffer_busy_q;
+  logic [WRITE_BUFFER_BITS-1:0] buffer_alloc_q;
+  logic [255:0] buffer_data [WRITE_BUFFERS];
   logic buffer_capture;
-  logic [3:0] buffer_freed;
-  logic [3:0] buffer_busy_d;
-  logic [1:0] buffer_alloc_d;
+  logic [WRITE_BUFFERS-1:0] buffer_freed;
+  logic [WRITE_BUFFERS-1:0] buffer_busy_d;
+  logic [WRITE_BUFFER_BITS-1:0] buffer_alloc_d;
 
   // request queue and issue
   logic [1:0] op_lookup;
   logic [1:0] pop;
   logic [1:0][11:0] pop_id;
-  logic [1:0][1:0] pop_buffer;
+  logic [1:0][WRITE_BUFFER_BITS-1:0] pop_buffer;
 
   // per-transaction tables
   logic [11:0] id_table_q [16];
-  logic [1:0] buffer_table_q [16];
+  logic [WRITE_BUFFER_BITS-1:0] buffer_table_q [16];
   logic [15:0] mine_q;
 
   // outbound copies
@@ -159,7 +159,7 @@ module l2c_cluster_port
   // inbound engines, [pair]
   logic [1:0] engine_active_q;
   logic [1:0][BEAT_BITS-1:0] engine_beat_q;
-  logic [1:0][1:0] engine_buffer_q;
+  logic [1:0][WRITE_BUFFER_BITS-1:0] engine_buffer_q;
   logic [1:0] engine_last;
   logic [1:0] rx_to_bank;
   logic [1:0] in_done_q;
@@ -169,16 +169,17 @@ module l2c_cluster_port
   logic [2:0] init_count_q;
   logic [1:0] req_credit_q;
   logic wr_credit_q;
-  logic [2:0] wr_pending_q;
+  logic [1:0] wr_pending_q;
   logic init_active;
+  logic init_write;
 
   // pick the lowest free write-line buffer
-  function automatic logic [1:0] lowest(logic [3:0] vector);
-    logic [1:0] index;
-    index = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
+  function automatic logic [WRITE_BUFFER_BITS-1:0] lowest(logic [WRITE_BUFFERS-1:0] vector);
+    logic [WRITE_BUFFER_BITS-1:0] index;
+    index = '0;
+    for (int i = WRITE_BUFFERS - 1; i >= 0; i--) begin
       if (vector[i]) begin
-        index = 2'(i);
+        index = WRITE_BUFFER_BITS'(i);
       end
     end
     return index;
@@ -187,13 +188,13 @@ module l2c_cluster_port
   // capture write data straight into its buffer
   assign buffer_capture = req_valid & req[39];
 
-  for (genvar buffer = 0; buffer < 4; buffer++) begin : g_buffer
+  for (genvar buffer = 0; buffer < WRITE_BUFFERS; buffer++) begin : g_buffer
     logic buffer_clk;
     logic [255:0] data_q;
 
     l2c_clock_gate u_gate (
       .clk         (clk),
-      .enable      (buffer_capture & (buffer_alloc_q == 2'(buffer))),
+      .enable      (buffer_capture & (buffer_alloc_q == WRITE_BUFFER_BITS'(buffer))),
       .test_enable (scan_en),
       .gclk        (buffer_clk)
     );
@@ -558,8 +559,9 @@ module l2c_cluster_port
   assign in_done = in_done_q;
   assign dropped = dropped_q;
 
-  // Return 8 request and 4 write-line credits once every bank has swept its tags.
+  // Return 8 request and 2 write-line credits once every bank has swept its tags.
   assign init_active = all_init_done & (init_count_q != 3'd4);
+  assign init_write = init_active & (init_count_q < 3'(WRITE_BUFFERS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -572,8 +574,8 @@ module l2c_cluster_port
         init_count_q <= init_count_q + 3'd1;
       end
       req_credit_q <= {init_active, init_active} | pop;
-      wr_credit_q <= init_active | (wr_pending_q != 3'd0);
-      wr_pending_q <= wr_pending_q + 3'(buffer_freed[0]) + 3'(buffer_freed[1]) + 3'(buffer_freed[2]) + 3'(buffer_freed[3]) - 3'(wr_pending_q != 3'd0);
+      wr_credit_q <= init_write | (wr_pending_q != 2'd0);
+      wr_pending_q <= wr_pending_q + 2'(buffer_freed[0]) + 2'(buffer_freed[1]) - 2'(wr_pending_q != 2'd0);
     end
   end
 

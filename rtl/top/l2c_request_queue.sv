@@ -1,13 +1,15 @@
 // Cluster request queue
 
-module l2c_request_queue (
+module l2c_request_queue
+  import l2c_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
 
   // request link, registered here
   input  logic req_valid,
   input  logic [39:0] req,
-  input  logic [1:0] req_buffer,
+  input  logic [WRITE_BUFFER_BITS-1:0] req_buffer,
 
   // the two oldest requests of each pair, [pair][rank]
   output logic [1:0][1:0] head_valid,
@@ -17,7 +19,7 @@ module l2c_request_queue (
   // the oldest request of each pair with pop set leaves at the coming edge
   input  logic [1:0] pop,
   output logic [1:0][11:0] pop_id,
-  output logic [1:0][1:0] pop_buffer
+  output logic [1:0][WRITE_BUFFER_BITS-1:0] pop_buffer
 );
 
   localparam int ENTRIES = 8;
@@ -27,14 +29,14 @@ module l2c_request_queue (
   logic input_write_q;
   logic [11:0] input_id_q;
   logic [26:0] input_line_q;
-  logic [1:0] input_buffer_q;
+  logic [WRITE_BUFFER_BITS-1:0] input_buffer_q;
 
   // entries
   logic [ENTRIES-1:0] valid_q;
   logic [ENTRIES-1:0] write_q;
   logic [11:0] id_q [ENTRIES];
   logic [26:0] line_q [ENTRIES];
-  logic [1:0] buffer_q [ENTRIES];
+  logic [WRITE_BUFFER_BITS-1:0] buffer_q [ENTRIES];
 
   // order of the entries of each pair, oldest first, [pair][position]
   logic [1:0][ENTRIES-1:0][2:0] order_q;
