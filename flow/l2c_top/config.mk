@@ -83,6 +83,8 @@ export SCAN_FLOP_Q = sg13g2_sdfrbpq_1
 # The unit regions are made before the first placement, so that the pins follow them, and
 # hold only through global placement.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOORPLAN_DIR)/regions.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_regions.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
