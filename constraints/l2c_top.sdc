@@ -82,6 +82,15 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [ge
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # The first stage of a synchronizer samples a signal of the other clock at any time, so it has
-# no hold check against that clock.
-set_false_path -hold -from [get_clocks pclk] -to [get_pins -hierarchical *_sync.sync_stage1_q*/D]
+# no hold check against that clock. The pclk side keeps its check into the clk_core
+# synchronizers: in shift both clock ports carry the tester clock, the clk_core tree is about
+# 3.7 ns later than the pclk tree, and the stage then needs delay on its input (run top-p26).
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins -hierarchical *_sync.sync_stage1_q*/D]
+
+# The held APB words and the core's read data stay unchanged from before the request or
+# acknowledge is synchronized until the other side has taken them, so they have no hold check
+# either. Without this, hold repair put 3 ns of delay cells on them against the trees' latency
+# difference and broke the one-period bound (run top-p26).
+set_false_path -hold -from [get_cells {u_regs.u_apb_slave.hold_wdata_q* u_regs.u_apb_slave.hold_index_q* u_regs.u_apb_slave.hold_write_q*}] \
+  -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells u_regs.u_core.read_data_q*] -to [get_cells u_regs.u_apb_slave.prdata_q*]

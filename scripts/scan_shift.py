@@ -93,6 +93,8 @@ def read_cell_pins(model_files):
                 shape = "inverter" if gates == ["not"] else "buffer"
             elif SCAN_CELL_PIN in pins and any(gate.startswith("ihp_dff") for gate in gates):
                 shape = "scan_flop"
+            elif "D" in pins and "Q" in pins and any(gate.startswith("ihp_latch") for gate in gates):
+                shape = "latch"
             cells[name] = {"pins": pins, "shape": shape}
     return cells
 
@@ -439,6 +441,9 @@ class Connectivity:
                         pending.append((self.design.find(pins[output]), inverted ^ (shape == "inverter")))
                 elif shape == "scan_flop" and pin == wanted_pin:
                     found.append(("flop", index, inverted))
+                elif shape == "latch" and pin == "D" and wanted_pin == SCAN_CELL_PIN and "Q" in pins:
+                    # a lockup latch between two clock domains passes the chain on
+                    pending.append((self.design.find(pins["Q"]), inverted))
         return found
 
 

@@ -17,6 +17,41 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $flops] scan flops"
 
+# find the clock port behind a clock net, through clock gates, buffers and inverters
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set input "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach pin {CLK A} {
+        set input [[$iterm getInst] findITerm $pin]
+        if {$input ne "NULL"} break
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# clock domain of every scan flop
+set domain_of [dict create]
+set domain_count [dict create]
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  set domain [clock_source [[$inst findITerm CLK] getNet]]
+  dict set domain_of $inst $domain
+  dict incr domain_count $domain
+}
+dict for {domain count} $domain_count {
+  puts "scan: $count scan flops clocked from '$domain'"
+}
+
 # Link each flop whose Q feeds only the D pin of one other flop to that flop, so that the pair
 # (a synchronizer, or a plain shift register) stays in this order in one chain. A chain then never
 # ends on a synchronizer's first stage, and the second flop's scan input shares its D net.
@@ -35,6 +70,7 @@ foreach entry $flops {
   set target [$load getInst]
   if {[[$target getMaster] getName] ni $scan_masters || [[$load getMTerm] getName] ne "D"} continue
   if {$target eq $inst || [dict exists $previous $target]} continue
+  if {[dict get $domain_of $target] ne [dict get $domain_of $inst]} continue
   dict set next $inst $target
   dict set previous $target $inst
 }
@@ -64,6 +100,24 @@ foreach entry $ordered {
   lappend sequence $unit
 }
 
+# Put the units of the other clock domains together behind the first unit of the main one, so
+# that a chain changes its clock as seldom as possible, and every chain starts and ends in the
+# main domain, whose clock times the scan ports.
+set main_domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_count] 0]
+set main_units {}
+foreach unit $sequence {
+  if {[dict get $domain_of [lindex $unit 0]] eq $main_domain} { lappend main_units $unit }
+}
+set grouped [lrange $main_units 0 0]
+foreach domain [lsort [dict keys $domain_count]] {
+  if {$domain eq $main_domain} continue
+  foreach unit $sequence {
+    if {[dict get $domain_of [lindex $unit 0]] eq $domain} { lappend grouped $unit }
+  }
+}
+lappend grouped {*}[lrange $main_units 1 end]
+set sequence $grouped
+
 # cut the sequence into chains of nearly equal length, between units only
 set total [llength $flops]
 set chain_flops {}
@@ -85,13 +139,47 @@ proc q_net {inst} {
   }
   return $net
 }
+
+# Where a chain changes its clock, pass it through a latch that is open while the clock of the
+# flop before it is low. The next flop then takes the value half a shift period later, whatever
+# the skew between the two trees.
+set ::lockups 0
+proc lockup {data_net clock_net location} {
+  set block [ord::get_db_block]
+  set name "scan_lockup_$::lockups"
+  incr ::lockups
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] "${name}_tie"]
+  set tie_net [odb::dbNet_create $block "${name}_reset_b"]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm GATE_N] connect $clock_net
+  set out_net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out_net
+  foreach inst [list $latch $tie] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  return $out_net
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [dict get $chain_flops $chain]
   set port_chain [expr {$chain + $first_chain}]
   set net [[$block findBTerm "scan_in\[$port_chain\]"] getNet]
+  set last_domain ""
+  set last_clock "NULL"
   foreach inst $members {
+    set domain [dict get $domain_of $inst]
+    if {$last_domain ne "" && $domain ne $last_domain} {
+      set net [lockup $net $last_clock [$inst getLocation]]
+      puts "scan: chain $port_chain passes from '$last_domain' to '$domain' through a lockup latch"
+    }
     [$inst findITerm SCD] connect $net
     set net [q_net $inst]
+    set last_domain $domain
+    set last_clock [[$inst findITerm CLK] getNet]
   }
 
   # Detach scan_out from its tie cell and hang it on the last flop's Q net.
