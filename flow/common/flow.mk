@@ -45,6 +45,7 @@ MACRO_FAST_l2c_top = $(BANK_VIEWS)/l2c_bank_fast.lib
 # layer parasitics of the levels that set their own, as in their flow settings
 LAYER_RC_l2c_bank = PLATFORM_DIR=$(IHP_PLATFORM) RCX_RULES=$(IHP_PLATFORM)/rcx_patterns.rules \
   LAYER_RC=$(FLOW_COMMON)/layer_rc.tcl
+LAYER_RC_l2c_top = $(LAYER_RC_l2c_bank)
 
 # parameters of the top module for a trial, such as OUT_DEPTH=8
 SYNTH_PARAMETERS ?=
@@ -98,9 +99,6 @@ FLOORPLAN_l2c_top =
 # The stock flow, with the router in place of openroad. Once the netlist is copied in, its two
 # files are named as old, or make would run every stage again.
 ORFS_OLD = $(if $(wildcard $(ORFS_RESULTS)/1_2_yosys.v),-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc)
-# The top's first routing pass leaves shorts, which stop the flow's extraction, so its final
-# report takes global-route estimates. Sign-off extracts the layout itself.
-ORFS_ARGS_l2c_top = RCX_RULES=
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_OLD) DESIGN_CONFIG=$(LEVEL_CONFIG) \
   WORK_HOME=$(FLOW_BUILD)/orfs FLOW_VARIANT=$(FLOW_VARIANT) FLOW_BUILD=$(FLOW_BUILD) BANK_VIEWS=$(BANK_VIEWS) \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES) $(ORFS_ARGS_$(LEVEL))

@@ -12,6 +12,11 @@ if {[llength $bank_clock_pins]} {
   unset_clock_latency $bank_clock_pins
   set_propagated_clock $bank_clock_pins
 }
+# level's own changes to the tree
+if {[info exists ::env(CLOCK_GATE_TCL)]} {
+  source $::env(CLOCK_GATE_TCL)
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -22,7 +22,8 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 
 # constraints
 # Leave scan_en and scan_mode free in the flow, so that the shift paths get hold repair too.
-export SDC_FILE = $(PROJECT_ROOT)/constraints/l2c_top.sdc
+export TOP_SDC = $(PROJECT_ROOT)/constraints/l2c_top.sdc
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
 export SCAN_INPUTS_FREE = 1
 
 # banks, as hardened macros with the views and GDS of the bank's own flow
@@ -65,6 +66,11 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
+# parasitics
+# The platform's layer values read the long links up to 0.7 ns faster than extraction did
+# (run top-p29), so the top takes the same values as the bank.
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
+
 # pins on the die edges, on both signal layers of each direction
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
@@ -95,6 +101,10 @@ export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 # repair
 # Hold into the banks' SRAMs needs a margin.
 export HOLD_SLACK_MARGIN = 0.1
+# Extraction read the long links between the centre and the banks up to 0.7 ns slower than the
+# global routes did (run top-p29), so the repairs keep a setup margin. At 0.3 ns, ten links
+# still missed by up to 0.24 ns (run top-p30).
+export SETUP_SLACK_MARGIN = 0.5
 export TNS_END_PERCENT = 100
 
 # clock tree
@@ -110,15 +120,14 @@ export CLOCK_SUBTREE_DELAY = 0.5
 export BANK_CLOCK_LATENCY = 1.8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export CLOCK_GATE_TCL = $(TOP_FLOW)/clock_gates.tcl
 export PROJECT_SDC = $(SDC_FILE)
 
-# routing, first pass
-# The placed top overflows global routing by about 188,000 tracks (run top-p19), so global
-# routing may leave congestion, its repair is skipped, and detailed routing stops after eight
-# iterations. The layout that this gives is not clean.
+# routing
+# Global routing may end with a little congestion, which the detailed router clears (about
+# 8,000 tracks of overflow and no router violation in run top-p26).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/bank_diodes.tcl
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 8
 
 # finishing
 # Fill cells only, because the decap cells break rule M1.b.
