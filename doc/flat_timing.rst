@@ -120,6 +120,30 @@ For example, with a missing bank SPEF file the report ends as follows::
 The bank timed alone with the skew limit lowered to 0.3 ns ends with FAIL and
 the line ``clk_core skew 0.415 ns over 0.3 ns``.
 
+Routed top
+----------
+
+On the routed top of run ``top-p36`` the check ends with FAULT, and its skew
+misses the limit. Three nets into inbound pins of ``u_bank3`` (``_027156_``,
+``net17801`` and ``net17812``) have no parasitics once both levels' files are
+read, with the router's extraction of the top and with sign-off's. The figures
+of the run are still given:
+
+==================================  ====================  ========
+Figure                              Value                 Limit
+==================================  ====================  ========
+setup slack, func slow / fast       0.312 / 2.171 ns      0 ns
+hold slack, func slow / fast        0.167 / 0.005 ns      0 ns
+setup slack, shift slow / fast      15.481 / 17.955 ns    0 ns
+hold slack, shift slow / fast       0.167 / 0.005 ns      0 ns
+insertion delay of ``clk_core``     4.412 ns              5.1 ns
+skew of ``clk_core``                0.983 ns              0.8 ns
+==================================  ====================  ========
+
+The earliest sinks are the banks' SRAM clock pins (3.49 ns), and the latest
+are registers behind the memory interface's clock gates. The miss is listed in
+``signoff/pending``.
+
 Estimates before routing
 ------------------------
 

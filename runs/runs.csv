@@ -54,3 +54,13 @@ grt,top-p21,a99b0bf,0.150,,,167329,,,,"top-p20 from its placement with the bank 
 grt,top-p22,6135e33,,,,148421,,,,"top-p21 with TopMetal1 straps of 2.2 um every 37.8 um in place of 4.0 um every 25 um; Metal2 overflow 32,832 -> 22,564, Metal4 9,587 -> 4,678"
 route,top-p23,6135e33,-1.724,-460.9,-2.890,93878,3226,,,"make flow-top to GDS with the smaller ordering point (58,234 cells at synthesis), the bank pins' clock after the tree and thinner straps; 1,415 hold buffers; sign-off slack -1.724 ns setup (1,377 ends), hold -2.890 ns in shift mode on one synchronizer input; 498 antenna nets"
 route,top-p24,6135e33,,,,93878,3805,,,"trial from top-p23's tree with the repair at global route (713 buffers, 508 more for timing) and 24 detailed-route iterations; 3,805 router violations against 3,226, so the first-pass settings stay; slack not measured"
+grt,top-p25,ac40db4,,,,113123,,,,"two write-line buffers a cluster port (55,324 cells at synthesis); the ports' regions shrank and the flow's port buffers, which belonged to no region, sat beyond the ports' boxes up to 700 um from their pins; rejected"
+route,top-p26,130dd9f,-1.583,-100.9,-2.926,8311,0,,,"port buffers joined to the regions of their logic; wirelength 11.31 to 9.12 m; detailed routing 0 violations, DRC and LVS clean at sign-off; hold repair had put 3 ns on the held APB words (setup -1.583 ns), shift hold -2.926 ns on the request synchronizer; 4 antenna nets at bank pins"
+route,top-p27,130dd9f,-0.600,-49.4,-2.925,8487,0,,,"hold exceptions on the held APB words, bank-input diodes (antenna clean), repair at global route; shift hold now on 77 chain joins between pclk and clk_core flops, which had no lockup latch"
+route,top-p29,130dd9f,-0.416,-12.4,-3.020,10559,0,,,"flow constraints without scan_en and scan_mode setup; lockup latch at the chain's clock change; a chain ending on a pclk flop failed crossings"
+route,top-p30,130dd9f,-0.674,-1.5,0.083,11861,0,,,"chains end on clk_core; shift hold passes; setup misses on 11 long links and scan_in[32]; port skew 0.543 ns"
+route,top-p31,130dd9f,-0.237,-1.5,0.061,12497,0,,,"setup margin 0.5 ns, chains start and end on clk_core; 14 links still miss"
+route,top-p33,130dd9f,-0.830,,0.090,8201,0,,,"layer parasitics as in the bank, port buffers at their pins; clock gates moved up the tree across an inverter clocked their registers on the falling edge; rejected"
+route,top-p34,130dd9f,0.331,0.000,0.091,10183,0,,,"moves only onto a net of the gate's polarity; slack passes in both modes at every corner; port skew 0.705 ns on shallow AXI4 slice branches"
+route,top-p35,130dd9f,0.329,0.000,0.078,8341,0,,,"early registers delayed; sign-off slack, clocks, antenna, electrical and routing pass; flat skew 1.384 ns"
+route,top-p36,3677fbb,0.269,0.000,0.080,9627,0,1264394,,"clock gates fed from their tap nets; flat skew 0.983 ns, insertion 4.412 ns; repeated bit for bit as top-p37; the layout of the whole sign-off runs"
