@@ -1,11 +1,11 @@
 name,figure,value
-l2c_bank,bench_cycles,16826
+l2c_bank,bench_cycles,17032
 l2c_bank,bench_intervention_latency_cycles,11
 l2c_bank,bench_line_transfers_per_kcycle,1000
 l2c_bank,bench_read_hit_latency_cycles,10
 l2c_bank,bench_transfer_width,128
-l2c_bank,bench_window_end_ns,111889
-l2c_bank,bench_window_start_ns,45229
+l2c_bank,bench_window_end_ns,113269
+l2c_bank,bench_window_start_ns,46609
 l2c_bank,cell_area_um2,348053
 l2c_bank,core_area_um2,1.10059e+06
 l2c_bank,die_area_um2,1.131e+06
@@ -14,29 +14,29 @@ l2c_bank,exceptions,4
 l2c_bank,hold_slack_ns,0.042335
 l2c_bank,max_delays_ns,6.666
 l2c_bank,period_ns,6.666
-l2c_bank,power_mw,26.407
+l2c_bank,power_mw,26.4094
 l2c_bank,setup_slack_ns,0.356007
 l2c_bank,synth_cells,9746
 l2c_bank,timed_endpoints,18003
 l2c_bank,wire_length_um,1.25329e+06
-l2c_top,bench_cycles,16826
+l2c_top,bench_cycles,17032
 l2c_top,bench_intervention_latency_cycles,11
 l2c_top,bench_line_transfers_per_kcycle,1000
 l2c_top,bench_read_hit_latency_cycles,10
 l2c_top,bench_transfer_width,128
-l2c_top,bench_window_end_ns,111889
-l2c_top,bench_window_start_ns,45229
-l2c_top,cell_area_um2,1.33114e+06
+l2c_top,bench_window_end_ns,113269
+l2c_top,bench_window_start_ns,46609
+l2c_top,cell_area_um2,1.26439e+06
 l2c_top,core_area_um2,6.95011e+06
 l2c_top,die_area_um2,6.992e+06
-l2c_top,excepted_endpoints,142
-l2c_top,exceptions,8
-l2c_top,hold_slack_ns,-2.88958
+l2c_top,excepted_endpoints,341
+l2c_top,exceptions,11
+l2c_top,hold_slack_ns,0.080013
 l2c_top,max_delays_ns,6.666
 l2c_top,period_ns,6.666
-l2c_top,power_mw,176.033
-l2c_top,setup_slack_ns,-1.72396
-l2c_top,synth_cells,58235
+l2c_top,power_mw,171.975
+l2c_top,setup_slack_ns,0.268907
+l2c_top,synth_cells,55325
 l2c_top,throughput_margin,128000
-l2c_top,timed_endpoints,52966
-l2c_top,wire_length_um,9.46366e+06
+l2c_top,timed_endpoints,48594
+l2c_top,wire_length_um,7.44914e+06
