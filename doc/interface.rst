@@ -560,7 +560,8 @@ across it. The testbench resets its cluster and memory models with it.
        registers hold their reset values.
    * - ``rst_apb_n``
      - The APB slave and its half of the handshake are reset. ``apb_pready``
-       is low. The cache, its traffic and every register are untouched.
+       and ``apb_pslverr`` are low and ``apb_prdata`` is 0. The cache, its
+       traffic and every register are untouched.
      - ``apb_pready`` stays low for two more ``pclk`` cycles while the reset
        synchronizer releases. The first access then waits until the core half
        of the handshake is idle, and completes normally.

@@ -297,6 +297,16 @@ module l2c_tb;
     if (reset_seen && rst_apb_n && $isunknown({apb_pready, apb_pslverr}))
       fail("PREADY or PSLVERR is unknown");
 
+  // rst_apb_n clears the read data, judged from its second pclk edge on
+  int apb_reset_edges = 0;
+
+  always @(posedge pclk)
+    apb_reset_edges <= rst_apb_n ? 0 : apb_reset_edges + 1;
+
+  always @(posedge pclk)
+    if (reset_seen && !rst_apb_n && apb_reset_edges >= 1 && apb_prdata !== 32'h0)
+      fail($sformatf("PRDATA is %h while rst_apb_n is asserted, not 0", apb_prdata));
+
   // count port activity for the throughput figure
   longint read_transfers = 0;
 
@@ -1336,6 +1346,70 @@ module l2c_tb;
     return 1;
   endfunction
 
+  // A train of cluster 1 reads on lines that bank 0 holds in E changes a state every
+  // other cycle. A FILL and writes of both clusters then arrive back to back while the
+  // last of those changes hold the skid buffer, and the buffer fills to its last entry.
+  // Only a few write times line up exactly, so the rounds sweep them. A read queued
+  // behind keeps the op fields moving, and an op lost at a full buffer then shows.
+  localparam int TRAIN_LENGTHS = 3;
+  localparam int TRAIN_FILL_OFFSETS = 3;
+  localparam int TRAIN_WRITE_OFFSETS = 5;
+
+  logic [26:0] train_lines[6];
+  logic [26:0] train_invalidated[2];
+  int train_length = 4;
+
+  function bit case_skid_snoop_train(int step);
+    longint t;
+    int round;
+    int fill_offset;
+    int write_offset;
+    round = step / 3;
+    if (round == TRAIN_LENGTHS * TRAIN_FILL_OFFSETS * TRAIN_WRITE_OFFSETS)
+      return 0;
+    fill_offset = (round / TRAIN_WRITE_OFFSETS) % TRAIN_FILL_OFFSETS;
+    write_offset = 9 + round % TRAIN_WRITE_OFFSETS;
+    case (step % 3)
+      // give bank 0 every line in E
+      0: begin
+        train_length = 4 + round / (TRAIN_FILL_OFFSETS * TRAIN_WRITE_OFFSETS);
+        for (int k = 0; k < train_length; k++) begin
+          train_lines[k] = fresh_line(k, 0);
+          read(0, train_lines[k]);
+        end
+        for (int k = 0; k < 2; k++) begin
+          train_invalidated[k] = fresh_line(8 + k, 0);
+          read(0, train_invalidated[k]);
+        end
+      end
+
+      // send the snoop train, then the writes of both clusters
+      1: begin
+        t = soon();
+        for (int k = 0; k < train_length; k++)
+          read(1, train_lines[k], k == 0 ? t : 0);
+        for (int k = 0; k < 2; k++)
+          write(1, train_invalidated[k]);
+        read(1, fresh_line(18, 0));
+        write(0, fresh_line(16, 0), t + longint'(fill_offset));
+        write(0, fresh_line(17, 0), t + longint'(write_offset));
+        if (round % (TRAIN_FILL_OFFSETS * TRAIN_WRITE_OFFSETS) == 0)
+          $display("  trains of %0d reads from cycle %0d", train_length, t);
+      end
+
+      // read every line back from both sides
+      2: begin
+        for (int k = 0; k < 2; k++) begin
+          read(0, train_invalidated[k]);
+          read(1, train_invalidated[k]);
+        end
+        for (int k = 0; k < train_length; k++)
+          read(0, train_lines[k]);
+      end
+    endcase
+    return 1;
+  endfunction
+
   function bit case_skid_back_to_back(int step);
     logic [26:0] owned[4];
     logic [26:0] hits[8];
@@ -2361,11 +2435,16 @@ module l2c_tb;
       2: begin
         reg_check(REG_STATUS, 32'h1, 32'hFFFF_FF01);
         reg_check(REG_WAY_ENABLE, WAY_ENABLE_RESET);
+        reg_check(REG_ECC_STATUS, 32'h0);
+        reg_check(REG_ECC_ADDR, 32'h0);
+        reg_check(REG_ECC_INJECT, 32'h0);
       end
       default: return 0;
     endcase
     return 1;
   endfunction
+
+  logic [26:0] logged_line;
 
   function bit case_reset_lengths(int step);
     l2c_apb_access after;
@@ -2378,21 +2457,33 @@ module l2c_tb;
       end
       2, 3, 4: void'(first_access_after_core_reset(step - 2, "both resets"));
 
-      // rst_core_n alone
-      5: reg_write(REG_WAY_ENABLE, 32'h0000_7777);
+      // rst_core_n alone, over a logged ECC event and injection still on
+      5: begin
+        reg_write(REG_WAY_ENABLE, 32'h0000_7777);
+        reg_write(REG_ECC_INJECT, 32'h1);
+      end
       6: begin
+        logged_line = fresh_line(13, 0);
+        write(0, logged_line);
+      end
+      7: read(0, logged_line);
+      8: check_ecc_log(0, 0, logged_line, 1);
+      9: begin
         core_reset();
         wait_reset();
       end
-      7, 8, 9: void'(first_access_after_core_reset(step - 7, "rst_core_n"));
+      10, 11, 12: void'(first_access_after_core_reset(step - 10, "rst_core_n"));
 
-      // rst_apb_n alone, with an access in the first pclk cycle after it
-      10: reg_write(REG_WAY_ENABLE, 32'h0000_6666);
-      11: begin
+      // rst_apb_n alone after a read, with an access in the first pclk cycle after it
+      13: begin
+        reg_write(REG_WAY_ENABLE, 32'h0000_6666);
+        reg_check(REG_WAY_ENABLE, 32'h0000_6666);
+      end
+      14: begin
         plan_reset(0.0, RESET_MIN_NS, 3.3);
         wait_reset();
       end
-      12: begin
+      15: begin
         after = apb(0, REG_WAY_ENABLE, 0, APB_VALUE, 32'h0000_6666);
         reg_check(REG_STATUS, 32'h1, 32'h1);
         reg_write(REG_WAY_ENABLE, WAY_ENABLE_RESET);
@@ -2663,6 +2754,7 @@ module l2c_tb;
       "skid_back_to_back": return case_skid_back_to_back(step);
       "skid_state_changes": return case_skid_state_changes(step);
       "skid_storm": return case_skid_storm(step);
+      "skid_snoop_train": return case_skid_snoop_train(step);
       "write_miss_dirty_victim": return case_write_miss_dirty_victim(step);
       "plru_victim": return case_plru_victim(step);
       "plru_every_set": return case_plru_every_set(step);
@@ -2703,8 +2795,8 @@ module l2c_tb;
       "collide": names = '{"same_line_cycle_apart", "same_set_cycle_apart", "victim_race",
                            "write_clean_victim", "fill_vs_state_change", "back_to_back_hits",
                            "intervention_then_hit", "skid_back_to_back", "skid_state_changes",
-                           "skid_storm", "outbound_burst", "cross_intervention_full",
-                           "both_clusters_one_line", "cross_pair_order"};
+                           "skid_storm", "skid_snoop_train", "outbound_burst",
+                           "cross_intervention_full", "both_clusters_one_line", "cross_pair_order"};
       "buffers": names = '{"fetch_full_peer_e", "eight_writes_head_held", "write_miss_dirty_victim",
                            "plru_victim", "plru_every_set", "victim_in_outbound"};
       "ecc": names = '{"ecc_patterns", "ecc_inject", "ecc_intervention_entries", "ecc_two_banks",
