@@ -85,3 +85,8 @@ max = 11
 [[goal]]
 figure = "bench_intervention_latency_cycles"
 max = 11
+
+# outline: four banks starting at 62% utilization, with the top's band and spine
+[[goal]]
+figure = "die_area_um2"
+max = 6800000
