@@ -18,7 +18,9 @@ FLAT_TOP_DB ?= $(FLAT_ROOT)/build/l2c_top/orfs/results/ihp-sg13g2/l2c_top/base/6
 FLAT_TOP_SPEF_slow ?=
 FLAT_TOP_SPEF_fast ?=
 
-# the bank's routed netlist and the parasitics that its view step wrote
+# the bank's routed database, from which its netlist is written with the antenna diodes, and
+# the parasitics that its view step extracted from the same database
+FLAT_BANK_DB ?= $(FLAT_ROOT)/build/l2c_bank/orfs/results/ihp-sg13g2/l2c_bank/base/6_final.odb
 FLAT_BANK_NETLIST ?= $(FLAT_ROOT)/build/l2c_bank/final/l2c_bank.v
 FLAT_BANK_VIEWS ?= $(FLAT_ROOT)/build/l2c_bank/views
 FLAT_BANK_SPEF_slow ?= $(FLAT_BANK_VIEWS)/l2c_bank_slow.spef
@@ -54,7 +56,7 @@ flat-timing:
 	  --top $(FLAT_TOP) --banks "$(FLAT_BANKS)" \
 	  --top-netlist $(FLAT_TOP_NETLIST) --top-db $(FLAT_TOP_DB) \
 	  $(foreach corner,slow fast,$(if $(FLAT_TOP_SPEF_$(corner)),--top-spef $(corner)=$(FLAT_TOP_SPEF_$(corner)))) \
-	  --bank-netlist $(FLAT_BANK_NETLIST) \
+	  $(if $(FLAT_BANK_DB),--bank-db $(FLAT_BANK_DB),--bank-netlist $(FLAT_BANK_NETLIST)) \
 	  $(foreach corner,slow fast,--bank-spef $(corner)=$(FLAT_BANK_SPEF_$(corner))) \
 	  --mode func=$(FLAT_SDC_func) --mode shift=$(FLAT_SDC_shift) \
 	  $(foreach corner,slow fast,--libs $(corner)="$(FLAT_LIBS_$(corner))" --db-libs $(corner)="$(FLAT_DB_LIBS_$(corner))") \

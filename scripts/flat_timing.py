@@ -59,6 +59,7 @@ def parse_args():
     parser.add_argument("--top-spef", action="append", metavar="CORNER=FILE", help="the top's parasitics, given")
     parser.add_argument("--db-libs", action="append", metavar="CORNER=FILES", help="Liberty files for the database")
     parser.add_argument("--bank-netlist", type=Path)
+    parser.add_argument("--bank-db", type=Path, help="database to write the bank's netlist from, in place of --bank-netlist")
     parser.add_argument("--bank-spef", action="append", metavar="CORNER=FILE")
     parser.add_argument("--banks", default="u_bank0 u_bank1 u_bank2 u_bank3", help="bank instances; none for one level alone")
     parser.add_argument("--mode", action="append", metavar="NAME=SDC", help="modes, the first is the one of the clock figures")
@@ -70,8 +71,9 @@ def parse_args():
     parser.add_argument("--max-skew", type=float, default=0.8, help="ns")
     parser.add_argument("--estimate", action="store_true", help="placement parasitics for the top; never a pass")
     parser.add_argument("--ideal-clocks", action="store_true", help="with --estimate, for a top without a clock tree")
-    parser.add_argument("--physical-only", default="ANTENNA_*",
-                        help="instances that the netlists leave out, whose pins in a SPEF file are skipped")
+    parser.add_argument("--physical-only", default="",
+                        help="instances that the netlists leave out, whose pins in a SPEF file are skipped "
+                             "(none by default, because the netlists written from the databases keep every diode)")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
     args = parser.parse_args()
     args.modes = pairs(args.mode, "--mode")
@@ -111,14 +113,17 @@ def check_inputs(args):
         args.libs[corner] = [need_file(lib, f"{corner} Liberty") for lib in args.libs[corner]]
     args.modes = {mode: need_file(sdc, f"{mode} constraints") for mode, sdc in args.modes.items()}
     if args.banks:
-        args.bank_netlist = need_file(args.bank_netlist, "bank netlist")
+        if args.bank_db:
+            args.bank_db = need_file(args.bank_db, "bank database")
+        else:
+            args.bank_netlist = need_file(args.bank_netlist, "bank netlist")
         for corner in corners:
             args.bank_spef[corner] = need_file(args.bank_spef.get(corner), f"{corner} bank parasitics")
     if args.estimate:
         if args.top_spef:
             raise Fault("an estimate takes the top's database, not its parasitics")
         args.top_db = need_file(args.top_db, "top database")
-    else:
+    elif len(args.top_spef) == len(corners):
         args.top_netlist = need_file(args.top_netlist, "top netlist")
     for corner in corners:
         if corner in args.top_spef:
@@ -186,9 +191,10 @@ def top_parasitics(args, corner, base_env):
     nominal = args.out / f"{args.top}_{kind}_{corner}_nominal.spef"
     env = dict(base_env, FLAT_STEP="parasitics", TOP_DB=str(args.top_db), SPEF_OUT=str(nominal),
                LIBS=" ".join(map(str, args.db_libs[corner])))
+    args.top_netlist = args.out / f"{args.top}_{'placed' if args.estimate else 'routed'}.v"
+    env["NETLIST_OUT"] = str(args.top_netlist)
     if args.estimate:
-        args.top_netlist = args.out / f"{args.top}_placed.v"
-        env.update(ESTIMATE="1", NETLIST_OUT=str(args.top_netlist))
+        env["ESTIMATE"] = "1"
     for name in ("LAYER_RC", "RCX_RULES", "PLATFORM_DIR"):
         if not env.get(name):
             raise Fault(f"{name} is not set for the top's parasitics")
@@ -424,12 +430,18 @@ def main():
         for corner in corners:
             top_spef[corner] = args.top_spef.get(corner) or top_parasitics(args, corner, base_env)
         args.top_netlist = need_file(args.top_netlist, "top netlist")
-        inputs["top netlist"] = str(args.top_netlist)
+        inputs["top netlist"] = str(args.top_netlist) + (f" (from {args.top_db})" if args.top_db else "")
+        if args.banks and args.bank_db:
+            args.bank_netlist = args.out / "bank_routed.v"
+            say(f"bank netlist from {args.bank_db}")
+            run_session(args, "bank_netlist", dict(base_env, FLAT_STEP="netlist", DB_IN=str(args.bank_db),
+                                                   NETLIST_OUT=str(args.bank_netlist)))
+            args.bank_netlist = need_file(args.bank_netlist, "bank netlist")
         for corner in corners:
             source = "given" if corner in args.top_spef else f"from {args.top_db}"
             inputs[f"top SPEF {corner}"] = f"{top_spef[corner]} ({source})"
         if args.banks:
-            inputs["bank netlist"] = str(args.bank_netlist)
+            inputs["bank netlist"] = str(args.bank_netlist) + (f" (from {args.bank_db})" if args.bank_db else "")
             for corner in corners:
                 inputs[f"bank SPEF {corner}"] = str(args.bank_spef[corner])
         for mode, sdc in args.modes.items():

@@ -1,7 +1,26 @@
 # Flat timing across the hierarchy
 
+# Write a level's netlist from its database with the antenna diodes, which the routed wires
+# pass through, so that no parasitic network is cut at a diode's pin. Fill cells have no pins.
+proc write_physical_netlist {path} {
+  set fills {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "CORE_SPACER"} { lappend fills [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $fills $path
+  puts "flat: wrote $path"
+}
+
+if {$::env(FLAT_STEP) eq "netlist"} {
+  read_db $::env(DB_IN)
+  write_physical_netlist $::env(NETLIST_OUT)
+  exit
+}
+
 # Write the top's parasitics from its database, extracted once routed and estimated from the
-# placement before.
+# placement before, and the netlist that matches them.
 if {$::env(FLAT_STEP) eq "parasitics"} {
   read_db $::env(TOP_DB)
   foreach lib $::env(LIBS) {
@@ -15,11 +34,8 @@ if {$::env(FLAT_STEP) eq "parasitics"} {
     write_spef $::env(SPEF_OUT)
   }
   puts "flat: wrote $::env(SPEF_OUT)"
-
-  # Write the netlist that matches the estimate, because a placed stage has no final netlist.
   if {[info exists ::env(NETLIST_OUT)]} {
-    write_verilog $::env(NETLIST_OUT)
-    puts "flat: wrote $::env(NETLIST_OUT)"
+    write_physical_netlist $::env(NETLIST_OUT)
   }
   exit
 }
