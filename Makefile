@@ -6,6 +6,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include tools/sky130.mk
+include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/flat.mk
@@ -14,7 +15,7 @@ include scripts/kitlog.mk
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank
 TOP = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_top
 
-.PHONY: all test bench kit-maps flow flow-bank flow-top place-top early check-floorplan eqcheck signoff clean
+.PHONY: all test bench kit-maps flow flow-bank flow-top place-top early check-floorplan equivalence equivalence-routed signoff clean
 
 all: flow
 
@@ -55,8 +56,11 @@ check-floorplan:
 	$(BANK) l2c_bank-check
 	$(TOP) l2c_top-check
 
-# equivalence of the sky130 reference netlists with the RTL
-eqcheck: sky130-synth sky130-equiv
+# equivalence check of the sky130 reference netlists and of both routed levels
+equivalence: sky130-synth sky130-equiv equivalence-routed
+
+# equivalence check of the routed netlist of each level, after make flow
+equivalence-routed: routed-equiv
 
 # whole sign-off of every level, the bank first
 signoff: flow
