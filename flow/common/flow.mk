@@ -103,22 +103,40 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_OLD) DESIGN_CONFIG=$(LEVEL_CONFIG
   WORK_HOME=$(FLOW_BUILD)/orfs FLOW_VARIANT=$(FLOW_VARIANT) FLOW_BUILD=$(FLOW_BUILD) BANK_VIEWS=$(BANK_VIEWS) \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES) $(ORFS_ARGS_$(LEVEL))
 
+# Start the stock flow again when the content of its inputs changes. Its own rules follow file
+# dates only, and with the netlist named as old they kept a stale floorplan after a change of
+# the outline.
+FLOW_INPUTS = $(SYNTH_NETLIST) $(LEVEL_CONFIG) $(ROOT)/flow/common/ihp.mk \
+  $(sort $(wildcard $(ROOT)/flow/common/*.tcl $(ROOT)/flow/$(LEVEL)/*.tcl $(ROOT)/flow/$(LEVEL)/*.sdc)) \
+  $(ROOT)/scripts/floorplan_bank.py $(ROOT)/scripts/floorplan_top.py $(sort $(wildcard $(ROOT)/constraints/$(LEVEL)*.sdc)) \
+  $(if $(filter l2c_top,$(LEVEL)),$(BANK_VIEWS)/l2c_bank.lef $(BANK_VIEWS)/l2c_bank_slow.lib $(BANK_VIEWS)/l2c_bank_fast.lib)
+FLOW_STAMP = $(FLOW_BUILD)/orfs/$(FLOW_VARIANT).inputs
+
+.PHONY: $(LEVEL)-fresh
+$(LEVEL)-fresh: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
+	@sum=$$(cat $(FLOW_INPUTS) | sha1sum | cut -d' ' -f1); \
+	if [ "$$(cat $(FLOW_STAMP) 2>/dev/null)" != "$$sum" ]; then \
+	  echo "flow: the inputs of $(LEVEL) changed, every stage runs again"; \
+	  rm -rf $(FLOW_BUILD)/orfs/*/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT); \
+	  mkdir -p $(FLOW_BUILD)/orfs; echo $$sum > $(FLOW_STAMP); \
+	fi
+
 .PHONY: $(LEVEL)-floorplan $(LEVEL)-place $(LEVEL)-cts $(LEVEL)-route $(LEVEL)-orfs
-$(LEVEL)-floorplan: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
+$(LEVEL)-floorplan: $(LEVEL)-fresh
 	$(ORFS) floorplan
 
-$(LEVEL)-place: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
+$(LEVEL)-place: $(LEVEL)-fresh
 	$(ORFS) place
 
-$(LEVEL)-cts: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
+$(LEVEL)-cts: $(LEVEL)-fresh
 	$(ORFS) cts
 
-$(LEVEL)-route: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
+$(LEVEL)-route: $(LEVEL)-fresh
 	$(ORFS) route
 
 # routed layout for sign-off
 .PHONY: $(LEVEL)-final
-$(LEVEL)-final: $(SYNTH_NETLIST) $(FLOORPLAN_$(LEVEL))
+$(LEVEL)-final: $(LEVEL)-fresh
 	$(ORFS) finish
 	mkdir -p $(FLOW_BUILD)/final
 	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/final/$(LEVEL).def
