@@ -11,12 +11,12 @@ from pathlib import Path
 # Targets of each level. Lengths are in um.
 LEVELS = {
     "l2c_top": {
-        "die": (3040.0, 2300.0),
+        "die": (2922.72, 2300.0),
         "max_area_mm2": 7.0,
         "aspect": (1.2, 1.4),
         "max_start_utilization": 62.0,
         "partition_master": "l2c_bank",
-        "partition_size": (1300.0, 870.0),
+        "partition_size": (1241.44, 870.0),
         "edge_margin": (20.0, 19.2),
         # instance: quadrant, orientation, side of the die that its pins face
         "partitions": {
@@ -206,15 +206,21 @@ def overlap(a, b):
     return min(a[2], b[2]) - max(a[0], b[0]) > 1e-3 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-3
 
 
-def check_die(report, level, design):
+def check_die(report, level, design, limits):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     target_w, target_h = level["die"]
     area = width * height / 1e6
+
+    # Take the tighter of the requirements' area and the limits' die-area goal.
+    max_area = level["max_area_mm2"]
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2" and "max" in goal:
+            max_area = min(max_area, goal["max"] / 1e6)
     aspect = width / height
     ok = abs(width - target_w) < 0.01 and abs(height - target_h) < 0.01
-    ok = ok and area <= level["max_area_mm2"] and level["aspect"][0] <= aspect <= level["aspect"][1]
-    report.result("die", ok, f"{width:.2f} x {height:.2f} um, {area:.2f} mm2, aspect {aspect:.2f}")
+    ok = ok and area <= max_area and level["aspect"][0] <= aspect <= level["aspect"][1]
+    report.result("die", ok, f"{width:.2f} x {height:.2f} um, {area:.3f} of {max_area:.3f} mm2, aspect {aspect:.2f}")
 
 
 def check_partitions(report, level, design, masters):
@@ -536,7 +542,7 @@ def main():
     print(f"check_floorplan: {len(design['components'])} components, {len(design['nets'])} nets", flush=True)
 
     report = Report()
-    check_die(report, level, design)
+    check_die(report, level, design, limits)
     boxes = check_partitions(report, level, design, masters)
     if len(boxes) == len(level["partitions"]):
         regions = top_area(design, boxes)

@@ -26,6 +26,10 @@ GRID = 0.005
 # pins on the south edge at the west end, with room at the corner
 PIN_START = 10.0
 
+# The channel between the check-bit macro and the column ends at the north edge, so it carries
+# only the wires of the cells placed in it, and may be narrower than a corridor.
+CHECK_CHANNEL = 20.0
+
 
 def read_settings(config):
     """Return DIE_AREA and CORE_AREA of a flow config as lists of floats, and its BANK_TAGS."""
@@ -80,8 +84,10 @@ def write_macros(path, core, column_x, slots):
     core_left, _, _, core_top = core
     check_y = snap(core_top - SIZES[CHECK_MASTER][1], GRID)
     slots[CHECK_MASTER] = [(core_left, check_y, "R0")]
-    if core_left + SIZES[CHECK_MASTER][0] + CORRIDOR > column_x:
-        sys.exit("floorplan: the check-bit macro leaves no channel beside the column")
+    channel = column_x - core_left - SIZES[CHECK_MASTER][0]
+    if channel < CHECK_CHANNEL:
+        sys.exit(f"floorplan: the check-bit macro leaves {channel:.2f} um beside the column, {CHECK_CHANNEL} needed")
+    print(f"floorplan: check-bit macro {channel:.2f} um from the column")
 
     def slot_list(master):
         return " ".join(f"{{{x} {y} {orientation}}}" for x, y, orientation in slots[master])

@@ -6,19 +6,31 @@ import re
 import sys
 from pathlib import Path
 
-# Die and partitions (um)
-DIE_WIDTH = 3040.0
-DIE_HEIGHT = 2300.0
-BANK_WIDTH = 1300.0
-BANK_HEIGHT = 870.0
-EDGE_MARGIN = 20.0
-BAND_HEIGHT = DIE_HEIGHT - 2 * (EDGE_MARGIN + BANK_HEIGHT)
-SPINE_WIDTH = DIE_WIDTH - 2 * (EDGE_MARGIN + BANK_WIDTH)
+
+def bank_size():
+    """Width and height of the bank partition, from its flow settings."""
+    config = Path(__file__).resolve().parent.parent / "flow/l2c_bank/config.mk"
+    match = re.search(r"^export DIE_AREA = (.*)$", config.read_text(), re.M)
+    if not match:
+        sys.exit(f"floorplan_top: no DIE_AREA in {config}")
+    x0, y0, x1, y1 = (float(word) for word in match.group(1).split())
+    return x1 - x0, y1 - y0
+
 
 # Placement grid of the kit: site width, which is also the pitch of the
 # vertical tracks, and row height
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+
+# Die and partitions (um). The die follows from the banks, the band that the cluster ports and
+# the centre need, and the spine that the memory interface and registers need. Its width is
+# rounded up to the site grid, so that the east banks' edges stay on tracks.
+BANK_WIDTH, BANK_HEIGHT = bank_size()
+EDGE_MARGIN = 20.0
+SPINE_WIDTH = 399.52
+DIE_HEIGHT = 2300.0
+DIE_WIDTH = round(-(-(2 * (EDGE_MARGIN + BANK_WIDTH) + SPINE_WIDTH) // SITE_WIDTH) * SITE_WIDTH, 3)
+BAND_HEIGHT = DIE_HEIGHT - 2 * (EDGE_MARGIN + BANK_HEIGHT)
 
 # Core rows start one pin depth inside the die edge
 CORE_X0 = 6 * SITE_WIDTH

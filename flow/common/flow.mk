@@ -185,8 +185,8 @@ $(LEVEL)-check: $(FLOW_BUILD)/$(FLOW_VARIANT)/placed.def
 	$(TOP_CHECK) --def $<
 	$(if $(wildcard $(FLOW_BUILD)/final/l2c_top.def),$(TOP_CHECK) --routed --def $(FLOW_BUILD)/final/l2c_top.def)
 else
-# The placed bank starts at the plan's 62% outside the macros, within 5 points.
-CHECK_UTILIZATION_l2c_bank = 57 67
+# The placed bank starts at the plan's 62% outside the macros, within one point.
+CHECK_UTILIZATION_l2c_bank = 61 63
 $(LEVEL)-check: $(ORFS_RESULTS)/3_place.odb
 	DB_IN=$< UTILIZATION_RANGE="$(CHECK_UTILIZATION_$(LEVEL))" SCAN_CHAINS=8 MAX_ROUTING_LAYER=TopMetal1 \
 	  $(ROUTER) $(FLOW_COMMON)/check_layout.tcl

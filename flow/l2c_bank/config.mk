@@ -32,9 +32,11 @@ export ADDITIONAL_LEFS = $(IHP_SRAM_LEFS)
 export ADDITIONAL_GDS = $(IHP_SRAM_GDS)
 
 # floorplan
-# floorplan_bank.py places the macros from these two areas.
-export DIE_AREA = 0 0 1300 870
-export CORE_AREA = 5.76 7.56 1294.08 861.84
+# floorplan_bank.py places the macros from these two areas, and the top takes the bank's size
+# from DIE_AREA. The core is 2,562 sites wide, so that the placed cells with their scan flops
+# (0.327 mm2, run bank-q1) fill 62% of the core outside the macros.
+export DIE_AREA = 0 0 1241.44 870
+export CORE_AREA = 5.76 7.56 1235.52 861.84
 export MACRO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/macros.tcl
 
 # u_tag0 is mirrored (MX) to face u_tag1 across one corridor of 80 um, so that the compare logic of
