@@ -1,10 +1,10 @@
 # Clock gates higher in the tree
 
-# Feed every clock gate from the net of its tap through a buffer of its own, at most eight
-# gates a buffer. Below a leaf of the tree builder, a gate and the subtree behind it came about
-# 0.8 ns after the free registers of the same tap, which broke the port skew (0.527 ns against
-# 0.5, run top-p30) and the flat skew (1.38 ns against 0.8, run top-p35). The tree is built of
-# inverters as well as buffers, so a gate behind an odd number of them is fed by an inverter.
+# Feed every clock gate from the net of its tap through a buffer of its own. Below a leaf of
+# the tree builder, a gate and the subtree behind it came about 0.8 ns after the free registers
+# of the same tap, which broke the port skew (0.527 ns against 0.5, run top-p30) and the flat
+# skew (1.38 ns against 0.8, run top-p35). The tree is built of inverters as well as buffers,
+# so a gate behind an odd number of them is fed by an inverter.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set groups [dict create]
@@ -27,38 +27,130 @@ foreach inst [$block getInsts] {
   dict lappend groups [list [$net getName] $inverted] $inst
 }
 
-set feeds 0
+# Feed each gate through a buffer of its own, so that each can move up the chain on its own.
+set feeds {}
 dict for {key gates} $groups {
   lassign $key net_name inverted
   set tap_net [$block findNet $net_name]
-  set gates [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $gates]
-  for {set first 0} {$first < [llength $gates]} {incr first 8} {
-    set group [lrange $gates $first [expr {$first + 7}]]
-    set x 0
-    set y 0
-    foreach gate $group {
-      lassign [$gate getLocation] gate_x gate_y
-      incr x $gate_x
-      incr y $gate_y
-    }
+  foreach gate $gates {
+    set index [llength $feeds]
     set master [$db findMaster [expr {$inverted ? "sg13g2_inv_8" : "sg13g2_buf_8"}]]
-    set feed [odb::dbInst_create $block $master "clock_gate_feed_$feeds"]
-    set feed_net [odb::dbNet_create $block "clock_gate_feed_net_$feeds"]
+    set feed [odb::dbInst_create $block $master "clock_gate_feed_$index"]
+    set feed_net [odb::dbNet_create $block "clock_gate_feed_net_$index"]
     $feed_net setSigType CLOCK
     [$feed findITerm A] connect $tap_net
     [$feed findITerm [expr {$inverted ? "Y" : "X"}]] connect $feed_net
-    foreach gate $group {
-      set pin [$gate findITerm CLK]
-      $pin disconnect
-      $pin connect $feed_net
-    }
-    $feed setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    set pin [$gate findITerm CLK]
+    $pin disconnect
+    $pin connect $feed_net
+    lassign [$gate getLocation] gate_x gate_y
+    $feed setLocation $gate_x $gate_y
     $feed setPlacementStatus PLACED
-    set_dont_touch [get_cells clock_gate_feed_$feeds]
-    incr feeds
+    lappend feeds [list $feed $gate $tap_net]
   }
 }
-puts "clock gates: [dict size $groups] taps feed the gates through $feeds buffers"
+puts "clock gates: [dict size $groups] taps feed [llength $feeds] gates"
+
+# Registers below a clock net, through the tree's buffers and inverters, and through clock gates
+# only when asked
+proc clock_registers {net through_gates} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master]} {
+      lappend found $inst
+      continue
+    }
+    if {[string match "*lgcp*" $master] && !$through_gates} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[clock_registers [$output getNet] $through_gates]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {insts} {
+  set total 0.0
+  foreach inst $insts {
+    set total [expr {$total + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $insts])}]
+}
+
+proc pin_arrival {inst pin} {
+  get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise
+}
+
+# Move each gate's feed up its tap's delay chain
+# A gate and the tree behind it came up to 0.6 ns after the free registers of its tap, and set
+# the flat skew (0.983 ns against 0.8, run top-p36). Each gate's feed now hangs on a branch
+# buffer at the tap, driven from the chain's net that comes earlier by that difference. The
+# branch keeps the feeds' long wires off the chain's small buffers, which they slowed by up to
+# 0.6 ns a stage.
+estimate_parasitics -placement
+set tap_means [dict create]
+set moves {}
+foreach entry $feeds {
+  lassign $entry feed gate tap_net
+  set tap_name [$tap_net getName]
+  if {![dict exists $tap_means $tap_name]} {
+    dict set tap_means $tap_name [mean_arrival [clock_registers $tap_net 0]]
+  }
+  set late [expr {[mean_arrival [clock_registers [[$gate findITerm GCLK] getNet] 1]] - [dict get $tap_means $tap_name]}]
+
+  # chain nets from the tap's input back to the H-tree node
+  set tap [[$tap_net getFirstOutput] getInst]
+  set input_net [[$tap findITerm A] getNet]
+  set input_arrival [pin_arrival $tap A]
+  set best $input_net
+  set best_error [expr {abs($late)}]
+  set net $input_net
+  while {$net ne "NULL"} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} break
+    set arrival [pin_arrival [$source getInst] [[$source getMTerm] getName]]
+    set error [expr {abs($input_arrival - $arrival - $late)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    if {![string match clock_delay_* [[$source getInst] getName]]} break
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  lappend moves [list $feed $tap $best]
+  puts [format "clock gates: %s %.3f ns after its tap, fed from %s" [$gate getName] $late [$best getName]]
+}
+
+# one branch buffer for each chain net in use, beside its tap
+set branches [dict create]
+foreach move $moves {
+  lassign $move feed tap net
+  if {$net ne [[$tap findITerm A] getNet]} {
+    if {![dict exists $branches [$net getName]]} {
+      set index [dict size $branches]
+      set branch [odb::dbInst_create $block [$tap getMaster] "clock_gate_branch_$index"]
+      set branch_net [odb::dbNet_create $block "clock_gate_branch_net_$index"]
+      $branch_net setSigType CLOCK
+      [$branch findITerm A] connect $net
+      [$branch findITerm X] connect $branch_net
+      lassign [$tap getLocation] tap_x tap_y
+      $branch setLocation $tap_x $tap_y
+      $branch setPlacementStatus PLACED
+      set_dont_touch [get_cells clock_gate_branch_$index]
+      dict set branches [$net getName] $branch_net
+    }
+    set input [$feed findITerm A]
+    $input disconnect
+    $input connect [dict get $branches [$net getName]]
+  }
+  set_dont_touch [get_cells [$feed getName]]
+}
+puts "clock gates: [dict size $branches] branch buffers on the delay chains"
+detailed_placement
 
 # Delay early registers of clk_core
 # Registers on a shallow branch of a tap came up to 0.7 ns before the mean arrival, among them
