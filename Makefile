@@ -11,12 +11,15 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/kitlog.mk
+include flow/common/handoff.mk
 
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank
 TOP = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_top
 
-.PHONY: all test bench kit-maps flow flow-bank flow-top place-top early check-floorplan equivalence equivalence-routed signoff clean
+.PHONY: all test bench kit-maps flow flow-bank flow-top place-top early check-floorplan equivalence equivalence-routed views signoff clean
 
+# The included files come first and bring targets of their own, so name the default.
+.DEFAULT_GOAL := all
 all: flow
 
 # quick checks of the sources
@@ -69,4 +72,4 @@ signoff: flow
 	$(MAKE) scan-shift-bank scan-shift-top four-state-bank four-state-top flat-timing
 
 clean:
-	rm -rf build/l2c_bank build/l2c_top build/sky130 build/model build/bench
+	rm -rf build/l2c_bank build/l2c_top build/sky130 build/model build/bench build/views

@@ -14,15 +14,22 @@ foreach lib $::env(LIBS) { read_liberty $lib }
 source $::env(LAYER_RC)
 
 # Extract a routed layout and scale its capacitance to the corner, as sign-off does (slow with
-# maximum and fast with minimum RC), and estimate an earlier stage from the placement.
+# maximum and fast with minimum RC), and estimate an earlier stage from the placement. Where
+# SPEF_RAW names an extraction made elsewhere, that one is scaled instead.
 if {$::env(STAGE_NUMBER) >= 5} {
   set spef $::env(SPEF_OUT)
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {[info exists ::env(SPEF_RAW)]} {
+    file copy -force $::env(SPEF_RAW) $spef
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   set file [open $spef]
   set text [read $file]
   close $file
-  regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $::env(CAP_SCALE) PF" text
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CAP_SCALE) PF" text]} {
+    error "views: $spef is not in pF, so its capacitance can't be scaled"
+  }
   set file [open $spef w]
   puts -nonewline $file $text
   close $file
