@@ -27,6 +27,9 @@ SIM = poppy sim
 # one thread a run, for runs that go side by side
 SIM_SERIAL = poppy sim --threads 1
 SIM_VERILATE = poppy verilate
+# every flop of the design drawn from {seed}, for a run that asks Verilator for a random
+# start ({scope} is the design's instance in the bench)
+SIM_RANDOM_START = --two-state=random:{seed} --two-state-scope {scope} --seed {seed}
 
 # equivalence: $(EQUIV) JOB
 EQUIV = eqcheck --config
