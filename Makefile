@@ -31,7 +31,7 @@ kit-maps:
 
 # every testbench run in Verilator and in the four-state simulator
 bench:
-	$(PYTHON) scripts/run_bench.py --sim "$(SIM_SERIAL)"
+	$(PYTHON) scripts/run_bench.py --sim "$(SIM_SERIAL)" --sim-random "$(SIM_RANDOM_START)"
 
 # layout of each level to GDS, the bank first
 flow: flow-bank flow-top

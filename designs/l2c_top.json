@@ -69,6 +69,7 @@
       "tb/l2c_tb_cluster.sv",
       "tb/l2c_tb_memory.sv",
       "tb/l2c_tb_apb.sv",
+      "tb/l2c_tb_reset.sv",
       "tb/l2c_tb.sv"
     ],
     "inc": [],
@@ -83,6 +84,7 @@
       "+test=regs",
       "+test=reset_core",
       "+test=reset_apb",
+      "+test=reset_random +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -11,7 +11,10 @@ Testbench cases are named as ``tb case name``, which is the name on the
 testbench's ``CASE`` line. Each case belongs to one run, selected by its
 ``+test=`` value as listed below. The testbench is built at the package's
 W = 128, and every run passes on the current RTL in both simulators. Layout
-runs are named by their record in runs/.
+runs are named by their record in runs/. The run ``reset_random`` starts every
+flop of the design at a value drawn from its seed (Verilator's
+``+verilator+rand+reset+2`` with ``+verilator+seed+4``, and the same seed for
+the four-state simulator's random start), and prints the seed in its log.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -42,6 +45,9 @@ runs are named by their record in runs/.
      - ``reset_lengths``, ``core_reset_axi``, ``core_reset_mid_traffic``
    * - ``reset_apb``
      - ``apb_reset_phase``, ``apb_reset_mid_traffic``
+   * - ``reset_random`` (seed 4, random start)
+     - ``random_start``, ``first_cycle_access``, ``ports_closed_in_reset``,
+       ``both_reset_phase``
    * - ``random`` (seeds 1 to 3)
      - ``random_traffic``
 
@@ -253,3 +259,106 @@ runs are named by their record in runs/.
      - None. The fetch's data is accepted and dropped, so only memory
        bandwidth is lost.
      - ``tb case hold_unneeded_fetch``
+
+Reset tests
+-----------
+
+The requirements ask for tests of each reset alone, of the first access after
+each reset, of the minimum lengths alone and together, of a random start and of
+every cycle of a transfer between the clocks, and for ports that take nothing
+while the logic behind them is in reset. The table names the case that covers
+each of them. Every case of ``reset_random`` applies its resets at exactly the
+minimum of 100 ns and fails if one was longer. In every run the testbench
+measures each reset, and a reset shorter than 100 ns fails the run.
+
+.. list-table:: Reset requirements and their cases
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - requirement
+     - run and case
+     - what it checks
+   * - each reset alone in mid-traffic
+     - ``reset_core``: ``core_reset_mid_traffic``, ``core_reset_axi``.
+       ``reset_apb``: ``apb_reset_mid_traffic``. ``reset_random``:
+       ``first_cycle_access``
+     - ``rst_core_n`` falls during random traffic of both clusters with
+       fetches and write-backs open at memory. Each cluster then sends in the
+       cycle after its first credit, a miss reads memory once, and every read
+       returns the last write before it or memory's content. ``rst_apb_n``
+       (150 ns, and 100 ns in ``first_cycle_access``) cuts an APB write during
+       cluster traffic. The traffic goes on with every read checked, and the
+       registers keep their values.
+   * - an access in the first cycle after each reset ends
+     - ``reset_random``: ``first_cycle_access``, ``random_start``.
+       ``reset_core``: ``reset_lengths``
+     - For ``rst_core_n`` alone, ``rst_apb_n`` alone and both together, an APB
+       read is queued as the reset ends, so its setup phase is in the first
+       ``pclk`` cycle after it. It fails with PSLVERR and reads 0 while the
+       banks sweep after a core reset, and returns the register's value after
+       an APB reset alone. A request of each cluster is sent in the cycle after
+       its first credit, or in the first ``clk_core`` cycle after an APB reset
+       alone. The registers then hold their reset values, or keep theirs
+       after an APB reset alone.
+   * - each reset at its minimum length, alone
+     - ``reset_core``: ``reset_lengths``. ``reset_apb``:
+       ``apb_reset_phase``. ``reset_random``: ``first_cycle_access``,
+       ``ports_closed_in_reset``
+     - Each reset is applied alone for 100 ns over a logged ECC event, in
+       every cycle of an APB access and before a first access. The initial
+       credits, the register values and the first accesses are checked after
+       it.
+   * - both resets at their minimum length, together
+     - ``reset_core``: ``reset_lengths``. ``reset_random``:
+       ``random_start``, ``first_cycle_access``, ``both_reset_phase``
+     - Both resets fall and rise together at 100 ns. The first APB access
+       fails while the banks sweep, the initial credits come as specified,
+       and the registers hold their reset values. Every other run starts
+       with ``rst_apb_n`` at 100 ns and ``rst_core_n`` 0.41 of a ``clk_core``
+       cycle longer.
+   * - from a random start state
+     - ``reset_random``: ``random_start``
+     - Every flop starts at a random value. The case fails unless the wide
+       outputs show known, non-zero values before the reset reaches them.
+       Both resets then run at 100 ns. The outputs are checked during the
+       reset, an APB read in the first ``pclk`` cycle after it fails with
+       PSLVERR, each cluster sends in the cycle after its first credit, the
+       five registers read their reset values, and 3,000 cycles of random
+       traffic on few lines follow, with every read checked.
+   * - in each cycle of a transfer between the clocks
+     - ``reset_apb``: ``apb_reset_phase``. ``reset_random``:
+       ``both_reset_phase``
+     - ``rst_core_n`` alone, ``rst_apb_n`` alone and both together, each at
+       100 ns, fall in each ``clk_core`` cycle of an APB write and of an APB
+       read, from the setup phase to the end of the four-phase handshake. A
+       write happens completely or not at all, and an interrupted write is
+       never replayed into the registers after a core reset. A read returns
+       PSLVERR and 0 or the value read before the reset, and the next access
+       fails only while the banks sweep.
+   * - no port takes a transfer while the logic behind it is in reset
+     - every run. ``reset_random``: ``ports_closed_in_reset``. ``regs``:
+       ``pslverr_in_reset``
+     - From the moment ``rst_core_n`` falls, the credits, ``cC_rd_valid``,
+       the AXI4 valids, ``axi_rready`` and ``axi_bready`` are low and
+       ``scan_out`` is 0, and no read data comes before the initial credits.
+       From the moment ``rst_apb_n`` falls, ``apb_pready``, ``apb_pslverr``
+       and ``apb_prdata`` are 0, and ``apb_pready`` stays low for two
+       ``pclk`` edges after the reset. In ``ports_closed_in_reset`` both
+       cluster links carry a request and memory offers an R and a B beat
+       throughout ``rst_core_n``. No credit, read data or error count may come
+       of them, and the line still reads memory's content. An APB write and
+       an APB read held open across ``rst_apb_n`` complete once, after the
+       reset, without PSLVERR. Accesses during a core reset fail with
+       PSLVERR and change nothing.
+
+At power-up the outputs are judged from the first clock edge in reset instead
+of from the fall of the reset. A reset synchronizer that starts low sees no
+falling edge in simulation, so its flops are cleared at that edge.
+
+The random start is tested with both resets together, as at power-up. A start
+in which one clock domain stays random while the other is reset is not run.
+The core-ready flag crosses to ``pclk`` through a synchronizer of its own, and
+it is met only by accesses at the end of a sweep, not in each of its cycles. In
+a trial run with both minimums cut to 7 ns every reset case still passed, so a
+reset that is too short does not show at the ports, and only the testbench's
+own measurement catches one.

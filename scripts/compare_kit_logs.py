@@ -90,7 +90,7 @@ def run_name(plusargs):
     return plusargs.replace("+", "").replace(" ", ",")
 
 
-def simulate(sim, listing, top, plusargs, period, folder):
+def simulate(sim, listing, top, plusargs, period, folder, sim_random=""):
     """Run one entry and return (status, seconds, model lines); status is PASS or the reason."""
     name = run_name(plusargs)
     ports = folder / f"{name}.ports"
@@ -98,6 +98,11 @@ def simulate(sim, listing, top, plusargs, period, folder):
     ports.unlink(missing_ok=True)
     command = shlex.split(sim) + ["-f", str(listing), "--top", top, "-DFUNCTIONAL", "-DUNIT_DELAY=",
                                   "--timescale", "1ns/1ps"]
+    seed = run_bench.random_seed(plusargs)
+    if seed is not None:
+        if seed < 0 or not sim_random:
+            return "random start without a seed or without --sim-random", 0.0, 0
+        command += shlex.split(sim_random.format(seed=seed, scope=f"{top}.dut"))
     command += plusargs.split() + [f"+period_ns={period}", f"+port_log={ports}"]
     start = time.time()
     chatter = 0
@@ -192,6 +197,8 @@ def main():
     parser.add_argument("--design", default="designs/l2c_top.json")
     parser.add_argument("--out", default="build/kitlog")
     parser.add_argument("--sim", default="", help="four-state simulator command, reading -f FILES")
+    parser.add_argument("--sim-random", default="",
+                        help="four-state simulator options for a random start, with {seed} and {scope}")
     parser.add_argument("--run", action="append", default=[],
                         help="plusargs of one run, such as '+test=ecc' (default: every run of the design)")
     parser.add_argument("--jobs", type=int, default=4)
@@ -248,7 +255,8 @@ def main():
 
     def job(kit, plusargs):
         try:
-            status, seconds, chatter = simulate(args.sim, listings[kit], top, plusargs, period, out / kit)
+            status, seconds, chatter = simulate(args.sim, listings[kit], top, plusargs, period, out / kit,
+                                                args.sim_random)
         except OSError as error:
             status, seconds, chatter = f"cannot start the simulator: {error}", 0.0, 0
         note = f", {chatter} model access lines" if chatter else ""

@@ -42,6 +42,16 @@ def file_list(design, out):
     return listing
 
 
+# A run that asks Verilator for random flop values names its seed, and the four-state
+# simulator is given the same seed for its own random start.
+def random_seed(plusargs):
+    words = plusargs.split()
+    if "+verilator+rand+reset+2" not in words:
+        return None
+    seeds = [word.split("+")[-1] for word in words if word.startswith("+verilator+seed+")]
+    return int(seeds[0]) if seeds else -1
+
+
 def run(command, log, cwd=ROOT):
     start = time.time()
     with open(log, "w") as handle:
@@ -66,6 +76,8 @@ def main():
     parser.add_argument("--design", default="designs/l2c_top.json")
     parser.add_argument("--out", default="build/bench")
     parser.add_argument("--sim", default="", help="four-state simulator command, reading -f FILES")
+    parser.add_argument("--sim-random", default="",
+                        help="four-state simulator options for a random start, with {seed} and {scope}")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
@@ -102,8 +114,13 @@ def main():
     for plusargs in runs:
         name = plusargs.replace("+", "").replace(" ", ",")
         log = out / f"verilator.{name}.log"
+        seed = random_seed(plusargs)
+        if seed is not None:
+            print(f"bench: verilator {name}: random start, seed {seed}", flush=True)
         code, seconds = run([str(build / "bench")] + plusargs.split() + [f"+period_ns={period}"], log)
         result = verdict(log) if code == 0 else f"exit {code}"
+        if seed is not None and seed < 0:
+            result = "random start without a seed"
         listed = name in pending
         if result == "PASS":
             passed += 1
@@ -120,9 +137,16 @@ def main():
             log = out / f"four_state.{name}.log"
             command = shlex.split(args.sim) + ["-f", str(listing), "--top", design["bench"]["top"],
                                                "-DFUNCTIONAL", "--timescale", "1ns/1ps"]
+            seed = random_seed(plusargs)
+            if seed is not None:
+                scope = f"{design['bench']['top']}.dut"
+                print(f"bench: four-state {name}: random start of {scope}, seed {seed}", flush=True)
+                command += shlex.split(args.sim_random.format(seed=seed, scope=scope))
             command += plusargs.split() + [f"+period_ns={period}"]
             code, seconds = run(command, log)
             result = verdict(log) if code == 0 else f"exit {code}, {verdict(log)}"
+            if seed is not None and (seed < 0 or not args.sim_random):
+                result = "random start without a seed or without --sim-random"
             if result == "PASS":
                 passed += 1
             else:

@@ -203,6 +203,8 @@ module l2c_tb;
     .pslverr (apb_pslverr)
   );
 
+  l2c_tb_reset u_reset ();
+
   // read the run's options, then start the clocks
   initial begin
     clk_core = 0;
@@ -2732,6 +2734,8 @@ module l2c_tb;
 
   // Every case but the reset lengths starts from a fresh core reset.
   function bit run_case(string name, int step);
+    if (u_reset.owns(name))
+      return u_reset.run_case(name, step);
     if (step == 0) begin
       if (name != "reset_lengths")
         restart();
@@ -2804,6 +2808,8 @@ module l2c_tb;
       "regs": names = '{"register_map", "way_enable_change", "way_enable_traffic", "pslverr_in_reset"};
       "reset_core": names = '{"reset_lengths", "core_reset_axi", "core_reset_mid_traffic"};
       "reset_apb": names = '{"apb_reset_phase", "apb_reset_mid_traffic"};
+      "reset_random": names = '{"random_start", "first_cycle_access", "ports_closed_in_reset",
+                                "both_reset_phase"};
       "random": names = '{"random_traffic"};
       default: names = '{name};
     endcase
@@ -2823,6 +2829,7 @@ module l2c_tb;
   // main sequence
 
   real watchdog_us = 1000.0;
+  real start_skew = 0.41;
 
   initial begin : sequencer
     string names[$];
@@ -2839,7 +2846,7 @@ module l2c_tb;
     reset_seen = 1;
     #(RESET_MIN_NS * 1ns);
     rst_apb_n = 1;
-    #(0.41 * period_ns * 1ns);
+    #(start_skew * period_ns * 1ns);
     rst_core_n = 1;
     u_memory.checks_on = 1;
     settle();
