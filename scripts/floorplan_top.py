@@ -390,7 +390,8 @@ def write_pins(out, band, spine):
     spine_span = f"{um(spine_west + PIN_INSET)}-{um(spine_east - PIN_INSET)}"
     lines = ["# Pin sides of l2c_top", ""]
     lines.append("# Put the clock at the southwest corner, beside the chip's clock pad")
-    lines.append(f"place_pin -pin_name clk_core -layer Metal4 -location {{{um(CLOCK_PIN_X)} 0}} "
+    # The location is the pin's centre, so the 1 um pin sits half its length above the edge.
+    lines.append(f"place_pin -pin_name clk_core -layer Metal4 -location {{{um(CLOCK_PIN_X)} 0.5}} "
                  "-pin_size {0.3 1.0}")
     lines.append("")
     lines.append("# Cluster links on the band's ends")
