@@ -1,11 +1,21 @@
 Tapaculo-L2C design review
 ==========================
 
-The plan was reviewed before design work by engineers who had no part in it,
-each working concrete cases through it. A second reading of the plan found
-four more cases (R12 to R15), and the model check of the protocol found four
-counterexamples and one deadlock at its boundary (R12 and R16 to R19). The
-specification carries every fix below.
+The findings below come from readings of the plan, made before design work,
+and from the model check of the protocol. The readings worked concrete cases
+through the plan in these areas:
+
+* the area and pin counts against the floorplan
+* the timing budgets across the boundaries between the levels, and across
+  the corners
+* the clock and power plans
+* the design's hazards, where two requests, ops, stalls or resets meet
+
+The first reading gave R1 to R11 and M1 to M4, and a second reading gave four
+more cases (R12 to R15). The Murphi models of the messages and of the bank
+pipeline (Tapaculo-L2C specification, section Model check) gave four
+counterexamples (R12, R16 to R18), and writing them brought out a deadlock
+that lies at their boundary (R19). The specification carries every fix below.
 
 Testbench cases are named as ``tb case name``, which is the name on the
 testbench's ``CASE`` line. Each case belongs to one run, selected by its
