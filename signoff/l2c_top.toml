@@ -106,12 +106,12 @@ from = ["u_regs.u_core.read_data_q"]
 to = ["u_regs.u_apb_slave.prdata_q"]
 reason = "read data is held from the acknowledge until the request falls, and the APB side takes it only on the synchronized acknowledge"
 
-# Lines are 32 bytes, so every AXI4 address is line-aligned.
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a top scan chain passes between clk_core and pclk flops, each open while the clock of the flop before it is low, so that shift holds whatever the skew between the two trees"
 
+# Lines are 32 bytes, so every AXI4 address is line-aligned.
 [[allow]]
 what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
