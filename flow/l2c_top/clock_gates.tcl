@@ -155,7 +155,9 @@ detailed_placement
 # Delay early registers of clk_core
 # Registers on a shallow branch of a tap came up to 0.7 ns before the mean arrival, among them
 # AXI4 slice registers, which broke the port skew (run top-p34). Put delay buffers ahead of
-# each group of registers on one leaf net that comes more than 0.4 ns early.
+# each group of registers on one leaf net that comes more than 0.4 ns early. The buffers are
+# of size 4, because the last one drives the group, and size 2 gave a clock slew of 156 ps
+# against 150 (run top-p40).
 proc clock_port {net} {
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -203,7 +205,7 @@ foreach {net_name sinks} $arrivals {
   if {![llength $pins]} continue
   set stages [expr {int(ceil(($mean - 0.3 - $earliest) / $stage))}]
   for {set k 0} {$k < $stages} {incr k} {
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name clock_skew -net_name clock_skew_net]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name clock_skew -net_name clock_skew_net]
     set_dont_touch $buffer
   }
   incr delayed [llength $pins]
