@@ -284,6 +284,10 @@ write-line credit, and its 256-bit data is on ``cC_req_wdata`` in the same
 cycle as the request. A write has no response. You must not reuse the id of a
 read whose data has not returned, because the block does not check ids.
 
+The block samples ``cC_req`` and ``cC_req_wdata`` only in a cycle with
+``cC_req_valid`` high, and ``cC_req_wdata`` only with a write, so both can
+carry any value in other cycles.
+
 Credits
 ~~~~~~~
 
@@ -328,6 +332,13 @@ with ``cC_rd_id``. The cluster must take it in the cycle of ``cC_rd_valid``.
 When ``cC_rd_err`` is high the data is returned as read, without correction.
 A line that came from memory or from the peer with an error is not kept in the
 requester's bank, and a line that hit in the own bank stays there unchanged.
+
+While ``cC_rd_valid`` is low, ``cC_rd_id``, ``cC_rd_data`` and ``cC_rd_err`` keep
+the values of the last line returned. ``rst_core_n`` sets ``cC_rd_id`` and
+``cC_rd_err`` to 0 and leaves ``cC_rd_data`` as it was. Note that
+``cC_rd_data`` is therefore unknown from power-up until the first line
+returns, and after a reset it can hold a line that the reset cut off before
+its ``cC_rd_valid``.
 
 With no other traffic, the first cycle of ``cC_rd_valid`` comes 10 cycles after
 the cycle of ``cC_req_valid`` for a read that hits in the own bank, and 11
@@ -381,14 +392,29 @@ The rules that you can observe at the port are these:
   ``cC_rd_err`` high and leaves no copy in the cache. A read error on a
   dropped line is ignored. A write error (``axi_bresp[1]``) increments the
   memory write error count in ``STATUS``.
+* The top samples ``axi_rid``, ``axi_rdata`` and ``axi_rresp`` only with
+  ``axi_rvalid``, and ``axi_bid`` and ``axi_bresp`` only with ``axi_bvalid``,
+  so these inputs can carry any value in other cycles.
+* While ``axi_arvalid`` is low, ``axi_araddr`` and ``axi_arid`` keep the values
+  of the last read address. In the same way ``axi_awaddr`` and ``axi_awid``
+  follow ``axi_awvalid``, and ``axi_wdata`` follows ``axi_wvalid``.
+  ``rst_core_n`` sets the addresses and ids to 0 and leaves ``axi_wdata`` as it
+  was.
 
 APB3 slave and registers
 ------------------------
 
 The slave follows APB3 with wait states. An access starts with a setup phase
 (``apb_psel`` high, ``apb_penable`` low) and completes in the first access phase
-cycle with ``apb_pready`` high. ``apb_prdata`` and ``apb_pslverr`` are valid in
-that cycle only. Writes are whole 32-bit words.
+cycle with ``apb_pready`` high. Writes are whole 32-bit words. The slave
+samples ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` only while ``apb_psel``
+is high, and ``apb_pwdata`` only in a write.
+
+``apb_pready`` is high only in the completing cycle of an access, and
+``apb_pslverr`` only together with it. In that cycle ``apb_prdata`` carries the
+data of a read, or 0 for a write and for an access with ``apb_pslverr``. At all
+other times ``apb_prdata`` keeps its value from the last completed access, and
+``rst_apb_n`` sets it to 0.
 
 The registers live in the ``clk_core`` domain. The slave carries each access
 across with a four-phase request and acknowledge, so an access needs several

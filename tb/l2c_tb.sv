@@ -906,6 +906,60 @@ module l2c_tb;
     return 1;
   endfunction
 
+  // The held snoop puts the target's own hit a cycle or more behind the peer's miss, so
+  // that the kill can meet the fetch before its AR. Misses whose data memory holds back
+  // take the lowest fetch entries first, so that over the rounds the kill meets fetches in
+  // every entry. Eight misses then take the target's txn again, and a fetch that a kill
+  // left behind would hand one of them its line.
+  localparam int KILL_ROUNDS = 21;
+
+  function bit case_fetch_kill_reuse(int step);
+    logic [26:0] shared;
+    logic [26:0] first;
+    logic [26:0] second;
+    logic [26:0] target;
+    logic [26:0] line;
+    longint t;
+    int round;
+    int offset;
+    round = step / 5;
+    offset = round % 3 - 1;
+    if (round == KILL_ROUNDS)
+      return 0;
+    case (step % 5)
+      0: begin
+        shared = fresh_line(14, 0);
+        first = fresh_line(15, 0);
+        second = fresh_line(16, 0);
+        target = fresh_line(17, 0);
+        read(0, shared);
+        read(0, first);
+        read(0, second);
+        read(0, target);
+      end
+      1: begin
+        for (int k = 0; k < round / 3; k++) begin
+          line = fresh_line(30 + k, 0);
+          u_memory.held_lines[line] = 1;
+          read(0, line);
+        end
+        pause(40);
+      end
+      2: begin
+        t = soon();
+        read(1, shared, t);
+        read(0, first, t + longint'(offset) + 1);
+        read(0, second, t + longint'(offset) + 2);
+        read(0, target, t + longint'(offset) + 3);
+        pause(120);
+      end
+      3: u_memory.held_lines.delete();
+      4: for (int k = 0; k < REQUEST_CREDITS; k++)
+           read(0, fresh_line(20 + k, 0));
+    endcase
+    return 1;
+  endfunction
+
   // ------------------------------------------------------------------
   // sustained workload
 
@@ -2746,6 +2800,7 @@ module l2c_tb;
       "read_hit_latency": return case_read_hit_latency(step);
       "intervention_latency": return case_intervention_latency(step);
       "hold_unneeded_fetch": return case_hold_unneeded_fetch(step);
+      "fetch_kill_reuse": return case_fetch_kill_reuse(step);
       "sustained": return case_sustained(step);
       "victim_race": return case_victim_race(step);
       "write_clean_victim": return case_write_clean_victim(step);
@@ -2795,7 +2850,7 @@ module l2c_tb;
     case (name)
       "sustained": names = '{"sustained"};
       "latency": names = '{"read_hit_latency", "intervention_latency", "hold_unneeded_fetch",
-                           "peer_clean_copy"};
+                           "fetch_kill_reuse", "peer_clean_copy"};
       "collide": names = '{"same_line_cycle_apart", "same_set_cycle_apart", "victim_race",
                            "write_clean_victim", "fill_vs_state_change", "back_to_back_hits",
                            "intervention_then_hit", "skid_back_to_back", "skid_state_changes",
@@ -2837,6 +2892,9 @@ module l2c_tb;
     #(1ns);
     traffic_rng = new(64'(seed) * 7 + 3);
     u_memory.seed(64'(seed));
+    u_cluster0.seed(64'(seed));
+    u_cluster1.seed(64'(seed));
+    u_apb.seed(64'(seed));
     $display("PHASE start: test %s, seed %0d, W %0d, clk_core %0.3f ns, pclk %0.3f ns", test, seed, W,
              period_ns, pclk_ns);
 

@@ -27,6 +27,11 @@ module l2c_tb_apb (
   int slave_errors = 0;
   int aborts = 0;
 
+  // idle bus fields and the read data held between accesses
+  l2c_random noise = new(64'hA9B_0000);
+  logic [31:0] held_prdata = 0;
+  bit judged = 0;
+
   initial begin
     psel = 0;
     penable = 0;
@@ -34,6 +39,10 @@ module l2c_tb_apb (
     paddr = 0;
     pwdata = 0;
   end
+
+  function void seed(logic [63:0] value);
+    noise = new(value ^ 64'hA9B_0000);
+  endfunction
 
   function void push(l2c_apb_access a);
     queue.push_back(a);
@@ -93,6 +102,9 @@ module l2c_tb_apb (
       current.error = pslverr === 1'b1;
       if (^prdata === 1'bx && !current.write)
         fail($sformatf("APB read of %h returned unknown bits %h", current.address, prdata));
+      if ((current.write || current.error) && prdata !== 32'h0)
+        fail($sformatf("APB %s of %h completed with PRDATA %h, not 0", current.write ? "write" : "read",
+                       current.address, prdata));
       if (current.write && current.error == 0)
         regs.written(current.address, current.data);
     end
@@ -103,15 +115,44 @@ module l2c_tb_apb (
     current = null;
   endfunction
 
+  // PREADY is high only in the cycle that completes an access, and PSLVERR only with it.
+  // Between accesses PRDATA keeps the value of the last one.
+  function void judge_outputs();
+    if (!judged)
+      return;
+    // A reset case can hold an access open on the bus by force, so the phase is also read there.
+    if (pready === 1'b1) begin
+      if (state != ACCESS && !(l2c_tb.apb_psel === 1'b1 && l2c_tb.apb_penable === 1'b1))
+        fail($sformatf("PREADY high outside an access phase (PRDATA %h)", prdata));
+      return;
+    end
+    if (pslverr !== 1'b0)
+      fail($sformatf("PSLVERR is %b with PREADY low", pslverr));
+    if (prdata !== held_prdata)
+      fail($sformatf("PRDATA is %h with PREADY low, expected the held %h", prdata, held_prdata));
+  endfunction
+
+  function void drive_idle();
+    pwrite <= 1'(noise.next());
+    paddr <= 10'(noise.next());
+    pwdata <= noise.next();
+  endfunction
+
   // An access that rst_apb_n cuts off is ended without a result.
   always @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       psel <= 0;
       penable <= 0;
+      drive_idle();
       if (current != null)
         finish(1);
       state = IDLE;
+      held_prdata = 0;
+      judged = 1;
     end else begin
+      judge_outputs();
+      if (pready === 1'b1)
+        held_prdata = prdata;
       if (state == ACCESS) begin
         if (pready === 1'b1) begin
           finish(0);
@@ -142,9 +183,11 @@ module l2c_tb_apb (
         penable <= 0;
         pwrite <= a.write;
         paddr <= a.address[11:2];
-        pwdata <= a.write ? a.data : {20'hA5A5A, a.address};
+        pwdata <= a.write ? a.data : noise.next();
         state = SETUP;
       end
+      if (state == IDLE)
+        drive_idle();
     end
   end
 

@@ -31,11 +31,33 @@ module l2c_tb_cluster #(
   int sent_reads = 0;
   int sent_writes = 0;
 
+  // idle link fields and the read data held between lines
+  l2c_random noise = new(64'h0C1_0000 + 64'(CLUSTER));
+  bit judged = 0;
+  logic [11:0] held_id;
+  logic [255:0] held_data;
+  logic held_err;
+
   initial begin
     req_valid = 0;
     req = 0;
     req_wdata = 0;
   end
+
+  function void seed(logic [63:0] value);
+    noise = new(value ^ (64'h0C1_0000 + 64'(CLUSTER)));
+  endfunction
+
+  function logic [255:0] noise_line();
+    logic [255:0] value;
+    for (int k = 0; k < 8; k++)
+      value[32*k +: 32] = noise.next();
+    return value;
+  endfunction
+
+  function logic [39:0] noise_request();
+    return {8'(noise.next()), noise.next()};
+  endfunction
 
   function void clear();
     queue.delete();
@@ -137,9 +159,48 @@ module l2c_tb_cluster #(
       sent_reads++;
   endfunction
 
+  // Between lines the read data outputs keep the last line returned. A reset clears the id
+  // and the error flag and leaves the data, which may be a line that the reset cut off.
+  function void judge_idle_outputs();
+    if (rd_id !== held_id || rd_err !== held_err)
+      fail($sformatf("cluster %0d rd_id %h rd_err %b with rd_valid low, expected the held %h %b", CLUSTER,
+                     rd_id, rd_err, held_id, held_err));
+    if (rd_data !== held_data)
+      fail($sformatf("cluster %0d rd_data changed with rd_valid low (%h..., held %h...)", CLUSTER,
+                     rd_data[255:192], held_data[255:192]));
+  endfunction
+
+  // Judging starts at the first edge of the first reset, which takes the data as it is, and
+  // the cleared fields are judged from the second edge of a reset on.
+  bit in_reset = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (!in_reset)
+        held_data = rd_data;
+      else
+        judge_idle_outputs();
+      held_id = 0;
+      held_err = 0;
+      in_reset = 1;
+      judged = 1;
+    end else begin
+      in_reset = 0;
+      if (rd_valid === 1'b1) begin
+        held_id = rd_id;
+        held_data = rd_data;
+        held_err = rd_err;
+      end else if (judged) begin
+        judge_idle_outputs();
+      end
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 0;
+      req <= noise_request();
+      req_wdata <= noise_line();
       running = 0;
       clear();
     end else begin
@@ -153,15 +214,21 @@ module l2c_tb_cluster #(
         model.read_return(CLUSTER, rd_id, rd_data, rd_err === 1'b1, cycle);
       end
 
-      // drive the next request
+      // drive the next request, and noise on every field that the link ignores
       req_valid <= 0;
+      req <= noise_request();
+      req_wdata <= noise_line();
       if (queue.size() > 0 && can_send(queue[0], cycle + 1)) begin
         l2c_request r;
         r = queue.pop_front();
         send(r);
         req_valid <= 1;
-        req <= {r.write, r.id, r.line};
-        req_wdata <= r.write ? r.data : 256'(0);
+        if (r.write) begin
+          req <= {1'b1, 12'(noise.next()), r.line};
+          req_wdata <= r.data;
+        end else begin
+          req <= {1'b0, r.id, r.line};
+        end
       end
     end
   end

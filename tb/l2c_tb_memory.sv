@@ -68,6 +68,7 @@ module l2c_tb_memory (
   int open_writes[logic [26:0]];
 
   l2c_random rng;
+  l2c_random noise;
   longint memory_cycle;
   read_t reads[$];
   address_t addresses[$];
@@ -124,6 +125,7 @@ module l2c_tb_memory (
     hold_responses = 0;
     write_errors = 0;
     rng = new(64'h3E3);
+    noise = new(64'h3E3_0001);
     checks_on = 0;
     phase_before = 0;
     last_ar = 0;
@@ -136,6 +138,19 @@ module l2c_tb_memory (
 
   function void seed(logic [63:0] value);
     rng = new(value ^ 64'h3E3_0000);
+    noise = new(value ^ 64'h3E3_0001);
+  endfunction
+
+  function logic [255:0] noise_line();
+    logic [255:0] value;
+    for (int k = 0; k < 8; k++)
+      value[32*k +: 32] = noise.next();
+    return value;
+  endfunction
+
+  // SLVERR or DECERR, which the design must treat alike
+  function logic [1:0] error_response();
+    return {1'b1, 1'(noise.next())};
   endfunction
 
   function void clear();
@@ -242,7 +257,50 @@ module l2c_tb_memory (
     phase_before <= axi_phase;
   end
 
-  // memory edge
+  // Between transfers the address, id and data outputs keep the last values sent, and a
+  // reset clears the addresses and ids. The write data has no reset, so the first edge of a
+  // reset takes it as it is.
+  logic [34:0] idle_ar;
+  logic [33:0] idle_aw;
+  logic [255:0] idle_w;
+  bit in_reset = 0;
+  bit judged = 0;
+
+  function void judge_idle_outputs();
+    if (arvalid === 1'b1)
+      idle_ar = {arid, araddr};
+    else if ({arid, araddr} !== idle_ar)
+      fail($sformatf("ARID %h ARADDR %h with ARVALID low, expected the held %h %h", arid, araddr,
+                     idle_ar[34:32], idle_ar[31:0]));
+    if (awvalid === 1'b1)
+      idle_aw = {awid, awaddr};
+    else if ({awid, awaddr} !== idle_aw)
+      fail($sformatf("AWID %h AWADDR %h with AWVALID low, expected the held %h %h", awid, awaddr,
+                     idle_aw[33:32], idle_aw[31:0]));
+    if (wvalid === 1'b1)
+      idle_w = wdata;
+    else if (wdata !== idle_w)
+      fail($sformatf("WDATA changed with WVALID low (%h..., held %h...)", wdata[255:192], idle_w[255:192]));
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (in_reset)
+        judge_idle_outputs();
+      else
+        idle_w = wdata;
+      idle_ar = 0;
+      idle_aw = 0;
+      in_reset = 1;
+      judged = 1;
+    end else begin
+      in_reset = 0;
+      if (judged)
+        judge_idle_outputs();
+    end
+  end
+
+  // memory edge, with noise on every R and B field while its valid is low
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear();
@@ -251,6 +309,13 @@ module l2c_tb_memory (
       awready <= 0;
       wready <= 0;
       bvalid <= 0;
+      if (axi_phase) begin
+        rid <= 3'(noise.next());
+        rdata <= noise_line();
+        rresp <= 2'(noise.next());
+        bid <= 2'(noise.next());
+        bresp <= 2'(noise.next());
+      end
     end else if (axi_phase) begin
       memory_cycle++;
       sample();
@@ -259,12 +324,12 @@ module l2c_tb_memory (
       awready <= !rng.chance(stall_percent);
       wready <= !rng.chance(stall_percent);
       rvalid <= r_busy;
-      rid <= r_id;
-      rdata <= r_data;
-      rresp <= r_resp;
+      rid <= r_busy ? r_id : 3'(noise.next());
+      rdata <= r_busy ? r_data : noise_line();
+      rresp <= r_busy ? r_resp : 2'(noise.next());
       bvalid <= b_busy;
-      bid <= b_id;
-      bresp <= b_resp;
+      bid <= b_busy ? b_id : 2'(noise.next());
+      bresp <= b_busy ? b_resp : 2'(noise.next());
     end
   end
 
@@ -379,7 +444,7 @@ module l2c_tb_memory (
         r_data = reads[pick].data;
         r_resp = 2'b00;
         if (read_errors.exists(reads[pick].line) && read_errors[reads[pick].line] > 0) begin
-          r_resp = 2'b10;
+          r_resp = error_response();
           read_errors[reads[pick].line]--;
         end
         reads.delete(pick);
@@ -398,7 +463,7 @@ module l2c_tb_memory (
         b_id = responses[pick].id;
         b_line = responses[pick].line;
         b_data = responses[pick].data;
-        b_resp = write_errors > 0 ? 2'b10 : 2'b00;
+        b_resp = write_errors > 0 ? error_response() : 2'b00;
         if (write_errors > 0)
           write_errors--;
         responses.delete(pick);
