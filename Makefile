@@ -65,11 +65,16 @@ equivalence: sky130-synth sky130-equiv equivalence-routed
 # equivalence check of the routed netlist of each level, after make flow
 equivalence-routed: routed-equiv
 
-# whole sign-off of every level, the bank first
+# whole sign-off of every level, the bank first, and the own checks
+# Every step runs even when one before it fails, and the target fails at the end. SIGNOFF_ARGS
+# can add --record, which writes the figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: flow
-	signoff run signoff/l2c_bank.toml -j 8
-	signoff run signoff/l2c_top.toml -j 8
-	$(MAKE) scan-shift-bank scan-shift-top four-state-bank four-state-top flat-timing
+	status=0; \
+	signoff run signoff/l2c_bank.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/l2c_top.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k check-floorplan scan-shift-bank scan-shift-top four-state-bank four-state-top flat-timing || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/l2c_bank build/l2c_top build/sky130 build/model build/bench build/views
