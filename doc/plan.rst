@@ -774,8 +774,8 @@ netlist is an estimate.
 Floorplan
 ---------
 
-The die is 3040 x 2300 um. Banks are 1300 x 870 um in the four quadrants with
-a 20 um margin at the die edges. Between them the top has a horizontal band
+The die is 2922.72 x 2300 um. Banks are 1241.44 x 870 um in the four quadrants
+with a 20 um margin at the die edges. Between them the top has a horizontal band
 across the middle and a vertical spine, so no two partitions touch and no
 plain channel is needed.
 
@@ -786,33 +786,37 @@ plain channel is needed.
    * - quantity
      - derivation
    * - die width
-     - 20 + 1300 + 400 + 1300 + 20 = 3040 um
+     - 20 + 1241.44 + 399.52 + 1241.44 + 20 = 2922.4 um, rounded up to the
+       site grid, 2922.72 um
    * - die height
      - 20 + 870 + 520 + 870 + 20 = 2300 um. The band is 138 rows of
        3.78 um, 521.6 um, and the southern margin 18.3 um
    * - die area and aspect
-     - 6.99 mm2 of the 7 mm2 allowed, 3040/2300 = 1.32
+     - 6.722 mm2 of the 6.8 mm2 goal, 2922.72/2300 = 1.27
    * - bank core
-     - 1288.32 x 854.28 um inside the 1300 x 870 outline, 1.101 mm2
+     - 1229.76 x 854.28 um (2,562 sites) inside the 1241.44 x 870 outline,
+       1.051 mm2
    * - macro column
      - 2 x 64.36 + 4 x 118.78 = 603.8 um of macros, plus one 80 um corridor
        shared by the tag macros and four of 40 um, is 844 um of the core's
        854
    * - logic strip beside the column
-     - 1294.08 - 784.48 = 509.6 um, of which 503.5 um on the site grid
+     - 1235.52 - 784.48 = 451.0 um, of which 445.4 um on the site grid. The
+       256x32 (416.64 um) leaves a channel of 28.3 um beside the column, which
+       ends at the north edge
    * - macro area in a bank
      - 784.48 x 603.84 + 416.64 x 118.78 = 0.523 mm2
    * - standard-cell area in a bank
-     - 1.101 - 0.523 = 0.577 mm2
+     - 1.051 - 0.523 = 0.527 mm2
    * - bank utilization
      - planned: 23,000 cells at 16.4 um2 on average, 0.377 mm2, 62% of
        0.608 mm2 (die less macros). Built: 9,746 cells at synthesis, placed at
-       57.0% of 0.577 mm2 and at 60.3% (0.348 mm2) after the tree, hold repair
-       and routing (run ``bank-p22``)
+       62.1% of 0.527 mm2 and at 65.4% (0.345 mm2) after the tree, hold repair
+       and routing (run ``bank-p24``)
    * - top area
-     - band 3034.2 x 521.6 um plus spine 399.5 x 1769.0 um is 2.29 mm2.
-       Planned: 31,000 cells at 16.4 um2, about 25%. Built: 60,931 cells and
-       1.04 mm2 at synthesis, 1.30 mm2 placed, 57% (run ``top-p18``)
+     - band and spine inside the core rows, 2.235 mm2. Planned: 31,000 cells
+       at 16.4 um2, about 25%. Built: 55,324 cells at synthesis, 1.16 mm2
+       placed, 51.9%, and 55.9% routed (run ``top-p39``)
    * - cut between a band end and the spine
      - 2W + 403 nets by the count below, 659 at W = 128. The placed top
        carries 1,600 to 3,100 routed nets across the band's cuts (run
@@ -829,7 +833,7 @@ plain channel is needed.
    * - bank pins
      - 169 + 2W pins, 425 at W = 128, need 102 um of the bank's south edge
        at every track of Metal2 and Metal4, or 204 um at every second track,
-       within the 503 um strip. They are spread over x = 10 to 499 um
+       within the 445 um strip. They are spread over x = 10 to 441 um
    * - static IR drop
      - 1.5% of the supply in each bank and 1.5% in the top, so their sum
        stays within 3% on each rail (18 mV each at 1.2 V)
@@ -877,11 +881,11 @@ plain channel is needed.
    * - ``u_bank2``
      - northeast
      - MY
-     - (1719.68, 1409.94)
+     - (1661.12, 1409.94)
    * - ``u_bank3``
      - southeast
      - R180
-     - (1719.68, 18.3)
+     - (1661.12, 18.3)
 
 Inside a bank in R0, six macros (the two 64x64 and the four 256x64) stand in a
 column along the inner (east) edge. The two tag macros sit at the column's
@@ -906,11 +910,8 @@ global placement, and the inbound line registers, which also feed the
 check-bit encoders, sit beside their corridor's mouth in the west strip (run
 ``bank-p19-anchors``).
 
-The bank is closed at sign-off in run ``bank-p22``, with every check passing
-but the mutant bar. It was placed at 57.0% of the area outside the macros and
-routed with no router marker. Sign-off gives +0.356 ns of setup and +0.042 ns
-of hold slack over both modes and all corners, its DRC and LVS pass, and its
-static IR drop is 0.094%.
+The bank of run ``bank-p24`` is placed at 62.1% of the area outside the macros
+and routed with no router marker. Its sign-off figures are in the README.
 
 The cluster 0 pins are on the west edge of the band and the cluster 1 pins on
 the east edge. Each cluster port and its crossbar half sit at the outer end of
@@ -1049,11 +1050,9 @@ covers each with margin.
 Outline
 -------
 
-The outline is fixed at a die of 3040 x 2300 um (6.99 mm2, 1.32:1), with banks
-of 1300 x 870 um at a 20 um margin from the die edges, a band of 521.64 um (138
-rows) and a spine of 399.52 um. It follows from the partitions at 62%
-utilization and the top's own need, within the 7 mm2 and about 1.3:1 of the
-requirements:
+The outline follows from the banks at the requirements' start utilization of
+62% and from what the top's own logic and wiring need. It is fixed at a die of
+2922.72 x 2300 um (6.722 mm2, 1.27:1):
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -1061,24 +1060,37 @@ requirements:
 
    * - step
      - figure
-   * - bank outline
-     - set by its macros: the column of six macros and its corridors is 844 um
-       of the 854 um core, and the 784.48 um macros plus the 509.6 um logic
-       strip fill the 1294 um core width. At 62%, the bank's 0.348 mm2 of
-       routed cell area (run ``bank-p22``) needs 0.561 mm2 of the 0.577 mm2
-       outside the macros, so the bank outline holds
+   * - bank height
+     - set by the macro column: six macros and their corridors take 843.84 um
+       of rows, so the core is 854.28 um tall and the bank 870 um
+   * - bank width
+     - the placed cells with their scan flops take 0.327 mm2 (run
+       ``bank-p23``, 2,570 sites). At 62% they need 0.528 mm2 beside the
+       0.523 mm2 of macros, so the core is 1.051 / 0.854 = 1,230 um wide,
+       2,562 sites of 0.48 um, and the bank 1241.44 um with its margins. The
+       bank then starts at 62.1% (run ``bank-p24``)
    * - four banks
-     - 4 x 1300 x 870 um = 4.524 mm2
-   * - the top's need
-     - 1.31 mm2 of placed cells with scan flops (run ``top-p20``), which at 62%
-       is 2.11 mm2 of band and spine
-   * - die at 1.32:1
-     - the largest die within 7 mm2 at about 1.3:1 is 3040 x 2300 um. With
-       20 um margins, which hold the clock trunk's buffers in the west, it
-       leaves a band of 521.64 um and a spine of 399.52 um, 2.30 mm2 for the
-       top
+     - 4 x 1241.44 x 870 um = 4.320 mm2
+   * - the band
+     - 138 rows, 521.64 um. Its height is set by wiring, not by cell area:
+       each band end carries 2W + 403 nets across its cuts, and with the
+       cluster ports' two write-line buffers the band routes with no router
+       violation (runs ``top-p26`` to ``top-p39``)
+   * - the spine
+     - 399.52 um, for the 601 AXI4 pins on Metal2 and Metal4 at every second
+       track (833 places) and the memory interface below them
+   * - die
+     - 2 x (20 + 1241.44) + 399.52 = 2922.4 um wide, rounded up to the site
+       grid so that the east banks' edges stay on tracks, and
+       2 x (20 + 870) + 520 = 2300 um tall
    * - the top's start utilization
-     - 57.0% of band and spine (run ``top-p20``)
+     - 1.16 mm2 of placed cells, 51.9% of the 2.235 mm2 of band and spine
+       (run ``top-p39``)
+
+The bank's settings hold its outline, and the top's floorplan script takes the
+bank's size from them, so a change of the bank's width moves the die with it.
+The floorplan check holds the placed bank to 61 to 63% and the top to this die,
+this bank size and the area goal of 6.8 mm2.
 
 Both levels came out far from the plan's cell counts, in opposite directions.
 The bank has fewer but larger cells, because more than a third of them are
@@ -1093,20 +1105,16 @@ flops. The top's own logic is about twice the plan:
      - built (run)
    * - bank cells at synthesis
      - 23,000
-     - 9,746, 3,648 of them flops, W = 128 (``bank-p22``)
+     - 9,746, 3,648 of them flops, W = 128 (``bank-p24``)
    * - top cells at synthesis, banks excluded
      - 31,000
      - 55,324, 10,409 of them flops (commit ac40db4)
    * - top cell area in the band and spine
      - about 25%
-     - 50.5% placed, 55.1% routed (``top-p36``)
+     - 51.9% placed, 55.9% routed (``top-p39``)
    * - SRAM macros
      - 28
      - 28
-
-The outline is the largest that the requirements allow. With it, 2 write-line
-buffers a cluster and the port buffers in their units' regions, the top routes
-with no router violation (run ``top-p36``).
 
 RTL freeze
 ----------

@@ -64,3 +64,9 @@ route,top-p33,130dd9f,-0.830,,0.090,8201,0,,,"layer parasitics as in the bank, p
 route,top-p34,130dd9f,0.331,0.000,0.091,10183,0,,,"moves only onto a net of the gate's polarity; slack passes in both modes at every corner; port skew 0.705 ns on shallow AXI4 slice branches"
 route,top-p35,130dd9f,0.329,0.000,0.078,8341,0,,,"early registers delayed; sign-off slack, clocks, antenna, electrical and routing pass; flat skew 1.384 ns"
 route,top-p36,3677fbb,0.269,0.000,0.080,9627,0,1264394,,"clock gates fed from their tap nets; flat skew 0.983 ns, insertion 4.412 ns; repeated bit for bit as top-p37; the layout of the whole sign-off runs"
+route,bank-p23,950929c,,,,,0,,,"bank core of 2,570 sites (bank 1245.28 x 870 um): 61.6% start and 65.2% routed utilization outside the macros; narrowed once more"
+route,bank-p24,950929c,0.224,0.000,0.016,,0,344714,14848,"bank core of 2,562 sites (bank 1241.44 x 870 um): 62.1% start and 65.4% routed utilization; whole sign-off with mutants 26 of 30 passes all but the record of the old figures; repeated bit for bit by make flow at 78b67a6"
+route,top-p38,950929c,,,,10969,0,,,"new outline (die 2922.72 x 2300 um, start 51.9%); clock-gate feeds on the taps' delay chains slowed the chains by up to 0.6 ns a stage; flat skew 1.804 ns, insertion 5.087 ns, flat setup -0.007 ns; rejected"
+route,top-p39,950929c,0.043,0.000,0.049,8218,0,1248600,72560,"branch buffers beside the taps feed the gates; flat skew 0.547 ns, insertion 3.641 ns, flat PASS; sign-off slack, electrical, antenna and routing pass, clock slew 156 ps at 6 registers (limit 150)"
+route,top-p40,d9c3cd9,,,,7141,0,,,"clock pin moved inside the die; flat skew 0.571 ns, insertion 3.644 ns, flat PASS"
+route,top-p41,9975847,,,,8324,0,,,"size-4 buffers ahead of early registers; flat skew 0.524 ns, insertion 3.655 ns, flat setup +0.232 ns, PASS"
