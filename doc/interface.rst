@@ -96,7 +96,7 @@ sampled. Every output is driven from a flop.
      - out
      - 40
      - shift
-     - Scan chain outputs. Low in the functional mode.
+     - Scan chain outputs (see Scan).
    * - ``cC_req_valid``
      - in
      - 1
@@ -335,10 +335,10 @@ requester's bank, and a line that hit in the own bank stays there unchanged.
 
 While ``cC_rd_valid`` is low, ``cC_rd_id``, ``cC_rd_data`` and ``cC_rd_err`` keep
 the values of the last line returned. ``rst_core_n`` sets ``cC_rd_id`` and
-``cC_rd_err`` to 0 and leaves ``cC_rd_data`` as it was. Note that
-``cC_rd_data`` is therefore unknown from power-up until the first line
-returns, and after a reset it can hold a line that the reset cut off before
-its ``cC_rd_valid``.
+``cC_rd_err`` to 0. ``cC_rd_data`` has no reset and can change while
+``rst_core_n`` is asserted, and from its release it keeps its value until the
+next line. Note that ``cC_rd_data`` is therefore unknown from power-up until
+the first line returns, and after a reset it can hold any line.
 
 With no other traffic, the first cycle of ``cC_rd_valid`` comes 10 cycles after
 the cycle of ``cC_req_valid`` for a read that hits in the own bank, and 11
@@ -398,8 +398,9 @@ The rules that you can observe at the port are these:
 * While ``axi_arvalid`` is low, ``axi_araddr`` and ``axi_arid`` keep the values
   of the last read address. In the same way ``axi_awaddr`` and ``axi_awid``
   follow ``axi_awvalid``, and ``axi_wdata`` follows ``axi_wvalid``.
-  ``rst_core_n`` sets the addresses and ids to 0 and leaves ``axi_wdata`` as it
-  was.
+  ``rst_core_n`` sets the addresses and ids to 0. ``axi_wdata`` has no reset
+  and can change while ``rst_core_n`` is asserted, and from its release it keeps
+  its value until the next write beat.
 
 APB3 slave and registers
 ------------------------
@@ -717,7 +718,9 @@ In the functional mode ``scan_en`` and ``scan_mode`` are 0. In the shift mode
 both are 1 and both clock ports carry the 25 MHz shift clock. ``scan_in[8p+k]``
 and ``scan_out[8p+k]`` are chain *k* of ``u_bankp`` for *p* from 0 to 3, and
 ``scan_in[32+k]`` and ``scan_out[32+k]`` are chain *k* of the top's own logic.
-The chains are stitched in layout, so the RTL ties ``scan_out`` to 0.
+The chains are stitched in layout, so the RTL ties ``scan_out`` to 0. In the
+netlist each ``scan_out`` is driven by the last flop of its chain in every
+mode, so it changes in the functional mode too and carries no function there.
 
 Bank partition ports
 --------------------

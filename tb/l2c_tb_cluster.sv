@@ -160,26 +160,27 @@ module l2c_tb_cluster #(
   endfunction
 
   // Between lines the read data outputs keep the last line returned. A reset clears the id
-  // and the error flag and leaves the data, which may be a line that the reset cut off.
-  function void judge_idle_outputs();
+  // and the error flag. The data has no reset, and from a random start its register can still
+  // load while the reset flushes the pipeline, so it is taken as it is on every edge in reset
+  // and judged from the release on.
+  function void judge_idle_outputs(bit with_data);
     if (rd_id !== held_id || rd_err !== held_err)
       fail($sformatf("cluster %0d rd_id %h rd_err %b with rd_valid low, expected the held %h %b", CLUSTER,
                      rd_id, rd_err, held_id, held_err));
-    if (rd_data !== held_data)
+    if (with_data && rd_data !== held_data)
       fail($sformatf("cluster %0d rd_data changed with rd_valid low (%h..., held %h...)", CLUSTER,
                      rd_data[255:192], held_data[255:192]));
   endfunction
 
-  // Judging starts at the first edge of the first reset, which takes the data as it is, and
-  // the cleared fields are judged from the second edge of a reset on.
+  // Judging starts at the first edge of the first reset, and the cleared fields are judged
+  // from the second edge of a reset on.
   bit in_reset = 0;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
-      if (!in_reset)
-        held_data = rd_data;
-      else
-        judge_idle_outputs();
+      if (in_reset)
+        judge_idle_outputs(0);
+      held_data = rd_data;
       held_id = 0;
       held_err = 0;
       in_reset = 1;
@@ -191,7 +192,7 @@ module l2c_tb_cluster #(
         held_data = rd_data;
         held_err = rd_err;
       end else if (judged) begin
-        judge_idle_outputs();
+        judge_idle_outputs(1);
       end
     end
   end

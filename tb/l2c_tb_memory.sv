@@ -258,15 +258,15 @@ module l2c_tb_memory (
   end
 
   // Between transfers the address, id and data outputs keep the last values sent, and a
-  // reset clears the addresses and ids. The write data has no reset, so the first edge of a
-  // reset takes it as it is.
+  // reset clears the addresses and ids. The write data has no reset, so every edge in reset
+  // takes it as it is, and it is judged from the release on.
   logic [34:0] idle_ar;
   logic [33:0] idle_aw;
   logic [255:0] idle_w;
   bit in_reset = 0;
   bit judged = 0;
 
-  function void judge_idle_outputs();
+  function void judge_idle_outputs(bit with_data);
     if (arvalid === 1'b1)
       idle_ar = {arid, araddr};
     else if ({arid, araddr} !== idle_ar)
@@ -279,16 +279,15 @@ module l2c_tb_memory (
                      idle_aw[33:32], idle_aw[31:0]));
     if (wvalid === 1'b1)
       idle_w = wdata;
-    else if (wdata !== idle_w)
+    else if (with_data && wdata !== idle_w)
       fail($sformatf("WDATA changed with WVALID low (%h..., held %h...)", wdata[255:192], idle_w[255:192]));
   endfunction
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       if (in_reset)
-        judge_idle_outputs();
-      else
-        idle_w = wdata;
+        judge_idle_outputs(0);
+      idle_w = wdata;
       idle_ar = 0;
       idle_aw = 0;
       in_reset = 1;
@@ -296,7 +295,7 @@ module l2c_tb_memory (
     end else begin
       in_reset = 0;
       if (judged)
-        judge_idle_outputs();
+        judge_idle_outputs(1);
     end
   end
 

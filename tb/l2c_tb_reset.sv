@@ -51,15 +51,14 @@ module l2c_tb_reset;
   // outputs in reset
 
   // The core outputs that the specification names are low from the moment rst_core_n
-  // falls, and no line leaves for a cluster before its initial credits.
+  // falls, and no line leaves for a cluster before its initial credits. scan_out is left
+  // out, because in the layout it carries the last flop of its chain in every mode.
   function void check_core_outputs(string when);
     if (l2c_tb.link_active())
       fail($sformatf("%s: credits %b %b %b %b, rd_valid %b %b, AXI4 %b%b%b%b%b, expected all low", when,
                      l2c_tb.c0_req_credit, l2c_tb.c0_wr_credit, l2c_tb.c1_req_credit, l2c_tb.c1_wr_credit,
                      l2c_tb.c0_rd_valid, l2c_tb.c1_rd_valid, l2c_tb.axi_arvalid, l2c_tb.axi_awvalid,
                      l2c_tb.axi_wvalid, l2c_tb.axi_rready, l2c_tb.axi_bready));
-    if (l2c_tb.scan_out !== 40'h0)
-      fail($sformatf("%s: scan_out is %h in the functional mode", when, l2c_tb.scan_out));
   endfunction
 
   function void check_apb_outputs(string when);
