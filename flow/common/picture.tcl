@@ -4,7 +4,8 @@ foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF_IN)
 
 # Leave out the supply straps, which hide the placement.
-save_image -width 1600 \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_OUT)
