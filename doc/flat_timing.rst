@@ -31,11 +31,12 @@ variable on the make command line.
 =======================  =====================================================  ==========================================
 Variable                 Default                                                Content
 =======================  =====================================================  ==========================================
-``FLAT_TOP_NETLIST``     ``build/l2c_top/final/l2c_top.v``                      routed top netlist
-``FLAT_TOP_DB``          the top's ``6_final.odb``                              routed top, for extraction
+``FLAT_TOP_NETLIST``     ``build/l2c_top/final/l2c_top.v``                      top netlist, where SPEF files are given
+``FLAT_TOP_DB``          the top's ``6_final.odb``                              routed top, for extraction and netlist
 ``FLAT_TOP_SPEF_slow``   empty, so extracted from ``FLAT_TOP_DB``               top parasitics, slow corner
 ``FLAT_TOP_SPEF_fast``   empty, so extracted from ``FLAT_TOP_DB``               top parasitics, fast corner
-``FLAT_BANK_NETLIST``    ``build/l2c_bank/final/l2c_bank.v``                    routed bank netlist
+``FLAT_BANK_DB``         the bank's ``6_final.odb``                             routed bank, for its netlist
+``FLAT_BANK_NETLIST``    ``build/l2c_bank/final/l2c_bank.v``                    bank netlist, where FLAT_BANK_DB is empty
 ``FLAT_BANK_SPEF_slow``  ``build/l2c_bank/views/l2c_bank_slow.spef``            bank parasitics of the view step
 ``FLAT_BANK_SPEF_fast``  ``build/l2c_bank/views/l2c_bank_fast.spef``            bank parasitics of the view step
 ``FLAT_SDC_func``        ``constraints/l2c_top.sdc``                            functional constraints
@@ -47,6 +48,13 @@ Variable                 Default                                                
 The standard cells and the SRAMs are read from the kit's Liberty files of each
 corner. The top's database is read with the bank's timing view of the same
 corner.
+
+The netlists of both levels are written from their databases with the antenna
+diodes and without the fill cells. The extracted wires of some nets run through
+a diode's pin on their way to a load, so with the flow's netlists, which leave
+the diodes out, those loads lost their parasitics (three nets into
+``u_bank3`` in run ``top-p36``, a FAULT). A SPEF pin that the netlists lack is
+a fault.
 
 Where no SPEF file is given for the top, each corner's parasitics are extracted
 from ``FLAT_TOP_DB`` with the platform's extraction rules and the layer values of
@@ -123,26 +131,24 @@ the line ``clk_core skew 0.415 ns over 0.3 ns``.
 Routed top
 ----------
 
-On the routed top of run ``top-p36`` the check ends with FAULT, and its skew
-misses the limit. Three nets into inbound pins of ``u_bank3`` (``_027156_``,
-``net17801`` and ``net17812``) have no parasitics once both levels' files are
-read, with the router's extraction of the top and with sign-off's. The figures
-of the run are still given:
+On the routed top of run ``top-p41`` the check passes:
 
 ==================================  ====================  ========
 Figure                              Value                 Limit
 ==================================  ====================  ========
-setup slack, func slow / fast       0.312 / 2.171 ns      0 ns
-hold slack, func slow / fast        0.167 / 0.005 ns      0 ns
-setup slack, shift slow / fast      15.481 / 17.955 ns    0 ns
-hold slack, shift slow / fast       0.167 / 0.005 ns      0 ns
-insertion delay of ``clk_core``     4.412 ns              5.1 ns
-skew of ``clk_core``                0.983 ns              0.8 ns
+setup slack, func slow / fast       0.232 / 2.010 ns      0 ns
+hold slack, func slow / fast        0.171 / 0.015 ns      0 ns
+setup slack, shift slow / fast      15.773 / 18.083 ns    0 ns
+hold slack, shift slow / fast       0.164 / 0.015 ns      0 ns
+insertion delay of ``clk_core``     3.655 ns              5.1 ns
+skew of ``clk_core``                0.524 ns              0.8 ns
 ==================================  ====================  ========
 
-The earliest sinks are the banks' SRAM clock pins (3.49 ns), and the latest
-are registers behind the memory interface's clock gates. The miss is listed in
-``signoff/pending``.
+Run ``top-p36`` had a skew of 0.983 ns. The registers behind the top's 30 clock
+gates came up to 0.8 ns after the free registers of their taps, and each gate's
+feed now takes its tap's delay chain at the point that makes up that
+difference. The run record *bank-p23 to top-p39: the outline from 62% and the
+flat clock* gives the steps.
 
 Estimates before routing
 ------------------------

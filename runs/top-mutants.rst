@@ -74,3 +74,19 @@ fix when they are high. Control survivor 94, which keeps ``axi_rready`` low whil
 one fill buffer is free, shows only there. ``scan_out`` is not judged, because
 the stitched netlists drive it in the functional mode. Gate-level simulation
 and coverage were not run, and no netlist was built for this record.
+
+Gate-level runs
+---------------
+
+The first whole run with these checks (commit a9e531a) failed gate-level
+simulation at both levels from a random start::
+
+    ERROR cycle 0: cluster 1 rd_data changed with rd_valid low
+    ERROR cycle 0: while rst_core_n is asserted: scan_out is bc00000000 in the functional mode
+
+The read data and AXI4 write data registers have no reset and can still load
+while the reset flushes the pipeline, and in the routed netlists ``scan_out``
+is the last flop of its chain in every mode. The bench now takes those data
+fields as they are on every edge in reset and judges them from the release
+on, and it no longer requires ``scan_out`` to be low. The interface document
+says both. Gate-level simulation then passed 24 of 24 runs at each level.

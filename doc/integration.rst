@@ -1,0 +1,405 @@
+Tapaculo-L2C integration
+========================
+
+You place Tapaculo-L2C in the chip as one hard block, ``l2c_top``, with its four
+banks and 28 SRAM macros inside. The block sits between two processor
+clusters, which meet it on its west and east edges, and has the memory
+controller to its north and the system bus to its south. The ports and
+registers are given in the Tapaculo-L2C interface document.
+
+The block is not signed off: the top misses its mutant bar, and every other
+check passes. Unless a figure names another run, it comes from ``make
+signoff`` on a clean checkout of commit ``22ba205``, on the top's layout of
+run top-p41 and the bank of run bank-p24. A figure marked open has not been
+recorded.
+
+Outline and pins
+----------------
+
+The die is 2922.72 x 2300 um (6.722 mm2), and its rows fill 2.88 to
+2919.84 um in x and 3.78 to 2294.46 um in y. The banks, each 1241.44 x 870 um,
+stand in the four quadrants about 20 um from the die edges. Between them run a
+horizontal band of 521.64 um (y = 888.3 to 1409.94 um) and a vertical spine of
+399.52 um (x = 1261.6 to 1661.12 um), which hold the top's own logic.
+
+Every signal pin lies on the die edge at the end of the band or the spine
+that faces its partner. Pins keep 6 um from the ends of their segment. The
+west and east edges carry pins on Metal3 and Metal5, and the north and south
+edges on Metal2 and Metal4.
+
+.. list-table:: Pin groups
+   :header-rows: 1
+   :widths: 22 28 10 24 16
+
+   * - interface
+     - ports
+     - edge
+     - span (um)
+     - pins
+   * - cluster 0
+     - ``c0_*``
+     - west
+     - y = 894.3 to 1403.94
+     - 570
+   * - cluster 1
+     - ``c1_*``
+     - east
+     - y = 894.3 to 1403.94
+     - 570
+   * - AXI4 memory port
+     - ``axi_*``, ``axi_phase`` among them
+     - north
+     - x = 1267.6 to 1655.12
+     - 601
+   * - APB3, test and resets
+     - ``apb_*``, ``pclk``, ``rst_core_n``, ``rst_apb_n``, ``scan_*``
+     - south
+     - x = 1267.6 to 1655.12
+     - 164
+   * - core clock
+     - ``clk_core``
+     - south
+     - x = 9.6, on Metal4, 0 to 1 um above the edge
+     - 1
+
+``clk_core`` sits at the southwest corner, beside the chip's clock pad. The
+pin placer chooses the order of the pins within each span, and you take their
+exact positions from the LEF view of the release run.
+
+Supply
+------
+
+The block has one supply domain, ``VDD`` and ``VSS`` at a nominal 1.2 V, and
+you connect it on TopMetal2. The top's TopMetal2 straps run horizontally from
+the west die edge to the east one, over the banks, and end in the block's
+supply pins at both edges. Each strap is 10 um wide, with one ``VDD`` and one
+``VSS`` strap every 40 um. Below them the top's Metal1 rails join TopMetal1
+straps of 2.2 um, a pair every 75.6 um. Each bank's supply pins are its own
+TopMetal1 straps, which the TopMetal2 straps join from above. Signals route on
+Metal1 to TopMetal1 and TopMetal2 carries the straps, so no layer over the
+block is free for your own wiring.
+
+The static IR drop is shared between the levels. Each bank may lose 1.5% of
+the supply and the top 1.5% (18 mV each at 1.2 V), which keeps their sum
+within 3% on each rail. Each level is analysed with its own supply pins taken
+as ideal. The drop of your grid up to the TopMetal2 pins therefore comes on
+top of these shares.
+
+.. list-table:: Static IR drop, worst rail
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - level
+     - share
+     - measured
+     - run
+   * - ``l2c_bank``
+     - 1.5%
+     - 0.094%
+     - bank-p22
+   * - ``l2c_top``
+     - 1.5%
+     - passed, figure open
+     - whole run at ``0f24788``
+   * - your grid to the TopMetal2 pins
+     - open
+     - 
+     - 
+
+Clocks
+------
+
+``clk_core`` runs at 150 MHz and ``pclk`` at 50 MHz, and the two are
+asynchronous. ``clk_core`` enters at the southwest corner and runs in a trunk
+up the west margin and along the band to an H-tree at the die centre, which
+feeds the four banks and the top's own registers. ``pclk`` enters on the south
+edge of the spine and clocks the APB3 slave only.
+
+The port budgets below count from the register whose clock arrival is nearest
+the mean arrival of the top's own registers on the same clock. You should
+therefore balance the cluster links' registers and the memory controller's
+AXI4 registers to that mean arrival, not to the insertion delay. The registers
+behind the ports are held close to the mean, as the table shows.
+
+.. list-table:: clk_core tree, slow corner, functional mode
+   :header-rows: 1
+   :widths: 44 18 14 24
+
+   * - figure
+     - measured
+     - limit
+     - run
+   * - insertion delay over both levels (latest sink)
+     - 3.655 ns
+     - 5.1 ns
+     - top-p41, flat timing
+   * - skew over both levels
+     - 0.524 ns
+     - 0.8 ns
+     - top-p41, flat timing
+   * - mean arrival over both levels
+     - 3.494 ns
+     -
+     - top-p41, flat timing
+   * - mean arrival of the top's registers
+     - 3.489 ns
+     -
+     - top-p41, sign-off
+   * - registers behind the ports, from the mean arrival
+     - 0.367 ns
+     - 0.5 ns
+     - top-p41, sign-off
+   * - mean arrival at the fast and typical corners
+     - 1.498 and 2.207 ns
+     -
+     - top-p41, sign-off
+   * - ``pclk`` mean arrival, slow, typical and fast
+     - 0.333, 0.213 and 0.146 ns
+     -
+     - top-p41, sign-off
+   * - insertion delay and skew over both levels at the fast corner
+     - open
+     -
+     -
+
+The flat figures take each sink midway between its early and late arrival
+with the 5% derates. The earliest sinks are registers of the AXI4 slice
+(3.09 ns) and the latest the crossbar's victim data registers (3.64 ns, run
+top-p39 in the run record *bank-p23 to top-p39: the outline from 62% and the
+flat clock*). The banks' SRAM clock pins lie within that range.
+
+Memory clock phase
+~~~~~~~~~~~~~~~~~~
+
+The AXI4 port belongs to a 75 MHz memory clock, but the block times it on
+``clk_core``. The memory clock must be ``clk_core`` divided by two, with its
+rising edges on rising edges of ``clk_core``. You tell the block the phase on
+the input ``axi_phase``, which must be high in every ``clk_core`` cycle that
+ends on a rising edge of the memory clock, so in every second cycle. The block
+changes its AXI4 outputs and samples its AXI4 inputs only at those edges, and
+the memory controller must change its outputs only at the same edges.
+
+``axi_phase`` is timed as an AXI4 input with the same budget. The AXI4 paths
+have no multicycle exception, so the controller's side of every AXI4 path,
+``axi_phase`` included, must meet its 3.3 ns within one ``clk_core`` period.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers inside the block. Neither needs the other, so you can assert
+them in either order or together. ``rst_core_n`` must also reset the far ends
+of both cluster links and the memory controller's AXI4 port, because no
+credit, id or write burst may stay open across it.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - reset
+     - minimum
+     - clears
+     - after the release
+   * - ``rst_core_n``
+     - 100 ns
+     - Everything in ``clk_core``: requests, lines (dirty lines included),
+       credits, AXI4 transfers and every register. APB accesses meanwhile
+       complete with ``apb_pslverr``.
+     - Each bank sweeps its 64 sets to I, about 70 cycles. The initial
+       credits start at most 100 ``clk_core`` cycles after the release.
+   * - ``rst_apb_n``
+     - 100 ns
+     - The APB3 slave and its half of the register handshake. The cache,
+       its traffic and the registers are untouched.
+     - ``apb_pready`` stays low for two more ``pclk`` cycles, and the first
+       access then completes normally.
+
+The 100 ns of ``rst_core_n`` cover 15 ``clk_core`` cycles, 7 memory clock
+cycles and 5 ``pclk`` cycles. The 100 ns of ``rst_apb_n`` cover 5 ``pclk``
+cycles. When both end together, APB accesses complete with ``apb_pslverr``
+until the sweep is done. The reset rules in full are in the Tapaculo-L2C
+interface document, section Resets.
+
+Scan
+----
+
+The block has 40 mux-D scan chains. Chains 8\ *p* to 8\ *p* + 7 run through
+bank ``u_bankp`` (*p* = 0 to 3) and chains 32 to 39 through the top's own
+logic, on ``scan_in[39:0]`` and ``scan_out[39:0]``. The SRAMs are in no chain,
+and their pin registers are.
+
+.. list-table:: Test inputs
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - input
+     - functional
+     - shift
+     - effect
+   * - ``scan_en``
+     - 0
+     - 1
+     - Selects the scan input of every scan flop and drives the test enable
+       of every clock gate.
+   * - ``scan_mode``
+     - 0
+     - 1
+     - Static. Bypasses every reset synchronizer.
+
+In the shift mode both clock ports carry the same 25 MHz shift clock, and you
+must hold both resets high. Both resets are then timed as synchronous inputs
+on the shift clock.
+
+Each bank chain holds ``clk_core`` flops only. A top chain that passes between
+``clk_core`` and ``pclk`` flops does so through a lockup latch
+(``scan_lockup_*``, ``sg13g2_dllrq_1``), which is open while the clock of the
+flop before it is low. The next flop takes the bit half a shift period later,
+whatever the skew between the two trees, and the latch adds no shift cycle.
+Every top chain starts and ends on a ``clk_core`` flop.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - flops in each
+     - source
+   * - 0 to 31, banks
+     - 456
+     - floorplan check, bank-p24
+   * - 32 to 39, top
+     - 1,301 or 1,302
+     - floorplan check, top-p41
+
+The RTL ties ``scan_out`` to 0, but in the netlist each ``scan_out`` is
+driven by the last flop of its chain in every mode, so it changes in the
+functional mode too and carries no function there.
+
+Port budgets
+------------
+
+The block assumes the budgets below for the time outside it, counted on its
+own clock from the reference register described under Clocks. The maximum is
+the most that your side may take, and the minimum is the least, which the
+block's hold checks assume. In the block's timing every input is driven by
+``sg13g2_buf_4``, every output drives 10 fF (20 fF on the AXI4 outputs), and
+no net has a fanout over 8.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - ports
+     - clock
+     - input max / min
+     - output max / min
+     - period
+   * - ``c0_*``, ``c1_*``
+     - ``clk_core``
+     - 2.7 / 0 ns
+     - 2.7 / 0 ns
+     - 6.666 ns
+   * - ``axi_*``, ``axi_phase``
+     - ``clk_core``
+     - 3.3 / 0 ns
+     - 3.3 / 0 ns
+     - 6.666 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 10.0 / 0 ns
+     - 10.0 / 0 ns
+     - 20 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 2.666 / 0 ns
+     - 2.666 / 0 ns
+     - 6.666 ns
+   * - ``scan_en``, ``scan_mode``
+     - 
+     - held at 0
+     - 
+     - 
+   * - ``rst_core_n``, ``rst_apb_n``
+     - 
+     - 6.666 ns at most from the pin to the synchronizers, no hold check
+     - 
+     - 
+
+In the shift mode every port, the resets included, has 16 ns in and out on
+a 40 ns period. The clocks carry 0.2 ns of setup and 0.05 ns of hold
+uncertainty, and cells and nets are derated by 5% each way. Setup is timed at
+the slow corner (1.08 V, 125 C), and hold at the fast corner too.
+
+Views
+-----
+
+``make views`` writes the views of each level into ``build/views/<level>/``,
+for ``l2c_top`` and ``l2c_bank``. You need the bank's views only to time or
+check through the banks flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - view
+     - corners or modes
+     - step
+   * - GDS
+     - 
+     - GDS merge of the chip, chip DRC
+   * - LEF abstract
+     - 
+     - floorplan, placement and routing of the chip
+   * - Liberty
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C,
+       the SRAMs at -55 C)
+     - timing of the chip with the block as one cell
+   * - netlist without physical cells
+     - 
+     - gate-level simulation and flat timing with the SPEF files
+   * - netlist with physical cells
+     - 
+     - chip LVS
+   * - SPEF
+     - slow, fast (capacitance scaled by 1.12 and 0.88)
+     - flat timing of the chip with the netlist
+   * - SDC
+     - ``func``, ``shift``
+     - the block's own clocks, exceptions and port budgets in your timing
+   * - kit maps
+     - IHP SG13G2, sky130
+     - RTL simulation of the block with either kit's SRAM and clock-gate
+       wrappers
+   * - sky130 reference netlist
+     - ``sky130_fd_sc_hd`` slow (1.60 V, 100 C), 100 MHz
+     - reference for the sky130 part, synthesized only, with estimated
+       timing
+
+Time the SPEF files with the netlist that keeps the physical cells. The
+extracted wires of some nets run through an antenna diode's pin on their way
+to a load, and with the netlist that leaves the diodes out those loads lose
+their parasitics (three nets into ``u_bank3`` in run top-p36). The SDC files
+take the reference register from the port budget procedures of the sign-off
+command (``at_mean_arrival``). Your timing tool needs those procedures, or the
+port delays must be given against a reference pin of your own.
+
+What was not checked
+--------------------
+
+* The top misses its mutant bar: the bench catches 25 of 30 mutants against
+  the 26 needed (``make signoff`` at ``22ba205``). The five survivors change
+  only values that no output reads, as far as the bench and its readings
+  found.
+* The flat timing covers the slow and fast corners with the slow corner's
+  clock figures only.
+* The Liberty views of the reset ports disagree with sign-off (run record
+  *views-correlation: timing views against sign-off*), so time the resets
+  from the SDC and SPEF files.
+* No sky130 layout was made, the sky130 reference netlists were not timed for
+  hold, and the sky130 SRAM timing is typical only.
+* The port logs of the two kits were compared in the four-state simulator
+  only, and the APB3 port is not logged.
+* No chip-level use of the views has been checked.
+
+The open items of sign-off, with their figures, are kept in
+``signoff/pending``.
