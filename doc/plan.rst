@@ -934,7 +934,7 @@ allows, and the port buffers join the region of the logic that they serve and
 stand next to their pins. Placed outside every region, they had made each
 cluster link bit cross its port twice. The overflow is now under 10,000
 tracks, which the detailed router clears with no violation (runs ``top-p26``
-to ``top-p36``).
+to ``top-p41``).
 
 Banks route on Metal1 to TopMetal1, with their grid on Metal5 and TopMetal1 and
 their supply pins on TopMetal1. Metal5 straps cross the SRAM supply pins, which
@@ -1004,10 +1004,10 @@ are delayed to the banks' internal latency, taken from their timing views.
      - 0.8
 
 The flat budget is measured over both levels by the project's own flat timing
-script. On the routed top (run ``top-p36``) the insertion is 4.41 ns, within
-5.1, and the skew 0.98 ns, over the 0.8 ns limit, from the banks' SRAM clock
-pins at 3.49 ns to the memory interface's gated registers (see
-``doc/flat_timing.rst``).
+script. On the routed top (run ``top-p41``) the insertion is 3.66 ns and the
+skew 0.52 ns. Each of the top's 30 clock gates is fed from its tap's delay
+chain, at the point that makes up for the gate and the tree behind it, so
+that its registers meet the tap's free registers (see ``doc/flat_timing.rst``).
 
 Modes and scan
 --------------
@@ -1120,14 +1120,14 @@ RTL freeze
 ----------
 
 The bank's RTL is frozen at commit 4a20b63 (``rtl/l2c_bank.sv``, ``rtl/bank``,
-``rtl/common``, ``rtl/kit`` and ``rtl/l2c_pkg.sv``). It is signed off in every
-check but the mutant bar (run ``bank-p22``). A later change to these files
+``rtl/common``, ``rtl/kit`` and ``rtl/l2c_pkg.sv``). It is signed off (SIGNOFF PASS,
+``make signoff`` at commit 22ba205, run ``bank-p24``). A later change to these files
 needs a reason from a report, a review or a failing test.
 
 The top's RTL (``rtl/l2c_top.sv`` and ``rtl/top``) is frozen at commit ac40db4,
 whose last change halved the cluster ports' write-line buffers for the top's
 routing. The routed top of that RTL passes timing, clocks, DRC and LVS at
-sign-off (run ``top-p36``). Later changes need a reason from a report, a
+sign-off (run ``top-p41``). Later changes need a reason from a report, a
 review or a failing test, as for the bank.
 
 Model check
