@@ -801,7 +801,7 @@ plain channel is needed.
        shared by the tag macros and four of 40 um, is 844 um of the core's
        854
    * - logic strip beside the column
-     - 1235.52 - 784.48 = 451.0 um, of which 445.4 um on the site grid. The
+     - 1235.52 - 784.48 = 451.0 um, of which 445.0 um on the site grid. The
        256x32 (416.64 um) leaves a channel of 28.3 um beside the column, which
        ends at the north edge
    * - macro area in a bank
