@@ -95,12 +95,12 @@ top of these shares.
      - run
    * - ``l2c_bank``
      - 1.5%
-     - 0.094%
-     - bank-p22
+     - 0.109% (1.3 mV)
+     - bank-p24
    * - ``l2c_top``
      - 1.5%
-     - passed, figure open
-     - whole run at ``0f24788``
+     - 0.478% (5.7 mV)
+     - top-p41
    * - your grid to the TopMetal2 pins
      - open
      - 
@@ -341,39 +341,42 @@ check through the banks flat.
    :header-rows: 1
    :widths: 26 24 50
 
-   * - view
+   * - view (file)
      - corners or modes
      - step
-   * - GDS
-     - 
+   * - GDS (``LEVEL.gds``)
+     -
      - GDS merge of the chip, chip DRC
-   * - LEF abstract
-     - 
+   * - LEF abstract (``LEVEL.lef``, pins in ``LEVEL_pins.csv``)
+     -
      - floorplan, placement and routing of the chip
-   * - Liberty
+   * - Liberty (``LEVEL_slow.lib`` and so on)
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C,
        the SRAMs at -55 C)
      - timing of the chip with the block as one cell
-   * - netlist without physical cells
-     - 
-     - gate-level simulation and flat timing with the SPEF files
-   * - netlist with physical cells
-     - 
-     - chip LVS
-   * - SPEF
-     - slow, fast (capacitance scaled by 1.12 and 0.88)
+   * - netlist without physical cells (``LEVEL.v``)
+     -
+     - gate-level simulation
+   * - netlist with physical cells (``LEVEL_physical.v``)
+     -
+     - chip LVS, and timing with the SPEF files
+   * - SPEF (``LEVEL_slow.spef`` and so on)
+     - slow, typical, fast (capacitance scaled by 1.12, 1.0 and 0.88)
      - flat timing of the chip with the netlist
-   * - SDC
+   * - SDC (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``)
      - ``func``, ``shift``
      - the block's own clocks, exceptions and port budgets in your timing
-   * - kit maps
+   * - kit maps (``build/views/kit_maps``)
      - IHP SG13G2, sky130
      - RTL simulation of the block with either kit's SRAM and clock-gate
        wrappers
-   * - sky130 reference netlist
+   * - sky130 reference netlist (``LEVEL/sky130``)
      - ``sky130_fd_sc_hd`` slow (1.60 V, 100 C), 100 MHz
      - reference for the sky130 part, synthesized only, with estimated
        timing
+
+``build/views/manifest.txt`` lists every file with its checksum and the
+commit that built it.
 
 Time the SPEF files with the netlist that keeps the physical cells. The
 extracted wires of some nets run through an antenna diode's pin on their way
