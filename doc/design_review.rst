@@ -349,8 +349,8 @@ measures each reset, and a reset shorter than 100 ns fails the run.
      - every run. ``reset_random``: ``ports_closed_in_reset``. ``regs``:
        ``pslverr_in_reset``
      - From the moment ``rst_core_n`` falls, the credits, ``cC_rd_valid``,
-       the AXI4 valids, ``axi_rready`` and ``axi_bready`` are low and
-       ``scan_out`` is 0, and no read data comes before the initial credits.
+       the AXI4 valids, ``axi_rready`` and ``axi_bready`` are low, and no
+       read data comes before the initial credits.
        From the moment ``rst_apb_n`` falls, ``apb_pready``, ``apb_pslverr``
        and ``apb_prdata`` are 0, and ``apb_pready`` stays low for two
        ``pclk`` edges after the reset. In ``ports_closed_in_reset`` both
