@@ -149,7 +149,7 @@ Not checked
 - Noise and crosstalk, which neither the views nor sign-off's slack check
   include.
 
-The top's ``clk_core`` pin reaches 0.5 um below the die (``place_pin`` at
-y = 0 with a length of 1 um), and the abstract's pin and obstructions follow
-it. ``make views`` fails its outline check on this until the floorplan places
-the pin inside the die.
+The top's ``clk_core`` pin reached 0.5 um below the die (``place_pin`` at
+y = 0 with a length of 1 um), and ``make views`` failed its outline check on
+it. The floorplan now centres the pin 0.5 um above the edge (run top-p40), and
+``make views`` passes every check on the release layouts.
