@@ -15,6 +15,9 @@ PHYSICAL = re.compile(r"^\s*(sg13g2_(?:fill|decap|antennanp)\w*)\s", re.M)
 CHECK_KINDS = ("setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising",
                "recovery_falling", "removal_rising", "removal_falling")
 OUTPUT_KINDS = ("rising_edge", "falling_edge")
+HOLD_KINDS = ("hold_rising", "hold_falling", "removal_rising", "removal_falling")
+# Both modes hold the test inputs by case analysis, so their views carry no arc on them.
+HELD = {"scan_en", "scan_mode"}
 
 failures = []
 
@@ -118,9 +121,9 @@ def idle_ports(path, ports):
             if (direction == "input" and name not in used) or (direction == "output" and name in tied)}
 
 
-def check_liberty(path, level, corner, ports, clocks, idle):
+def check_liberty(path, level, mode, corner, ports, clocks, idle):
     library = liberty_groups(path.read_text())[3][0]
-    check(library[1] == f"{level}_{corner}", f"{path.name}: library {library[1]}")
+    check(library[1] == f"{level}_{mode}_{corner}", f"{path.name}: library {library[1]}")
     voltage, temperature = CORNERS[corner]
     check(abs(float(library[2].get("nom_voltage", 0)) - voltage) < 1e-6
           and abs(float(library[2].get("nom_temperature", 999)) - temperature) < 1e-6,
@@ -133,6 +136,7 @@ def check_liberty(path, level, corner, ports, clocks, idle):
     check(not missing, f"{path.name}: every port of the netlist is a pin" + (f", missing {missing[:5]}" if missing else ""))
 
     untimed = []
+    unheld = []
     for name, pin in sorted(pins.items()):
         arcs = [(arc[2].get("related_pin"), arc[2].get("timing_type")) for arc in walk(pin, "timing")]
         if name in clocks:
@@ -141,11 +145,20 @@ def check_liberty(path, level, corner, ports, clocks, idle):
                   f"{path.name}: {name} gives its insertion, {clock_insertion(pin)} at a sharp edge")
             continue
         wanted = OUTPUT_KINDS if pin[2].get("direction") == "output" else CHECK_KINDS
-        if not any(related in clocks and kind in wanted for related, kind in arcs) and name not in idle:
+        if not any(related in clocks and kind in wanted for related, kind in arcs) and name not in idle | HELD:
             untimed.append(name)
-    timed = len(pins) - len(clocks) - len(untimed) - len(idle)
-    check(not untimed, f"{path.name}: {timed} ports timed against {' or '.join(clocks)}"
+
+        # In shift every input is a synchronous tester input, resets included, and needs a hold check.
+        if mode == "shift" and pin[2].get("direction") == "input" and name not in idle | HELD \
+                and not any(related in clocks and kind in HOLD_KINDS for related, kind in arcs):
+            unheld.append(name)
+    held = len(HELD & set(pins))
+    timed = len(pins) - len(clocks) - len(untimed) - len(idle) - held
+    check(not untimed, f"{path.name}: {timed} ports timed against {' or '.join(clocks)}, {held} held by case analysis"
           + (f", {len(idle)} unread or tied" if idle else "") + (f", untimed {untimed[:8]}" if untimed else ""))
+    if mode == "shift":
+        check(not unheld, f"{path.name}: every timed input has a hold arc"
+              + (f", not {unheld[:8]}" if unheld else ""))
 
 
 def clock_insertion(pin):
@@ -193,7 +206,8 @@ def check_level(out, level, supply_layer, clocks, sky130_jobs):
     folder = out / level
     log(f"{level} in {folder}")
     names = [f"{level}{suffix}" for suffix in (".gds", ".lef", "_pins.csv", ".v", "_physical.v")]
-    names += [f"{level}_{corner}{kind}" for corner in CORNERS for kind in (".lib", ".spef")]
+    names += [f"{level}_{corner}.spef" for corner in CORNERS]
+    names += [f"{level}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
     names += [f"{level}_{mode}.sdc" for mode in MODES]
     names += [f"sky130/{level}.v", "sky130/check_synth.txt"] + [f"sky130/equiv_{job}.log" for job in sky130_jobs]
     absent = [name for name in names if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
@@ -243,7 +257,8 @@ def check_level(out, level, supply_layer, clocks, sky130_jobs):
     if idle:
         log(f"{level}.v: {len(idle)} ports unread or tied, {' '.join(sorted(idle)[:6])} ...")
     for corner in CORNERS:
-        check_liberty(folder / f"{level}_{corner}.lib", level, corner, signals, clocks, idle)
+        for mode in MODES:
+            check_liberty(folder / f"{level}_{mode}_{corner}.lib", level, mode, corner, signals, clocks, idle)
         check_spef(folder / f"{level}_{corner}.spef", level, corner)
     for mode in MODES:
         check_sdc(folder / f"{level}_{mode}.sdc", clocks)

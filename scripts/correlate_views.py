@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="--out folder of a sign-off run with the slack check")
     parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE, the sign-off mode's constraints")
     parser.add_argument("--cell-lib", action="append", required=True, help="CORNER=FILE, standard cells for the drivers")
+    parser.add_argument("--lib-name", default="{level}_{mode}_{corner}.lib",
+                        help="name of each view in --views, from level, mode and corner")
     parser.add_argument("--out", required=True)
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit")
     args = parser.parse_args()
@@ -146,7 +148,7 @@ def main():
             latency, derates, periods, budgets, slacks, spread = signoff_facts(session)
 
             # time the view, once to find the clocks at its clock pins and once with the budgets
-            environment = dict(os.environ, LIBS=cell_libs[corner], VIEW_LIB=str(views / f"{args.level}_{corner}.lib"),
+            environment = dict(os.environ, LIBS=cell_libs[corner], VIEW_LIB=str(views / args.lib_name.format(level=args.level, mode=mode, corner=corner)),
                                WRAPPER=str(wrapper), WRAPPER_TOP=f"{args.level}_view", SDC=str(constraints),
                                MODE=mode, CORNER=corner)
             environment.pop("SCAN_INPUTS_FREE", None)

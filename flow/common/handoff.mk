@@ -19,18 +19,30 @@ HANDOFF_DB_l2c_top := $(call handoff_results,l2c_top)/6_final.odb
 HANDOFF_GDS_l2c_bank := $(call handoff_results,l2c_bank)/6_final.gds
 HANDOFF_GDS_l2c_top := $(call handoff_results,l2c_top)/6_final.gds
 
-# The top is timed with the bank views that its own flow and sign-off read.
+# The top's extraction reads the bank abstract that its flow placed.
 HANDOFF_BANK_VIEWS ?= $(HANDOFF_ROOT)/build/l2c_bank/views
 HANDOFF_FLOW_FILES := $(HANDOFF_DB_l2c_bank) $(HANDOFF_DB_l2c_top) $(HANDOFF_GDS_l2c_bank) $(HANDOFF_GDS_l2c_top) \
-  $(foreach corner,slow typ fast,$(HANDOFF_BANK_VIEWS)/l2c_bank_$(corner).lib) $(HANDOFF_BANK_VIEWS)/l2c_bank.lef
+  $(HANDOFF_BANK_VIEWS)/l2c_bank.lef $(foreach corner,slow typ fast,$(HANDOFF_BANK_VIEWS)/l2c_bank_$(corner).lib)
 
-# libraries of each corner
-HANDOFF_LIBS_l2c_bank_slow = $(IHP_CELL_SLOW) $(IHP_SRAM_SLOW)
-HANDOFF_LIBS_l2c_bank_typ = $(IHP_CELL_TYP) $(IHP_SRAM_TYP)
-HANDOFF_LIBS_l2c_bank_fast = $(IHP_CELL_FAST) $(IHP_SRAM_FAST)
-HANDOFF_LIBS_l2c_top_slow = $(IHP_CELL_SLOW) $(HANDOFF_BANK_VIEWS)/l2c_bank_slow.lib
-HANDOFF_LIBS_l2c_top_typ = $(IHP_CELL_TYP) $(HANDOFF_BANK_VIEWS)/l2c_bank_typ.lib
-HANDOFF_LIBS_l2c_top_fast = $(IHP_CELL_FAST) $(HANDOFF_BANK_VIEWS)/l2c_bank_fast.lib
+# libraries of each mode and corner
+# The top's views time the banks through the bank views that the top's sign-off reads, those of
+# the bank's flow (HANDOFF_BANK_LIBS = flow). With handoff, they read the bank's own hand-off views
+# of the same mode instead.
+HANDOFF_BANK_LIBS ?= flow
+HANDOFF_BANK_LIB_flow = $(HANDOFF_BANK_VIEWS)/l2c_bank_$(2).lib
+HANDOFF_BANK_LIB_handoff = $(HANDOFF_OUT)/l2c_bank/l2c_bank_$(1)_$(2).lib
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_CELLS_slow = $(IHP_CELL_SLOW)
+HANDOFF_CELLS_typ = $(IHP_CELL_TYP)
+HANDOFF_CELLS_fast = $(IHP_CELL_FAST)
+HANDOFF_SRAMS_slow = $(IHP_SRAM_SLOW)
+HANDOFF_SRAMS_typ = $(IHP_SRAM_TYP)
+HANDOFF_SRAMS_fast = $(IHP_SRAM_FAST)
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval HANDOFF_LIBS_l2c_bank_$(mode)_$(corner) = $(HANDOFF_CELLS_$(corner)) $(HANDOFF_SRAMS_$(corner)))\
+  $(eval HANDOFF_LIBS_l2c_top_$(mode)_$(corner) = $(HANDOFF_CELLS_$(corner)) \
+    $(call HANDOFF_BANK_LIB_$(HANDOFF_BANK_LIBS),$(mode),$(corner)))))
 
 # Extracted capacitance is scaled to each corner as the bank's views for the top scale it.
 HANDOFF_CAP_slow = 1.12
@@ -39,11 +51,15 @@ HANDOFF_CAP_fast = 0.88
 HANDOFF_RC = PLATFORM_DIR=$(IHP_PLATFORM) RCX_RULES=$(IHP_PLATFORM)/rcx_patterns.rules LAYER_RC=$(HANDOFF_FLOW)/layer_rc.tcl
 
 # constraints of each mode
-HANDOFF_MODES := func shift
 HANDOFF_SDC_l2c_bank_func = $(HANDOFF_ROOT)/constraints/l2c_bank.sdc
 HANDOFF_SDC_l2c_bank_shift = $(HANDOFF_ROOT)/constraints/l2c_bank_shift.sdc
 HANDOFF_SDC_l2c_top_func = $(HANDOFF_ROOT)/constraints/l2c_top.sdc
 HANDOFF_SDC_l2c_top_shift = $(HANDOFF_ROOT)/constraints/l2c_top_shift.sdc
+
+# Ports that the functional constraints bound with set_max_delay -ignore_clock_latency. Their
+# arcs come from a model with ideal clocks, so that the chip can keep the same bound on them.
+HANDOFF_BOUND_PORTS_l2c_bank = rst_core_n
+HANDOFF_BOUND_PORTS_l2c_top = rst_core_n rst_apb_n
 
 # supply pins, and the clocks that time the ports
 # The top's TopMetal2 straps carry no signal, so its abstract leaves that layer open for the chip's
@@ -90,7 +106,8 @@ views-kit-maps:
 
 define handoff_level
 HANDOFF_FILES_$(1) := $$(addprefix $(HANDOFF_OUT)/$(1)/$(1),.gds .lef _pins.csv .v _physical.v \
-  $$(foreach corner,slow typ fast,_$$(corner).lib _$$(corner).spef) $$(foreach mode,$(HANDOFF_MODES),_$$(mode).sdc)) \
+  $$(foreach corner,$(HANDOFF_CORNERS),_$$(corner).spef $$(foreach mode,$(HANDOFF_MODES),_$$(mode)_$$(corner).lib)) \
+  $$(foreach mode,$(HANDOFF_MODES),_$$(mode).sdc)) \
   $$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(1)/logs/read_$$(mode).log) $(HANDOFF_OUT)/$(1)/sky130/$(1).v
 
 .PHONY: views-$(1)
@@ -128,39 +145,23 @@ $(HANDOFF_OUT)/$(1)/logs/$(1).spef: $(HANDOFF_OUT)/$(1)/logs/$(1).def $(HANDOFF_
 	  || (tail -20 $(HANDOFF_OUT)/$(1)/logs/extract.log; false)
 	@grep -h 'RCX-0045\|^handoff:' $(HANDOFF_OUT)/$(1)/logs/extract.log
 
-# The timing views take the functional constraints without the driving cell, which the model
-# would count into every arc, and with the test inputs free, so that the chip times the scan
-# paths through the level in shift too.
-$(HANDOFF_OUT)/$(1)/logs/model.sdc: $(HANDOFF_SDC_$(1)_func)
-	@mkdir -p $$(@D)
-	grep -v '^set_driving_cell' $$< > $$@
-
-# one session a corner, because a session with several corners gives every view the slow
-# corner's clock-to-output
-$(HANDOFF_OUT)/$(1)/$(1)_%.lib $(HANDOFF_OUT)/$(1)/$(1)_%.spef &: $(HANDOFF_DB_$(1)) $(HANDOFF_OUT)/$(1)/logs/model.sdc \
-    $(HANDOFF_OUT)/$(1)/logs/$(1).spef $(HANDOFF_FLOW)/write_views.tcl $(HANDOFF_FLOW)/layer_rc.tcl
-	DB_IN=$(HANDOFF_DB_$(1)) STAGE_NUMBER=6 LIBS="$$(HANDOFF_LIBS_$(1)_$$*)" CAP_SCALE=$$(HANDOFF_CAP_$$*) \
-	  SDC_IN=$(HANDOFF_OUT)/$(1)/logs/model.sdc SCAN_INPUTS_FREE=1 SPEF_RAW=$(HANDOFF_OUT)/$(1)/logs/$(1).spef \
-	  SPEF_OUT=$(HANDOFF_OUT)/$(1)/$(1)_$$*.spef \
-	  LIBRARY=$(1)_$$* LIB_OUT=$(HANDOFF_OUT)/$(1)/$(1)_$$*.lib $(HANDOFF_RC) \
-	  $(HANDOFF_ROUTER) $(HANDOFF_FLOW)/write_views.tcl > $(HANDOFF_OUT)/$(1)/logs/$$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF_OUT)/$(1)/logs/$$*.log; false)
-	@grep -h '^worst slack' $(HANDOFF_OUT)/$(1)/logs/$$*.log | sed 's/^/views: $(1) $$* /'
-
+# The parasitics of each corner are those that the functional view session scaled.
+$(HANDOFF_OUT)/$(1)/$(1)_%.spef: $(HANDOFF_OUT)/$(1)/$(1)_func_%.lib
+	cp $(HANDOFF_OUT)/$(1)/logs/func_$$*.spef $$@
 # Write each mode's constraints as the integrator reads them, with the port references resolved
 # on the slow corner's parasitics and the test inputs held as sign-off holds them.
 $(HANDOFF_OUT)/$(1)/$(1)_%.sdc: $(HANDOFF_DB_$(1)) $(HANDOFF_OUT)/$(1)/$(1)_slow.spef $(HANDOFF_FLOW)/write_handoff.tcl \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_$(1)_$(mode)))
-	env -u SCAN_INPUTS_FREE HANDOFF_STEP=sdc DB_IN=$(HANDOFF_DB_$(1)) LIBS="$$(HANDOFF_LIBS_$(1)_slow)" \
+	env -u SCAN_INPUTS_FREE HANDOFF_STEP=sdc DB_IN=$(HANDOFF_DB_$(1)) LIBS="$$(HANDOFF_LIBS_$(1)_func_slow)" \
 	  SPEF_IN=$(HANDOFF_OUT)/$(1)/$(1)_slow.spef SDC_IN=$$(HANDOFF_SDC_$(1)_$$*) SDC_OUT=$$@ \
 	  $(HANDOFF_ROUTER) $(HANDOFF_FLOW)/write_handoff.tcl > $(HANDOFF_OUT)/$(1)/logs/sdc_$$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_OUT)/$(1)/logs/sdc_$$*.log; false)
 	@grep -h '^handoff:' $(HANDOFF_OUT)/$(1)/logs/sdc_$$*.log | tail -1
 
 # each mode's constraints read back on the final netlist and the slow parasitics
-$(HANDOFF_OUT)/$(1)/logs/read_%.log: $(HANDOFF_OUT)/$(1)/$(1)_%.sdc $(HANDOFF_OUT)/$(1)/$(1).v \
+$(HANDOFF_OUT)/$(1)/logs/read_%.log: $(HANDOFF_OUT)/$(1)/$(1)_%.sdc $(HANDOFF_OUT)/$(1)/$(1)_%_slow.lib $(HANDOFF_OUT)/$(1)/$(1).v \
     $(HANDOFF_OUT)/$(1)/$(1)_slow.spef $(HANDOFF_FLOW)/read_views.tcl
-	LIBS="$$(HANDOFF_LIBS_$(1)_slow)" NETLIST=$(HANDOFF_OUT)/$(1)/$(1).v TOP=$(1) \
+	LIBS="$$(HANDOFF_LIBS_$(1)_$$*_slow)" NETLIST=$(HANDOFF_OUT)/$(1)/$(1).v TOP=$(1) \
 	  SPEF=$(HANDOFF_OUT)/$(1)/$(1)_slow.spef SDC=$$< \
 	  $(HANDOFF_STA) $(HANDOFF_FLOW)/read_views.tcl > $$@.part 2>&1 || (tail -20 $$@.part; false)
 	@! grep -h '^Error' $$@.part
@@ -193,4 +194,29 @@ $(HANDOFF_OUT)/$(1)/sky130/$(1).v: $(SKY130_BUILD)/$(1)/check_synth.txt \
 	@echo "views: sky130 reference of $(1), sources sha1 $$$$(cat $$(@D)/sources.sha1)"
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+# Each mode's timing views are written from that mode's constraints, with its case analysis, and
+# without the driving cell, which the model would count into every arc.
+define handoff_mode
+$(HANDOFF_OUT)/$(1)/logs/model_$(2).sdc: $(HANDOFF_SDC_$(1)_$(2))
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+endef
+
+# one session a mode and corner, because a session with several corners gives every view the
+# slow corner's clock-to-output
+define handoff_view
+$(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).lib: $(HANDOFF_DB_$(1)) $(HANDOFF_OUT)/$(1)/logs/model_$(2).sdc \
+    $(HANDOFF_OUT)/$(1)/logs/$(1).spef $(filter $(HANDOFF_OUT)/%,$(HANDOFF_LIBS_$(1)_$(2)_$(3))) \
+    $(HANDOFF_FLOW)/write_views.tcl $(HANDOFF_FLOW)/layer_rc.tcl
+	env -u SCAN_INPUTS_FREE DB_IN=$(HANDOFF_DB_$(1)) STAGE_NUMBER=6 LIBS="$(HANDOFF_LIBS_$(1)_$(2)_$(3))" \
+	  CAP_SCALE=$(HANDOFF_CAP_$(3)) SDC_IN=$(HANDOFF_OUT)/$(1)/logs/model_$(2).sdc \
+	  SPEF_RAW=$(HANDOFF_OUT)/$(1)/logs/$(1).spef SPEF_OUT=$(HANDOFF_OUT)/$(1)/logs/$(2)_$(3).spef \
+	  $(if $(filter func,$(2)),BOUND_PORTS="$(HANDOFF_BOUND_PORTS_$(1))") \
+	  LIBRARY=$(1)_$(2)_$(3) LIB_OUT=$$@ $(HANDOFF_RC) \
+	  $(HANDOFF_ROUTER) $(HANDOFF_FLOW)/write_views.tcl > $(HANDOFF_OUT)/$(1)/logs/$(2)_$(3).log 2>&1 \
+	  || (tail -20 $(HANDOFF_OUT)/$(1)/logs/$(2)_$(3).log; false)
+	@grep -h '^worst slack' $(HANDOFF_OUT)/$(1)/logs/$(2)_$(3).log | sed 's/^/views: $(1) $(2) $(3) /'
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level)))\
+  $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(level),$(mode),$(corner))))))
