@@ -350,10 +350,13 @@ check through the banks flat.
    * - LEF abstract (``LEVEL.lef``, pins in ``LEVEL_pins.csv``)
      -
      - floorplan, placement and routing of the chip
-   * - Liberty (``LEVEL_slow.lib`` and so on)
+   * - Liberty, functional (``LEVEL_func_slow.lib`` and so on)
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C,
        the SRAMs at -55 C)
-     - timing of the chip with the block as one cell
+     - timing of the chip's functional mode with the block as one cell
+   * - Liberty, shift (``LEVEL_shift_slow.lib`` and so on)
+     - slow, typical, fast
+     - timing of the chip's scan shift mode with the block as one cell
    * - netlist without physical cells (``LEVEL.v``)
      -
      - gate-level simulation
@@ -386,6 +389,60 @@ take the reference register from the port budget procedures of the sign-off
 command (``at_mean_arrival``). Your timing tool needs those procedures, or the
 port delays must be given against a reference pin of your own.
 
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view holds one mode and one corner, written from that mode's
+constraints with its case analysis. Use the functional views for placement,
+clock tree, optimization and functional sign-off of the chip, with
+``scan_en`` and ``scan_mode`` held at 0. They have no arcs on those two
+inputs, and ``rst_core_n`` reaches only the reset synchronizers. Use the
+shift views for the chip's scan shift mode, with both test inputs held at 1.
+There every input, the resets included, has setup and hold arcs on the shift
+clock, so that your hold repair covers the chains and resets across the
+block's edge.
+
+In the functional mode, bound each reset from its source to the block's pin
+as the block's own constraints do::
+
+    set_max_delay 6.666 -ignore_clock_latency -from RESET_SOURCE -to [get_pins u_l2c/rst_core_n]
+    set_false_path -hold -to [get_pins {u_l2c/rst_core_n u_l2c/rst_apb_n}]
+
+The reset pins' functional arcs are taken from a model with ideal clocks, so
+with this bound your timing gives the block's own reset slack. A bound that
+counts clock latency would need the view's clock insertion added to it.
+
+The top's views time the banks through the bank views that the top's
+sign-off reads. Built with the bank's own hand-off views instead, they agree
+within 0.028 ns but for the functional resets, which then read 1.865 ns more
+slack than sign-off, because sign-off takes the bank's shift-mode reset path
+in both modes.
+
+Every port group of both levels' views agrees with sign-off's port slacks in
+both modes, at all three corners, in setup and hold, within 5% of the time
+that the budget leaves inside the level (run record *views-modes: timing
+views by mode*, on the layouts of release 1.1).
+
+.. list-table:: Views against sign-off, largest difference in ns
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - level
+     - setup, resets
+     - setup, other
+     - hold, resets (shift)
+     - hold, other
+   * - ``l2c_bank``, 177 groups
+     - 0.014
+     - 0.018
+     - 0.014
+     - 0.013
+   * - ``l2c_top``, 129 groups
+     - 0.039
+     - 0.027
+     - 0.019
+     - 0.019
+
 What was not checked
 --------------------
 
@@ -395,9 +452,8 @@ What was not checked
   found.
 * The flat timing covers the slow and fast corners with the slow corner's
   clock figures only.
-* The Liberty views of the reset ports disagree with sign-off (run record
-  *views-correlation: timing views against sign-off*), so time the resets
-  from the SDC and SPEF files.
+* The flat timing was run with the bank's hand-off parasitics once (run
+  record *views-modes*), and passes with the same clock figures.
 * No sky130 layout was made, the sky130 reference netlists were not timed for
   hold, and the sky130 SRAM timing is typical only.
 * The port logs of the two kits were compared in the four-state simulator
