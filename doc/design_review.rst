@@ -372,3 +372,47 @@ it is met only by accesses at the end of a sweep, not in each of its cycles. In
 a trial run with both minimums cut to 7 ns every reset case still passed, so a
 reset that is too short does not show at the ports, and only the testbench's
 own measurement catches one.
+
+Open items and weaknesses
+-------------------------
+
+The items below stand at release 1.1 (commit ``68eda8d``). Open items are
+listed with their figures in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - item
+     - kind
+     - state
+   * - top mutant bar
+     - open
+     - 25 of 30 caught, 26 needed. A sequential comparison from reset proved
+       survivors 6 and 12 equal to the frozen RTL. Survivors 3 and 8 are
+       undecided at the top, and 26 differs at the outbound queue's ports
+       only on a push into a full queue, undecided at the bank. The check's
+       own proofs stop at a 20 s CPU limit (run record *top-mutants*).
+   * - hold margins
+     - weakness
+     - The bank's shift hold is +0.016 ns (bank-p24) and the flat fast hold
+       +0.015 ns (top-p41). At the top's views the shift reset hold reads
+       +0.008 ns at the fast corner against sign-off's +0.023 ns.
+   * - bank reset minimum
+     - weakness
+     - The RTL does not need the stated 100 ns. A shorter reset is caught
+       only by the testbench's own measurement.
+   * - top views through the banks
+     - weakness
+     - The top's views time the banks through the bank's flow views, as
+       sign-off does. Built with the bank's hand-off views they differ by
+       0.028 ns at most, and the functional resets by 1.865 ns, where
+       sign-off is the more pessimistic (run record *views-modes*).
+   * - survivor 26 in the bank
+     - weakness
+     - That the bank never pushes into a full outbound queue rests on the
+       ready reservation and the bank port rules, which no proof covers.
+   * - flat clock at the fast corner
+     - not run
+     - Insertion and skew over both levels are measured at the slow corner
+       only.

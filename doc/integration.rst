@@ -447,9 +447,9 @@ What was not checked
 --------------------
 
 * The top misses its mutant bar: the bench catches 25 of 30 mutants against
-  the 26 needed (``make signoff`` at ``22ba205``). The five survivors change
-  only values that no output reads, as far as the bench and its readings
-  found.
+  the 26 needed (``make signoff SIGNOFF_ARGS=--release`` at release 1.1).
+  Of the five survivors, 6 and 12 were proved equal to the frozen RTL from
+  reset, and 3, 8 and 26 stay undecided (run record *top-mutants*).
 * The flat timing covers the slow and fast corners with the slow corner's
   clock figures only.
 * The flat timing was run with the bank's hand-off parasitics once (run
