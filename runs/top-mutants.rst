@@ -231,7 +231,9 @@ a bound, not a proof.
 Not checked
 ~~~~~~~~~~~
 
-Survivors 26 (at the bank and the top), 3 and 8 stay undecided, so all five
+The bank-level runs of survivor 26 were made with an earlier version of the
+script, which already compared the SRAM pins, and their scorr run was made
+by hand on the model that it wrote. Survivors 26 (at the bank and the top), 3 and 8 stay undecided, so all five
 still count as survivors for sign-off except where the table shows a proof.
 The top's keeping of the bank port rules was not proved. ``pclk`` is free,
 but the APB inputs change only at ``clk_core`` edges. The X choices were not
