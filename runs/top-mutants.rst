@@ -146,9 +146,9 @@ Level       Contents                                     Cut (free inputs, share
 outbound    ``l2c_bank_outbound`` with W = 128, depth 8  every input (``push`` and its fields,
                                                          ``out_ready``, ``rst_n``)
 report      bank 0's ``l2c_bank_ecc_report``, the top's  the report's inputs, the other banks'
-            ``l2c_regs_core``, both reset               reports, the APB half's request and
-            synchronizers                               hold fields, ``core_ready``,
-                                                        ``mem_write_error``
+            ``l2c_regs_core``, both reset                reports, the APB half's request and
+            synchronizers                                hold fields, ``core_ready``,
+                                                         ``mem_write_error``
 bank        ``l2c_bank``                                 the outputs of the seven SRAM macros
 top         ``l2c_top``                                  the outputs of the 28 SRAM macros
 ========== ============================================ ============================================
