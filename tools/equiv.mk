@@ -92,3 +92,50 @@ $(ROUTED_BUILD)/$(1)/equiv/%.ok: $(ROUTED_BUILD)/$(1)/equiv/in/ref.v $(ROUTED_BU
 endef
 
 $(foreach level,l2c_bank l2c_top,$(eval $(call routed_level,$(level))))
+
+# ECO top against the patched RTL
+# The reference is written from the copies of eco-sources, in the frozen top's file order, and
+# the netlist is the ECO stage's. The job is the frozen top's.
+ECO_FINAL ?= $(ROUTED_BUILD)/l2c_top_eco/final
+ROUTED_ECO_SRC := $(ROUTED_BUILD)/eco/src
+ROUTED_ECO ?= $(ROUTED_BUILD)/l2c_top_eco/equiv
+
+.PHONY: routed-equiv-eco
+routed-equiv-eco: $(foreach job,$(ROUTED_JOBS_l2c_top),$(ROUTED_ECO)/$(job).ok)
+
+$(ROUTED_ECO)/in/ref.v: $(ROUTED_ECO_SRC)/applied $(ROUTED_MK)
+	@echo "routed: writing the reference of the ECO top"
+	@mkdir -p $(@D)
+	@cd $(ROUTED_ECO_SRC) && gatesyn ref --top l2c_top $(addprefix --lib ,$(ROUTED_LIBS)) $(ROUTED_BOXES_l2c_top) \
+	  --ignore-assertions --remove-port scan_out --threads $(ROUTED_THREADS) -o $@ \
+	  --findings $(ROUTED_ECO)/in/ref.findings $(ROUTED_RTL_l2c_top) \
+	  > $(ROUTED_ECO)/ref.log 2>&1 || { tail -20 $(ROUTED_ECO)/ref.log; exit 1; }
+
+$(ROUTED_ECO)/in/l2c_top.v: $(ECO_FINAL)/l2c_top.v $(ROUTED_ROOT)/scripts/remove_ports.py
+	@mkdir -p $(@D)
+	@python3 $(ROUTED_ROOT)/scripts/remove_ports.py $< --top l2c_top --port scan_out -o $@
+
+$(ROUTED_ECO)/%.ok: $(ROUTED_ECO)/in/ref.v $(ROUTED_ECO)/in/l2c_top.v $(ROUTED_MK)
+	@echo "routed: proving the ECO top, job $*"
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/l2c_top.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'l2c_top'" \
+	  "verilog_design2_top: 'l2c_top'" \
+	  "liberty_files:" $(foreach lib,$(ROUTED_LIBS),"  - '$(lib)'") \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $(ROUTED_CLOCKS_l2c_top)" \
+	  $(ROUTED_JOB_$*) \
+	  "threads: $(ROUTED_THREADS)" \
+	  "budget_wall_s: 1200" \
+	  "report_json: $*.json" > $(ROUTED_ECO)/$*.yaml
+	@rm -f $@
+	@cd $$(realpath $(ROUTED_ECO)) && start=$$(date +%s) && \
+	  status=0 && eqcheck --config $*.yaml > $*.log 2>&1 || status=$$?; \
+	  echo "routed: ECO top job $* exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  grep -h 'Verdict' $*.log; \
+	  test $$status -eq 0
+	@touch $@
