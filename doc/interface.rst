@@ -446,12 +446,12 @@ address outside the map reads 0, ignores a write and completes with
      - ``ECC_STATUS``
      - RW1C, RO
      - 0x00000000
-     - Sticky error flags, the bank of the last event and the corrected count.
+     - Sticky error flags, the bank of the logged event and the corrected count.
    * - 0x008
      - ``ECC_ADDR``
      - RO
      - 0x00000000
-     - Line address of the last event.
+     - Line address of the logged event.
    * - 0x00C
      - ``ECC_INJECT``
      - RW
@@ -497,7 +497,7 @@ address outside the map reads 0, ignores a write and completes with
    * - 
      - [5:4]
      - RO
-     - Bank of the last event.
+     - Bank of the logged event (see ECC log).
    * - 
      - [31:16]
      - RO
@@ -509,10 +509,10 @@ address outside the map reads 0, ignores a write and completes with
    * - ``ECC_ADDR``
      - [26:0]
      - RO
-     - Line address of the last event. For a data error it is the line that
-       left the bank. For a tag parity error it is the line of the op that
-       read the faulty entry, so the set is that of the entry and the tag is
-       the op's. Bits [31:27] read 0.
+     - Line address of the logged event (see ECC log). For a data error it is
+       the line that left the bank. For a tag parity error it is the line of
+       the op that read the faulty entry, so the set is that of the entry and
+       the tag is the op's. Bits [31:27] read 0.
    * - ``ECC_INJECT``
      - [0]
      - RW
@@ -540,13 +540,8 @@ Because an access fails while the core is not ready, a successful read of
 ``STATUS`` always shows bit 0 set. You learn that the core is not yet ready from
 ``apb_pslverr``.
 
-The log holds one event. A corrected error sets bit 0 and counts, an
-uncorrectable error sets bit 1, and a tag parity error sets bit 2, and each
-event loads ``ECC_ADDR`` and ``ECC_STATUS[5:4]``. When several banks report in
-one cycle, every flag is set, the count grows by the number of corrected
-errors, and the lowest-numbered bank's event is the one logged. ``ECC_ADDR`` and
-``ECC_STATUS`` are read by separate accesses, so an event between the two reads
-pairs the flags with a newer address.
+ECC log
+~~~~~~~
 
 Data errors are decoded and reported only for lines that leave a bank (a read
 hit, an owner's line or a victim). A single error is corrected in the line
@@ -555,6 +550,70 @@ read, and the event logs its line. A tag parity error makes its way count as
 I, so a dirty line in that way is lost and the next read of it is served from
 memory. The faulty entry is reported each time an op reads it, until a fill
 overwrites it.
+
+A bank reports one event for each op, and a data error wins over a tag parity
+error in the same op. When the op that delivers a line with a data error also
+reads a faulty tag entry, only the data error is reported, and the tag parity
+error is logged by the next op that reads the entry.
+
+Every event sets the flag of its class in ``ECC_STATUS``. A corrected data
+error sets bit 0 and adds one to the count, an uncorrectable data error sets
+bit 1, and a tag parity error sets bit 2. The flags and the count follow every
+event, whatever the log holds.
+
+``ECC_ADDR`` and ``ECC_STATUS[5:4]`` form the log, which keeps the first event
+of the most serious class seen since you last cleared the flags. The classes,
+most serious first, are the uncorrectable data error, the tag parity error and
+the corrected data error. The class held is read from the flags as they stand
+after any clear in the same cycle. It is uncorrectable while bit 1 is set,
+otherwise tag parity while bit 2 is set, and otherwise none.
+
+.. list-table:: Loading of ECC_ADDR and ECC_STATUS[5:4]
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - class held
+     - event
+     - log
+   * - none
+     - any
+     - loaded from the event
+   * - tag parity
+     - uncorrectable
+     - loaded from the event
+   * - tag parity
+     - tag parity or corrected
+     - kept
+   * - uncorrectable
+     - any
+     - kept
+
+When several banks report in one cycle, every flag is set and the count grows
+by the number of corrected errors. The event of the most serious class is the
+one that meets the table, and among events of one class the lowest-numbered
+bank's.
+
+A write-1-to-clear of ``ECC_STATUS`` in the same cycle as an event takes effect
+first, and the event then meets the flags as the clear left them. The event
+still sets its own flag and counts.
+
+With bit 1 set, ``ECC_ADDR`` holds the first uncorrectable line since bit 1 was
+last cleared, and it cannot change until you clear bit 1. With bit 2 set and
+bit 1 clear, it holds the first tag parity event if you cleared bits 1 and 2
+together. A clear does not empty the log. ``ECC_ADDR`` and ``ECC_STATUS[5:4]``
+keep the cleared event until the next event loads them, and the flags that
+remain set are paired with that older event. For example, after an
+uncorrectable error on line A and a corrected error on line B, a write of 2
+leaves bit 0 set with line A logged. Read ``ECC_STATUS`` and then ``ECC_ADDR``,
+and clear bits 0, 1 and 2 in one write after reading both. Unless bit 1 is
+set, an event between the two reads can pair the flags with a newer address.
+``rst_core_n`` clears the flags, the count and the log.
+
+Release 1.1 loads ``ECC_ADDR`` and ``ECC_STATUS[5:4]`` on every event, so it logs
+the last event, and among several banks in one cycle the lowest-numbered
+bank's. Release 1.2 keeps the first serious event as described here. The flags
+and the count are the same in both, and until the first uncorrectable or tag
+parity event both releases behave alike at every port.
 
 Resets
 ------
@@ -700,7 +759,8 @@ in which two requests or events meet on one line, set or resource.
        buffer.
    * - APB write-1-to-clear against an ECC event in the same cycle
      - The event wins for the flag it sets, and the count restarts from the
-       events of that cycle. The clear of the other flags takes effect.
+       events of that cycle. The clear of the other flags takes effect. The
+       event meets the log as if the clear had come in an earlier cycle.
    * - APB write of ``WAY_ENABLE`` during traffic
      - Every lookup issued after the access completes uses the new enables.
        A lookup in flight during the access uses the old or the new value.
