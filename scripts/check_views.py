@@ -202,14 +202,17 @@ def check_sdc(path, clocks):
 
 # one level
 
-def check_level(out, level, supply_layer, clocks, sky130_jobs):
-    folder = out / level
+def check_level(out, folder_name, level, supply_layer, clocks, sky130_jobs):
+    folder = out / folder_name
     log(f"{level} in {folder}")
     names = [f"{level}{suffix}" for suffix in (".gds", ".lef", "_pins.csv", ".v", "_physical.v")]
     names += [f"{level}_{corner}.spef" for corner in CORNERS]
     names += [f"{level}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
     names += [f"{level}_{mode}.sdc" for mode in MODES]
-    names += [f"sky130/{level}.v", "sky130/check_synth.txt"] + [f"sky130/equiv_{job}.log" for job in sky130_jobs]
+    if sky130_jobs:
+        names += [f"sky130/{level}.v", "sky130/check_synth.txt"] + [f"sky130/equiv_{job}.log" for job in sky130_jobs]
+    else:
+        log(f"{folder_name}: no sky130 reference is expected")
     absent = [name for name in names if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
     check(not absent, f"{level}: {len(names)} files present" + (f", missing {absent}" if absent else ""))
     if absent:
@@ -268,17 +271,22 @@ def check_level(out, level, supply_layer, clocks, sky130_jobs):
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views and write their manifest.")
     parser.add_argument("--out", required=True, help="folder of the views")
-    parser.add_argument("--level", action="append", default=[])
+    parser.add_argument("--level", action="append", default=[], help="folder of a level's views")
+    parser.add_argument("--top", action="append", default=[], help="top module of each level, by default its folder")
     parser.add_argument("--supply-layer", action="append", default=[])
     parser.add_argument("--clocks", action="append", default=[])
-    parser.add_argument("--sky130-jobs", action="append", default=[])
+    parser.add_argument("--sky130-jobs", action="append", default=[],
+                        help="equivalence jobs of each level's sky130 reference, empty for a level without one")
     parser.add_argument("--source", action="append", default=[], help="routed database that the views come from")
     args = parser.parse_args()
     out = Path(args.out)
 
+    tops = args.top or args.level
+    if len(tops) != len(args.level):
+        sys.exit("check_views: give --top for every level or for none")
     files = []
-    for level, layer, clocks, jobs in zip(args.level, args.supply_layer, args.clocks, args.sky130_jobs):
-        files += check_level(out, level, layer, clocks.split(), jobs.split())
+    for level, top, layer, clocks, jobs in zip(args.level, tops, args.supply_layer, args.clocks, args.sky130_jobs):
+        files += check_level(out, level, top, layer, clocks.split(), jobs.split())
 
     # The maps must be those that the RTL was built with.
     root = Path(__file__).resolve().parent.parent

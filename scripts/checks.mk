@@ -7,6 +7,7 @@ CHECK_SEED ?= 1
 
 BANK_FINAL ?= $(CHECKS_ROOT)/build/l2c_bank/final/l2c_bank.v
 TOP_FINAL ?= $(CHECKS_ROOT)/build/l2c_top/final/l2c_top.v
+TOP_DESIGN ?= $(CHECKS_ROOT)/designs/l2c_top.json
 
 SCAN_SHIFT = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --sim "$(SIM)" --seed $(CHECK_SEED)
 FOUR_STATE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/four_state.py --sim "$(SIM)" --seed $(CHECK_SEED)
@@ -24,7 +25,7 @@ scan-shift-bank:
 
 # the top's own chains and those through its four banks
 scan-shift-top:
-	$(SCAN_SHIFT) --design $(CHECKS_ROOT)/designs/l2c_top.json --netlist $(TOP_FINAL) --netlist $(BANK_FINAL) \
+	$(SCAN_SHIFT) --design $(TOP_DESIGN) --netlist $(TOP_FINAL) --netlist $(BANK_FINAL) \
 	  --out $(CHECKS_BUILD)/scan-l2c_top
 
 # The netlist runs too once it exists, so these pass on the RTL alone before the first routing.
@@ -35,5 +36,5 @@ four-state-bank:
 
 four-state-top:
 	$(if $(wildcard $(TOP_FINAL)),,@echo "four-state: no netlist at $(TOP_FINAL), so the RTL alone is checked")
-	$(FOUR_STATE) --design $(CHECKS_ROOT)/designs/l2c_top.json --rtl $(FOUR_STATE_IDLE_l2c_top) \
+	$(FOUR_STATE) --design $(TOP_DESIGN) --rtl $(FOUR_STATE_IDLE_l2c_top) \
 	  $(if $(wildcard $(TOP_FINAL)),--netlist $(TOP_FINAL) --netlist $(BANK_FINAL)) --out $(CHECKS_BUILD)/state-l2c_top
