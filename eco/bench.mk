@@ -10,3 +10,8 @@ ECO_COMPARE_ARGS ?=
 eco-compare: eco-sources
 	cd $(ECO_ROOT) && $(PYTHON) scripts/compare_eco_logs.py --sim "$(SIM_SERIAL)" --sim-random "$(SIM_RANDOM_START)" \
 	  --out build/eco-bench/compare $(ECO_COMPARE_ARGS)
+
+# mutants of the lines that the RTL patch wrote, each run through the bench's ecc run
+.PHONY: eco-mutants
+eco-mutants: eco-sources
+	cd $(ECO_ROOT) && $(PYTHON) scripts/eco_mutants.py --sim "$(SIM_SERIAL)" --out build/eco-mutants

@@ -56,7 +56,7 @@
          reg_write(REG_ECC_INJECT, 32'h1);
        end
        1: for (int c = 0; c < 2; c++) begin
-@@ -2189,18 +2221,445 @@
+@@ -2189,23 +2221,480 @@
        end
        2: begin
          reg_write(REG_ECC_INJECT, 32'h0);
@@ -70,12 +70,8 @@
            r[c] = probe(c, line[c], t);
 +          expect_ecc(r[c], ECC_FLAG_CORRECTED, bank[c], line[c]);
 +        end
-       end
-       4: begin
--        logged = bank[0] < bank[1] ? 0 : 1;
--        if (r[0].issue != r[1].issue)
--          logged = r[0].issue > r[1].issue ? 0 : 1;
--        check_ecc_log(0, bank[logged], line[logged], 2);
++      end
++      4: begin
 +        log_ecc_events();
 +        check_ecc_model();
 +      end
@@ -328,7 +324,7 @@
 +        r[0] = read_source(banks[0], kinds[0], t);
 +        if (banks[1] >= 0)
 +          r[1] = read_source(banks[1], kinds[1], t);
-+      end
+       end
 +      1: begin
 +        if (banks[1] >= 0 && r[0].issue != r[1].issue)
 +          fail($sformatf("round %0d: reads of banks %0d and %0d issued in cycles %0d and %0d", round,
@@ -379,7 +375,11 @@
 +      3: settle_ecc();
 +
 +      // rst_core_n
-+      4: begin
+       4: begin
+-        logged = bank[0] < bank[1] ? 0 : 1;
+-        if (r[0].issue != r[1].issue)
+-          logged = r[0].issue > r[1].issue ? 0 : 1;
+-        check_ecc_log(0, bank[logged], line[logged], 2);
 +        core_reset();
 +        wait_reset();
 +      end
@@ -404,8 +404,11 @@
 +  endfunction
 +
 +  // A corrected event in bank 3 is stepped one cycle at a time across a write of 7 to
-+  // ECC_STATUS, with an uncorrectable event of bank 0 held. The count read back shows on
-+  // which side of the clear the event fell, 0 before it and 1 in its cycle or after it.
++  // ECC_STATUS, with an event of bank 0 held: uncorrectable in ecc_clear_stepped, tag parity
++  // in ecc_clear_stepped_tag. The count read back shows on which side of the clear the event
++  // fell, 0 before it and 1 in its cycle or after it. With tag parity held, bit 1 is clear,
++  // so the write drops the held class to none in its own cycle and the corrected event loads
++  // the log from that cycle on.
 +  // The APB driver starts an access only on a pclk edge, so the clear is planned for a
 +  // predicted edge and every offset is measured from the access's actual start.
 +  localparam int CLEAR_FIRST = -10;
@@ -453,7 +456,7 @@
 +               first_after);
 +  endfunction
 +
-+  function bit case_ecc_clear_stepped(int step);
++  function bit clear_stepped(int held, int step);
 +    l2c_apb_access clear;
 +    l2c_apb_access status;
 +    l2c_apb_access address;
@@ -462,18 +465,35 @@
 +    int round;
 +    int offset;
 +    int marker;
++    int flag;
 +    if (step < SOURCE_STEPS) begin
 +      clear_markers.delete();
 +      return ecc_sources(step);
 +    end
-+    round = (step - SOURCE_STEPS) / 5;
++
++    // flags cleared before the first round
++    if (step == SOURCE_STEPS) begin
++      ecc_clear(3'b111);
++      return 1;
++    end
++
++    round = (step - SOURCE_STEPS - 1) / 5;
 +    if (round == CLEAR_ROUNDS) begin
 +      judge_clear_markers();
 +      return 0;
 +    end
-+    case ((step - SOURCE_STEPS) % 5)
-+      0: void'(read_source(0, SOURCE_UNCORRECTABLE));
-+      1: settle_ecc();
++    case ((step - SOURCE_STEPS - 1) % 5)
++      // held event
++      0: void'(read_source(0, held));
++      1: begin
++        settle_ecc();
++        flag = held == SOURCE_PARITY ? ECC_FLAG_TAG_PARITY : ECC_FLAG_UNCORRECTABLE;
++        if (regs.ecc.flags != 3'b001 << flag || regs.ecc.line != source_lines[0][held])
++          fail($sformatf("round %0d: flags %b and line %h held, not the %s event of bank 0 alone", round,
++                         regs.ecc.flags, regs.ecc.line, source_name(held)));
++      end
++
++      // clear and corrected event
 +      2: begin
 +        start = apb_start_cycle(soon(24));
 +        clear = apb(1, REG_ECC_STATUS, 32'h7, APB_OK);
@@ -484,6 +504,8 @@
 +        status = apb(0, REG_ECC_STATUS, 0, APB_OK);
 +        address = apb(0, REG_ECC_ADDR, 0, APB_OK);
 +      end
++
++      // side of the clear
 +      4: begin
 +        offset = int'(r.issue - clear.start_cycle);
 +        marker = int'(status.read_data[31:16]);
@@ -502,13 +524,26 @@
 +        if (clear_markers.exists(offset) && clear_markers[offset] != marker)
 +          fail($sformatf("offset %0d gave counts %0d and %0d", offset, clear_markers[offset], marker));
 +        clear_markers[offset] = marker;
-+        $display("  offset %0d (clear started in %0d, planned %0d): count %0d", offset, clear.start_cycle,
-+                 clear.start_after, marker);
++        $display("  offset %0d (clear started in %0d, planned %0d): count %0d, log of bank %0d", offset,
++                 clear.start_cycle, clear.start_after, marker, status.read_data[5:4]);
 +        ecc_clear(3'b111);
        end
      endcase
      return 1;
-@@ -2830,6 +3289,12 @@
+   endfunction
+ 
++  function bit case_ecc_clear_stepped(int step);
++    return clear_stepped(SOURCE_UNCORRECTABLE, step);
++  endfunction
++
++  function bit case_ecc_clear_stepped_tag(int step);
++    return clear_stepped(SOURCE_PARITY, step);
++  endfunction
++
+   // Every write-back with an error response counts, and the count stops at 255.
+   function bit case_write_error_count(int step);
+     case (step)
+@@ -2830,6 +3319,13 @@
        "ecc_log_clear": return case_ecc_log_clear(step);
        "memory_error": return case_memory_error(step);
        "ecc_two_banks": return case_ecc_two_banks(step);
@@ -518,17 +553,18 @@
 +      "ecc_parity_same_op": return case_ecc_parity_same_op(step);
 +      "ecc_reset_held": return case_ecc_reset_held(step);
 +      "ecc_clear_stepped": return case_ecc_clear_stepped(step);
++      "ecc_clear_stepped_tag": return case_ecc_clear_stepped_tag(step);
        "write_error_count": return case_write_error_count(step);
        "register_map": return case_register_map(step);
        "way_enable_change": return case_way_enable_change(step);
-@@ -2859,7 +3324,9 @@
+@@ -2859,7 +3355,9 @@
        "buffers": names = '{"fetch_full_peer_e", "eight_writes_head_held", "write_miss_dirty_victim",
                             "plru_victim", "plru_every_set", "victim_in_outbound"};
        "ecc": names = '{"ecc_patterns", "ecc_inject", "ecc_intervention_entries", "ecc_two_banks",
 -                       "ecc_log_clear", "memory_error", "write_error_count"};
 +                       "ecc_log_clear", "memory_error", "write_error_count", "ecc_keep_uncorrectable",
 +                       "ecc_keep_tag_parity", "ecc_two_banks_classes", "ecc_parity_same_op",
-+                       "ecc_reset_held", "ecc_clear_stepped"};
++                       "ecc_reset_held", "ecc_clear_stepped", "ecc_clear_stepped_tag"};
        "regs": names = '{"register_map", "way_enable_change", "way_enable_traffic", "pslverr_in_reset"};
        "reset_core": names = '{"reset_lengths", "core_reset_axi", "core_reset_mid_traffic"};
        "reset_apb": names = '{"apb_reset_phase", "apb_reset_mid_traffic"};
