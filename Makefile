@@ -24,7 +24,7 @@ TOP = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_top
 all: flow
 
 # quick checks of the sources
-test: kit-maps bench kit-logs four-state-bank four-state-top eco-compare
+test: kit-maps bench kit-logs four-state-bank four-state-top eco-compare eco-mutants
 
 # generated wrappers equal a fresh generation from the installed kits
 kit-maps:

@@ -47,7 +47,10 @@ the four-state simulator's random start), and prints the seed in its log.
        ``write_miss_dirty_victim``, ``plru_victim``, ``victim_in_outbound``
    * - ``ecc``
      - ``ecc_inject``, ``ecc_two_banks``, ``ecc_log_clear``, ``memory_error``,
-       ``write_error_count``
+       ``write_error_count``, and in release 1.2 (``eco/tb.patch``)
+       ``ecc_keep_uncorrectable``, ``ecc_keep_tag_parity``,
+       ``ecc_two_banks_classes``, ``ecc_parity_same_op``, ``ecc_reset_held``,
+       ``ecc_clear_stepped``, ``ecc_clear_stepped_tag``
    * - ``regs``
      - ``register_map``, ``way_enable_change``, ``way_enable_traffic``,
        ``pslverr_in_reset``
@@ -373,11 +376,79 @@ a trial run with both minimums cut to 7 ns every reset case still passed, so a
 reset that is too short does not show at the ports, and only the testbench's
 own measurement catches one.
 
+Change after release 1.1
+------------------------
+
+The change first put forward for release 1.2 was a register bit that turns the
+speculative memory fetch off. It was dropped (E1): an owner's answer already
+kills the fetch in almost every case, so the bit saved almost nothing, and a
+mutant that ignored it would have survived. The ECC log rule replaced it, and a
+second reading of that change gave E3 to E8. E2 was about a new register and
+does not apply to the log change, which adds none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E3
+     - The top's design description already has the twelve runs that the
+       design check allows, so new bench runs cannot be added.
+     - medium
+     - The new cases join the case list of the ``ecc`` run, and every FIGURE
+       line keeps its meaning.
+     - the ECO's design and bench checks
+   * - E4
+     - Copying the changed registers' whole fan-in cones would duplicate the
+       log's multiplexers and move cells, while the frozen placement allows
+       none to move.
+     - medium
+     - The patch is cut at the select nets of the multiplexers and fed by nets
+       of both netlists, the cells-added bound comes from its count, and no
+       cell moves.
+     - ``[frozen]`` and the goals of ``l2c_top_eco``
+   * - E5
+     - An uncorrectable error on line A is logged, a corrected error on B is
+       not, and software clears bit 1 only: the log shows bit 0 with A, and B
+       is never reported.
+     - medium
+     - The specification says that the log keeps a cleared event until the
+       next one, that the rule holds release 1.1's behaviour only until the
+       first serious event, and that software clears bits 0 to 2 together.
+     - ``tb ecc_keep_uncorrectable``, ``tb ecc_clear_stepped``,
+       ``tb ecc_clear_stepped_tag``
+   * - E6
+     - With both serious flags set, the address could be a tag parity event's
+       op line or an uncorrectable data line, depending on the order.
+     - medium
+     - Three classes, uncorrectable over tag parity over corrected, so bit 1
+       set always means the first uncorrectable line. No flop is added.
+     - ``tb ecc_keep_tag_parity``, ``tb ecc_two_banks_classes``
+   * - E7
+     - The filled release database has no free site beside the register
+       block, so removing fill breaks the placement rule, and refill breaks a
+       bound taken from the patch alone.
+     - medium
+     - One named window's fill is removed, fill is counted apart from the
+       patch, and the bound is the patch's cells plus antenna diodes.
+     - ``[frozen]`` and the goals of ``l2c_top_eco``, run record *top-eco*
+   * - E8
+     - A tag parity error found in the same op as a corrected data error is
+       not reported, because a bank reports one event for each op.
+     - low
+     - Stated in the specification. The next op that reads the entry logs
+       it, and the bank is unchanged.
+     - ``tb ecc_parity_same_op``
+
 Open items and weaknesses
 -------------------------
 
-The items below stand at release 1.1 (commit ``68eda8d``). Open items are
-listed with their figures in ``signoff/pending``.
+The items below stand at release 1.2. Open items are listed with their
+figures in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -386,13 +457,19 @@ listed with their figures in ``signoff/pending``.
    * - item
      - kind
      - state
+   * - ECO top setup
+     - open
+     - -0.535 ns at the slow corner on 18 registers of ``ECC_ADDR``, -0.498 ns in
+       flat timing. The one window in the spine puts about 2 mm of wire between
+       banks 0 and 1 and the log's west multiplexers (run record *top-eco*).
    * - top mutant bar
      - open
      - 25 of 30 caught, 26 needed. A sequential comparison from reset proved
        survivors 6 and 12 equal to the frozen RTL. Survivors 3 and 8 are
        undecided at the top, and 26 differs at the outbound queue's ports
        only on a push into a full queue, undecided at the bank. The check's
-       own proofs stop at a 20 s CPU limit (run record *top-mutants*).
+       own proofs stop at a 20 s CPU limit (run record *top-mutants*). The
+       ECO top's run draws the same five survivors, none in the changed logic.
    * - hold margins
      - weakness
      - The bank's shift hold is +0.016 ns (bank-p24) and the flat fast hold

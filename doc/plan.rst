@@ -1130,6 +1130,103 @@ routing. The routed top of that RTL passes timing, clocks, DRC and LVS at
 sign-off (run ``top-p41``). Later changes need a reason from a report, a
 review or a failing test, as for the bank.
 
+Change after release 1.1
+------------------------
+
+Release 1.2 changes the rule that loads ``ECC_ADDR`` and ``ECC_STATUS[5:4]``: the
+log keeps the first event of the most serious class since the flags were last
+cleared, instead of the last event (Tapaculo-L2C interface, section ECC log).
+Nothing else changes at the ports or in the register map, and no flop is added.
+
+The change is made as a functional ECO on release 1.1's routed and filled top,
+so that the banks, the clock tree and every other cell stay as they were signed
+off. The frozen ``rtl/``, ``tb/``, ``model/`` and flow scripts stay as they are,
+and ``make`` still builds release 1.1's databases bit for bit. The change lives
+in ``eco/``:
+
+* ``eco/rtl.patch`` changes ``l2c_regs_core.sv`` (the load enable and the bank
+  selection of the log), and ``eco/tb.patch`` gives the reference model the
+  rule and adds six cases to the ``ecc`` run.
+* ``make eco-sources`` applies both with ``patch -p1`` to copies under
+  ``build/eco/src``, which ``designs/l2c_top_eco.json`` reads.
+* ``make eco-synth`` synthesizes the patched RTL with the frozen synthesis
+  command, for the equivalence check of the ECO top.
+* ``make eco-top`` runs the ECO stage on the routed top.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+The log's 29 registers (``ECC_ADDR`` and the bank field) are loaded through
+multiplexers whose select nets depend only on the banks' event valids. In
+release 1.1 those selects come from four small trees of gates and weak buffers
+placed beside the multiplexers, at the west of the band, in the spine and at
+the east. The stage finds them in the routed netlist: it walks the fan-in of the
+29 registers, keeps the nets that depend on the valids alone and feed nothing
+outside the log, and takes the 25 of them that reach the multiplexers. A 26th
+select pin sits on a valid net that the flags also read, and moves to a net of
+its own. Each of these nets is then driven by the patch. Because the new selects
+are one-hot or all clear, each old select function of the valids maps to an OR,
+or the complement of an OR, of the new selects. The inputs of the patch are
+nets that exist in both netlists: the banks' valid and kind nets at their
+strongest buffer nearest the window, the serious flags, and the registers of
+the status write strobe.
+
+The patch logic is written from that cut (``scripts/eco_cut.py``) and
+synthesized alone for speed. It gives the four new selects and their OR, and a
+driver for each old select net reads them. The stage (``flow/l2c_top_eco/eco.tcl``)
+then works on the routed and filled database:
+
+#. It removes the fill cells of the window ``regs_eco_window``, locks every
+   other cell and cuts the 25 nets from their old drivers.
+#. It adds the patch cells in a fence over the window, places them, and sweeps
+   the gates of the old trees that no longer drive anything.
+#. It destroys the wires of every net whose pins changed, routes them
+   globally, repairs the patch's setup by sizing the patch's own cells on the
+   global routes, and routes them in detail on a fixed thread count.
+#. It repairs antennas, fills the window and the swept gates' sites again, and
+   the stock flow's final step writes the ODB, DEF, netlist, parasitics and GDS.
+
+The window lies beside the log's registers in the spine, at x = 1603.20 to
+1651.20 um and y = 812.70 to 842.94 um (eight rows). It is the largest run of
+free sites there: 1,377 of its 1,452 um\ :sup:`2` held only fill, and six
+inverters and buffers of other logic stay in it, locked. The patch needs about
+900 um\ :sup:`2`.
+
+The ECO's sign-off bounds the cells that it adds by the patch's count and the
+antenna diodes. The patch has 81 cells (55 of logic and 26 select drivers) and
+needed no diode, so ``cells_added`` is at most 81. Fill is counted apart,
+because the sign-off check counts no fill cell: the stage removed 101 fill cells
+and placed 96, in the window and in the sites of the 32 swept gates. No cell of
+release 1.1 moves.
+
+The cost of one window
+~~~~~~~~~~~~~~~~~~~~~~
+
+The old selects of the west multiplexers needed only banks 0 and 1, whose pins
+are beside them. The new selects need every bank's kind, and a single window in
+the spine puts about 2 mm of wire between banks 0 and 1's reports and the west
+multiplexers, against 0.3 mm before. The paths through the window to those
+multiplexers miss setup at the slow corner, by 0.498 ns in flat timing, and
+the miss is listed in ``signoff/pending``. The run record *top-eco* gives the
+attempts and their figures.
+
+Checks of the ECO
+~~~~~~~~~~~~~~~~~
+
+* ``make eco-compare`` runs every bench run on both RTLs and compares their
+  port logs cycle for cycle up to the first serious ECC event.
+* ``make eco-mutants`` runs nine mutants of the lines that ``eco/rtl.patch``
+  wrote through the ``ecc`` run, and fails if one survives.
+* ``make eco-touched`` times every net that the stage routed again, in both
+  modes at both corners on the release's top and on the ECO's, and fails on a
+  hold slack below 0 (``ECO_CHECK_MARGIN``).
+* ``make equivalence-routed`` proves the ECO's routed netlist equal to the
+  patched RTL.
+* ``signoff/l2c_top_eco.toml`` includes the top's limits unchanged and adds a
+  ``[frozen]`` table against release 1.1's routed top: ports, pins, pin order,
+  outline, placement and clock tree are kept, and the swept gates are listed
+  as exceptions.
+
 Model check
 -----------
 

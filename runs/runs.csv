@@ -70,3 +70,4 @@ route,top-p38,950929c,,,,10969,0,,,"new outline (die 2922.72 x 2300 um, start 51
 route,top-p39,950929c,0.043,0.000,0.049,8218,0,1248600,72560,"branch buffers beside the taps feed the gates; flat skew 0.547 ns, insertion 3.641 ns, flat PASS; sign-off slack, electrical, antenna and routing pass, clock slew 156 ps at 6 registers (limit 150)"
 route,top-p40,d9c3cd9,,,,7141,0,,,"clock pin moved inside the die; flat skew 0.571 ns, insertion 3.644 ns, flat PASS"
 route,top-p41,9975847,,,,8324,0,,,"size-4 buffers ahead of early registers; flat skew 0.524 ns, insertion 3.655 ns, flat setup +0.232 ns, PASS"
+eco,top-eco,020b9c3,-0.535,-4.623,0.023,,0,1268210,76061,"ECC log ECO on top-p41: 81 cells added in regs_eco_window, 32 swept, 0 moved, 678 nets rerouted; flat setup -0.498 ns, insertion 3.655 ns, skew 0.524 ns"

@@ -40,3 +40,24 @@ l2c_top,synth_cells,55325
 l2c_top,throughput_margin,128000
 l2c_top,timed_endpoints,48594
 l2c_top,wire_length_um,7.37292e+06
+l2c_top_eco,bench_cycles,17032
+l2c_top_eco,bench_intervention_latency_cycles,11
+l2c_top_eco,bench_line_transfers_per_kcycle,1000
+l2c_top_eco,bench_read_hit_latency_cycles,10
+l2c_top_eco,bench_transfer_width,128
+l2c_top_eco,bench_window_end_ns,113269
+l2c_top_eco,bench_window_start_ns,46609
+l2c_top_eco,cell_area_um2,1.26821e+06
+l2c_top_eco,core_area_um2,6.68182e+06
+l2c_top_eco,die_area_um2,6.72226e+06
+l2c_top_eco,excepted_endpoints,428
+l2c_top_eco,exceptions,11
+l2c_top_eco,hold_slack_ns,0.023091
+l2c_top_eco,max_delays_ns,6.666
+l2c_top_eco,period_ns,6.666
+l2c_top_eco,power_mw,179.615
+l2c_top_eco,setup_slack_ns,-0.535324
+l2c_top_eco,synth_cells,55262
+l2c_top_eco,throughput_margin,128000
+l2c_top_eco,timed_endpoints,48594
+l2c_top_eco,wire_length_um,7.39853e+06

@@ -328,6 +328,12 @@ while {[check_antennas -report_file $::env(REPORT_DIR)/eco_antennas_$rounds.log]
   log "antenna round $rounds done after [expr {[clock seconds] - $start}] s"
 }
 
+# The router's report lists every violation it leaves, so the stage stops on any.
+if {[file size $::env(REPORT_DIR)/eco_route_drc.rpt] > 0} {
+  error "eco: the router left violations, see $::env(REPORT_DIR)/eco_route_drc.rpt"
+}
+log "router violations: 0"
+
 # fill the window again, and any site that a swept gate left
 filler_placement $::env(FILL_CELLS)
 set fill_added {}
