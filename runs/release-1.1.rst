@@ -1,7 +1,7 @@
 release-1.1: views that agree with sign-off
 ===========================================
 
-Release 1.1 is commit ``68eda8d`` (tag ``release-1.1``). It changes the
+Release 1.1 is commit ``68eda8d``. It changes the
 hand-off views and nothing in the RTL, the constraints or the layout scripts'
 settings: each level's Liberty views are written per mode and corner, the
 functional reset ports take their arcs from a model with ideal clocks, the
