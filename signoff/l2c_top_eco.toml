@@ -14,26 +14,44 @@ gds = "$final/l2c_top.gds"
 
 # release 1.1 as routed and filled
 # The except list takes the names that the frozen check prints for the cells that the ECO stage
-# removed (fill in the patch window and swept dead gates). Copy them from the stage's report.
+# removed (fill in the windows, swept dead gates and rebuilt cells). Copy them from the stage's report.
 [frozen]
 start = "build/l2c_top/final/l2c_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The check counts no fill cell, so the 101 fill cells taken out of the window, and the fill
-# placed again around the patch, stand in the ECO stage's report and not here.
+# The check counts no fill cell, so the fill taken out of the three windows, and the fill placed
+# again around the patch, stand in the ECO stage's report and not here. The stage's cut lists the
+# removed cells of release 1.1 in build/l2c_top_eco/patch/cut.json and its report names them.
 except = [
+  # 32 gates and buffers of the old select trees, which drive nothing once the patch drives
+  # their select nets
   "_062903_", "_062904_", "_062905_", "_062907_", "_062986_", "_062989_",
   "rebuffer11232", "rebuffer11233", "rebuffer11234", "rebuffer14876", "rebuffer15913", "rebuffer15914",
   "rebuffer15916", "rebuffer15918", "rebuffer15919", "rebuffer31734", "rebuffer35033", "rebuffer35153",
   "rebuffer35154", "rebuffer35176", "rebuffer35177", "rebuffer35178", "rebuffer37121", "rebuffer37177",
   "remap36429", "_062906_", "_062985_", "_062988_", "rebuffer61838", "rebuffer34875",
   "rebuffer38008", "rebuffer61910",
+  # 26 weak buffers between the west multiplexers and the joins, replaced by a buffer
+  # and a strong inverter in the west window and a gate with the side choice
+  "rebuffer15924", "rebuffer15925", "rebuffer15926", "rebuffer15927", "rebuffer15928", "rebuffer15929",
+  "rebuffer15930", "rebuffer15931", "rebuffer15932", "rebuffer15933", "rebuffer15934", "rebuffer15935",
+  "rebuffer15936", "rebuffer15937", "rebuffer15938", "rebuffer15939", "rebuffer15940", "rebuffer15941",
+  "rebuffer15942", "rebuffer15943", "rebuffer15944", "rebuffer15945", "rebuffer15946", "rebuffer15947",
+  "rebuffer15948", "rebuffer15949",
+  # 30 cells of the east stages whose join and register stand in the spine, rebuilt in
+  # the east window: the stage where it was sent the join's value about 1.1 mm east and back
+  "_063016_", "_063017_", "_063021_", "_063022_", "_063032_", "_063033_",
+  "_063037_", "_063038_", "_063042_", "_063043_", "_063078_", "_063079_",
+  "remap32554", "remap32555", "_063091_", "_063092_", "_063100_", "_063101_",
+  "_063105_", "_063106_", "_063110_", "_063111_", "_063115_", "_063116_",
+  "_063120_", "_063121_", "_063125_", "_063126_", "_063130_", "_063131_",
 ]
-reason = "gates of the old select trees, which drive nothing once the patch drives their select nets, swept by the ECO stage"
+reason = "removed by the ECO stage: gates of the old select trees that drive nothing, weak buffers that new cells replace on the west data, and east stages with their inverters rebuilt in the east window (the plan, section Revision of the change)"
 
-# the patch's 81 cells (55 of logic and 26 drivers of select nets) and no antenna diode
+# the cells of the revised patch: 196 from the edits and 35 that the repair added, and no
+# antenna diode (the plan, section Revision of the change, gives the count)
 [[goal]]
 figure = "cells_added"
-max = 81
+max = 231
 
 [[goal]]
 figure = "cells_moved"

@@ -41,25 +41,39 @@ foreach inst [$block getInsts] {
 # Keep every net's global route, so that only the nets changed below route again.
 global_route -start_incremental
 
-# free the window of its fill
-lassign $::env(ECO_WINDOW) window_x0 window_y0 window_x1 window_y1
-set window_left [expr {round($window_x0 * $dbu)}]
-set window_bottom [expr {round($window_y0 * $dbu)}]
-set window_right [expr {round($window_x1 * $dbu)}]
-set window_top [expr {round($window_y1 * $dbu)}]
+# The windows, one for each group of the log's multiplexers: ECO_WINDOWS holds NAME x0 y0 x1 y1
+# in um for each, separated by semicolons. Each is freed of its fill.
+set windows [dict create]
+foreach item [split $::env(ECO_WINDOWS) ";"] {
+  if {[string trim $item] eq ""} {
+    continue
+  }
+  lassign [string trim $item] name x0 y0 x1 y1
+  dict set windows $name [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+proc window_name {name} {
+  return "ecc_log_${name}_window"
+}
 set fill_removed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isFiller]} {
     continue
   }
   set box [$inst getBBox]
-  if {[$box xMin] < $window_right && [$box xMax] > $window_left \
-      && [$box yMin] < $window_top && [$box yMax] > $window_bottom} {
-    lappend fill_removed [list [$inst getName] [[$inst getMaster] getName]]
-    odb::dbInst_destroy $inst
+  dict for {name window} $windows {
+    lassign $window left bottom right top
+    if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+      lappend fill_removed [list [$inst getName] [[$inst getMaster] getName] $name]
+      odb::dbInst_destroy $inst
+      break
+    }
   }
 }
-log "window $::env(ECO_WINDOW_NAME) at $::env(ECO_WINDOW) um: [llength $fill_removed] fill cells removed"
+dict for {name window} $windows {
+  set count [llength [lsearch -all -index 2 -exact $fill_removed $name]]
+  log "window [window_name $name] at [lmap value $window {expr {$value / double($dbu)}}] um: $count fill cells removed"
+}
 
 # lock every placed cell, so that only the patch moves
 set locked {}
@@ -93,12 +107,14 @@ foreach name $eco_roots {
 }
 log "[llength $eco_roots] root nets cut from their old drivers"
 
-# add the patch cells at the window's centre
-set centre_x [expr {($window_left + $window_right) / 2}]
-set centre_y [expr {($window_bottom + $window_top) / 2}]
+# add the patch cells at the centres of their windows
 set added {}
+set window_of [dict create]
 foreach cell $eco_cells {
-  lassign $cell name master_name pins
+  lassign $cell name master_name pins window_key
+  if {![dict exists $windows $window_key]} {
+    error "eco: $name names no window $window_key"
+  }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "eco: no cell $master_name"
@@ -112,9 +128,11 @@ foreach cell $eco_cells {
     $iterm connect [find_net $net_name]
     dict set touched $net_name 1
   }
-  $inst setLocation $centre_x $centre_y
+  lassign [dict get $windows $window_key] left bottom right top
+  $inst setLocation [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]
   $inst setPlacementStatus PLACED
   lappend added $inst
+  dict set window_of $name $window_key
 }
 log "[llength $added] patch cells added, [llength $eco_new_nets] new nets"
 
@@ -137,6 +155,19 @@ foreach split $eco_splits {
   }
   dict set touched $shared_name 1
   log "[llength $pins] pins moved from $shared_name to $new_name"
+  # A shared net left with no load is dead, and so is its driver.
+  set left 0
+  set source ""
+  foreach iterm [$shared getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    } else {
+      incr left
+    }
+  }
+  if {$left == 0 && [llength [$shared getBTerms]] == 0 && $source ne ""} {
+    lappend old_drivers $source
+  }
 }
 
 # Sweep gates that no longer drive anything. Their input nets lose a pin and route again.
@@ -199,30 +230,41 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# Fence the patch into the window while it is placed and sized.
-set fence [odb::dbRegion_create $block $::env(ECO_WINDOW_NAME)]
-odb::dbBox_create $fence $window_left $window_bottom $window_right $window_top
-set fence_group [odb::dbGroup_create $fence $::env(ECO_WINDOW_NAME)]
+# Fence each window's cells into it while they are placed and sized.
+set fences [dict create]
+dict for {name window} $windows {
+  lassign $window left bottom right top
+  set region [odb::dbRegion_create $block [window_name $name]]
+  odb::dbBox_create $region $left $bottom $right $top
+  dict set fences $name [list $region [odb::dbGroup_create $region [window_name $name]]]
+}
 foreach inst $added {
-  $fence_group addInst $inst
+  [lindex [dict get $fences [dict get $window_of [$inst getName]]] 1] addInst $inst
 }
 
-# place the patch in the window
-detailed_placement
-set outside 0
-foreach inst $added {
-  set box [$inst getBBox]
-  if {[$box xMin] < $window_left || [$box xMax] > $window_right \
-      || [$box yMin] < $window_bottom || [$box yMax] > $window_top} {
-    log "outside the window: [$inst getName] at [$box xMin] [$box yMin]"
-    incr outside
+proc check_windows {when} {
+  set outside 0
+  foreach inst $::added {
+    set box [$inst getBBox]
+    lassign [dict get $::windows [dict get $::window_of [$inst getName]]] left bottom right top
+    if {[$box xMin] < $left || [$box xMax] > $right || [$box yMin] < $bottom || [$box yMax] > $top} {
+      log "outside its window $when: [$inst getName] at [$box xMin] [$box yMin]"
+      incr outside
+    }
+  }
+  if {$outside} {
+    error "eco: $outside patch cells lie outside their windows $when"
   }
 }
-if {$outside} {
-  error "eco: $outside patch cells were placed outside the window"
-}
+
+# place the patch in its windows
+detailed_placement
+check_windows "after placement"
 check_placement -verbose
-log "patch placed in the window"
+dict for {name window} $windows {
+  set count [llength [lsearch -all -exact [dict values $window_of] $name]]
+  log "[window_name $name]: $count patch cells placed"
+}
 
 # Time the patch as placed, with the wires estimated from the placement.
 set_propagated_clock [all_clocks]
@@ -251,32 +293,56 @@ log "global routing done after [expr {[clock seconds] - $start}] s"
 # it drives may change, and any buffer that the repair adds joins the patch in the window.
 estimate_parasitics -global_routing
 log "routed globally: worst setup [format %.3f [worst_slack -max]] ns"
-set patch_nets {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend patch_nets [[$iterm getNet] getName]
-    }
-  }
+# The west data drivers and their gates are sized by the edits and kept as they are: the repair,
+# timing without the margin of the extraction factor, traded them for smaller cells and chains.
+set fixed [dict create]
+foreach name $eco_fixed {
+  dict set fixed $name 1
 }
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 foreach inst $added {
-  unset_dont_touch [get_cells [$inst getName]]
+  if {![dict exists $fixed [$inst getName]]} {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
 }
-foreach name $patch_nets {
-  unset_dont_touch [get_nets $name]
+foreach inst $added {
+  if {[dict exists $fixed [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      unset_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
 }
+
 global_route -start_incremental
-repair_timing -setup -sequence $::env(ECO_REPAIR_MOVES) -setup_margin 0.1
+repair_timing -setup -sequence $::env(ECO_REPAIR_MOVES) -setup_margin $::env(ECO_REPAIR_MARGIN)
 foreach inst [$block getInsts] {
   if {![dict exists $names_before [$inst getName]] && [lsearch -exact $added $inst] < 0} {
     if {[[$inst getMaster] isFiller]} {
       continue
     }
-    log "repair added [$inst getName] ([[$inst getMaster] getName])"
+    # A repair cell joins the window nearest to where the repair put it.
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 1e18
+    dict for {name window} $windows {
+      lassign $window left bottom right top
+      set dx [expr {max(0, max($left - $x, $x - $right))}]
+      set dy [expr {max(0, max($bottom - $y, $y - $top))}]
+      if {$dx + $dy < $best} {
+        set best [expr {$dx + $dy}]
+        set nearest $name
+      }
+    }
+    log "repair added [$inst getName] ([[$inst getMaster] getName]) in [window_name $nearest]"
     lappend added $inst
-    $fence_group addInst $inst
+    dict set window_of [$inst getName] $nearest
+    [lindex [dict get $fences $nearest] 1] addInst $inst
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
         dict set touched [[$iterm getNet] getName] 1
@@ -286,29 +352,56 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
-foreach inst $added {
-  set box [$inst getBBox]
-  if {[$box xMin] < $window_left || [$box xMax] > $window_right \
-      || [$box yMin] < $window_bottom || [$box yMax] > $window_top} {
-    error "eco: [$inst getName] left the window in the repair"
-  }
-}
+check_windows "after the repair"
 global_route -end_incremental
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 estimate_parasitics -global_routing
 log "repaired: worst setup [format %.3f [worst_slack -max]] ns"
-odb::dbGroup_destroy $fence_group
-odb::dbRegion_destroy $fence
+dict for {name fence} $fences {
+  lassign $fence region group
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 set sizes {}
 foreach inst $added {
   lappend sizes [[$inst getMaster] getName]
 }
 log "patch cells [join [lsort $sizes] { }]"
 
-# nets whose pins changed, for the timing check that follows the stage
+# Judge the attempt on the global routes before detailed routing: the routes' estimates are
+# written as parasitics and timed in a session of their own, as the check of the changed nets
+# times extracted ones (func mode, slow corner, capacitance scaled by its factor). Detailed
+# routing starts only at ECO_GRT_MIN_SLACK or better.
+set grt_db $::env(REPORT_DIR)/eco_grt.odb
+write_db $grt_db
+estimate_parasitics -global_routing -spef_file $::env(REPORT_DIR)/eco_grt.spef
+set grt_spef [lindex [lsort [glob -nocomplain $::env(REPORT_DIR)/eco_grt*slow*.spef $::env(REPORT_DIR)/eco_grt.spef]] 0]
+set stream [open $::env(REPORT_DIR)/eco_grt_nets.txt w]
+puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+set judge_report $::env(REPORT_DIR)/eco_grt_judge.txt
+exec env LIBS=$::env(ECO_JUDGE_LIBS) CAP_SCALE=$::env(ECO_JUDGE_CAP) SDC_IN=$::env(ECO_JUDGE_SDC) MODE=func CORNER=slow \
+  DB_IN=$grt_db SPEF_IN=$grt_spef NETS_FILE=$::env(REPORT_DIR)/eco_grt_nets.txt REPORT_OUT=$judge_report \
+  {*}$::env(ECO_JUDGE) > $::env(REPORT_DIR)/eco_grt_judge.log 2>@1
+set stream [open $::env(REPORT_DIR)/eco_grt_judge.log]
+set judged [regexp -line {^touched: (\d+) of (\d+) nets timed, worst setup (\S+) ns, worst hold (\S+) ns, design setup (\S+) ns, hold (\S+) ns} \
+  [read $stream] -> timed_nets all_nets grt_setup grt_hold design_setup design_hold]
+close $stream
+if {!$judged || $timed_nets == 0} {
+  error "eco: the judgement at global route gave no slack, see $::env(REPORT_DIR)/eco_grt_judge.log"
+}
+# The gate is the worst path through a changed net. The design's worst is logged: on nets that
+# the ECO left alone, the global routes' estimate differs from the release's extraction.
+log "judged at global route: func slow setup $grt_setup ns, hold $grt_hold ns through $timed_nets changed nets; design $design_setup ns, $design_hold ns"
+if {$grt_setup < $::env(ECO_GRT_MIN_SLACK)} {
+  error "eco: setup $grt_setup ns at global route is below $::env(ECO_GRT_MIN_SLACK) ns, so no detailed routing"
+}
+file delete $grt_db
+
+# nets whose pins changed; the check that follows the stage times every net whose wires changed
 set rerouted [lsort [dict keys $touched]]
-set stream [open $::env(REPORT_DIR)/rerouted_nets.txt w]
+set stream [open $::env(REPORT_DIR)/touched_nets.txt w]
 puts $stream [join $rerouted \n]
 close $stream
 
@@ -334,7 +427,7 @@ if {[file size $::env(REPORT_DIR)/eco_route_drc.rpt] > 0} {
 }
 log "router violations: 0"
 
-# fill the window again, and any site that a swept gate left
+# fill the windows again, and any site that a swept gate left
 filler_placement $::env(FILL_CELLS)
 set fill_added {}
 foreach inst [$block getInsts] {
