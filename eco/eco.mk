@@ -114,7 +114,7 @@ eco-top: $(ECO_RESULTS)/6_final.odb
 	$(foreach ext,odb def gds v spef,cp $(ECO_RESULTS)/6_final.$(ext) $(ECO_FINAL)/l2c_top.$(ext) &&) true
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_FINAL)/l2c_top.sdc
 	$(foreach side,$(ECO_SIDES),$(ECO_PYTHON) $(ECO_ROOT)/scripts/eco_window_picture.py --def $(ECO_FINAL)/l2c_top.def \
-	  --lef $(IHP_CELL_LEF) --window "$(ECO_WINDOW_$(side))" --patch eco_ecc_log_ --out $(ECO_FINAL)/window_$(side).png &&) true
+	  --lef $(IHP_CELL_LEF) --window "$(ECO_WINDOW_$(side))" --start $(ECO_START)/6_final.def --out $(ECO_FINAL)/window_$(side).png &&) true
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(ECO_FINAL)/l2c_top.def IMAGE_OUT=$(ECO_FINAL)/l2c_top.png \
 	  LEFS="$(IHP_TECH_LEF) $(IHP_CELL_LEF) $(ECO_ROOT)/build/l2c_bank/views/l2c_bank.lef" \
 	  $(VIEWER) $(ECO_ROOT)/flow/common/picture.tcl

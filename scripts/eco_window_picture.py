@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--window", required=True, help="x0 y0 x1 y1 in um")
     parser.add_argument("--patch", default="eco_", help="name prefix of the patch's cells")
+    parser.add_argument("--start", help="DEF that the ECO started from: every cell that it lacks is marked as new")
     parser.add_argument("--margin", type=float, default=20.0)
     parser.add_argument("--scale", type=float, default=10.0, help="pixels per um")
     parser.add_argument("--out", required=True)
@@ -50,6 +51,22 @@ def main():
     height = int((y1 - y0 + 2 * args.margin) * args.scale)
     sizes = read_sizes(args.lef)
     image = [[EMPTY] * width for _ in range(height)]
+
+    # names of the start's cells
+    known = None
+    if args.start:
+        known = set()
+        inside = False
+        with open(args.start) as stream:
+            for line in stream:
+                if line.startswith("COMPONENTS"):
+                    inside = True
+                elif line.startswith("END COMPONENTS"):
+                    break
+                elif inside and line.lstrip().startswith("- "):
+                    known.add(line.split()[1])
+        if not known:
+            raise SystemExit(f"window_picture: no cells in {args.start}")
 
     # cells of the area, the patch's drawn last
     cells = []
@@ -72,10 +89,11 @@ def main():
                     dx, dy = dy, dx
                 if x + dx < left or x > left + width / args.scale or y + dy < bottom or y > bottom + height / args.scale:
                     continue
-                kind = PATCH if name.startswith(args.patch) else FILL if "fill" in master else CELL
+                new = name not in known if known is not None else name.startswith(args.patch)
+                kind = FILL if "fill" in master else PATCH if new else CELL
                 cells.append((kind == PATCH, kind, x, y, dx, dy))
     patch = sum(1 for item in cells if item[0])
-    print(f"window_picture: {len(cells)} cells in the area, {patch} of the patch")
+    print(f"window_picture: {len(cells)} cells in the area, {patch} of them new")
     for _, kind, x, y, dx, dy in sorted(cells, key=lambda item: item[0]):
         column0 = max(0, int((x - left) * args.scale) + 1)
         column1 = min(width, int((x + dx - left) * args.scale) - 1)
