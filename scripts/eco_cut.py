@@ -543,7 +543,13 @@ def side_cut(args, instances, cells, driver, loads, registers, plan, ordered, ki
         print(f"eco_cut: {item.get('shared', item['net'])} -> {group} {source} "
               f"{'inverted' if item['polarity'] == 'low' else ''} ({len(pins)} loads)")
 
-    Path(args.out).write_text(json.dumps({"cut": "side", "registers": registers, "windows": windows,
+    # pins on each net that the patch reads, before the edits
+    fanout = {}
+    for patch in patches.values():
+        for name, net, inverted in patch["inputs"]:
+            fanout[net] = len(loads[net])
+
+    Path(args.out).write_text(json.dumps({"cut": "side", "registers": registers, "windows": windows, "fanout": fanout,
                                           "roots": roots, "gates": gates, "rebuilt": rebuilt, "patches": patches,
                                           "stages": stage_rows}, indent=2) + "\n")
     print(f"eco_cut: wrote {args.out}")

@@ -10,6 +10,9 @@ from pathlib import Path
 # Select nets of a side up to this reach are driven by copies of their select's gate.
 CLONE_REACH_UM = 300
 
+# the library's fanout limit
+MAX_FANOUT = 8
+
 # complement of each gate family, for copies that drive a select net of the other polarity
 COMPLEMENT = {"sg13g2_" + a: "sg13g2_" + b for a, b in [
     ("a21oi", "a21o"), ("a21o", "a21oi"), ("nor2", "or2"), ("or2", "nor2"), ("nand2", "and2"),
@@ -196,6 +199,34 @@ def main():
         if net.startswith(args.prefix) and "_net" not in net and fanout.get(net, 0) == 0 \
                 and not any(tcl_net(item["net"]) == net for item in cut["roots"] + cut["gates"]):
             raise SystemExit(f"eco_edits: the patch output {net} is read by nothing")
+
+    # A net of the top that the patch reads must stay within the library's fanout of 8. Where
+    # the patch's pins would take it over, each window that reads it through two pins or more
+    # reads it through a buffer of its own.
+    patch_pins = {}
+    for name, master, pins, window in cells:
+        for at in range(0, len(pins), 2):
+            net = pins[at + 1]
+            if pins[at] not in ("X", "Y") and not net.startswith(args.prefix):
+                patch_pins.setdefault(net, {}).setdefault(window, []).append((name, at))
+    known = {tcl_net(net): count for net, count in cut["fanout"].items()}
+    buffered = 0
+    for net, windows in sorted(patch_pins.items()):
+        total = known.get(net, 0) + sum(len(items) for items in windows.values())
+        if total <= MAX_FANOUT:
+            continue
+        for window, items in sorted(windows.items()):
+            if len(items) < 2:
+                continue
+            copy = f"{args.prefix}_{window}_copy{buffered}"
+            for name, at in items:
+                index = next(i for i, cell in enumerate(cells) if cell[0] == name)
+                pins = list(cells[index][2])
+                pins[at + 1] = tcl_net(f"{copy}_out")
+                cells[index] = (cells[index][0], cells[index][1], pins, cells[index][3])
+            cells.append((copy, "sg13g2_buf_4", ["A", net, "X", tcl_net(f"{copy}_out")], window))
+            buffered += 1
+        print(f"eco_edits: {net} would have {total} pins, read through buffers")
 
     # no cell may share its name with a net
     names = {cell[0] for cell in cells}

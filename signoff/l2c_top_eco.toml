@@ -45,13 +45,13 @@ except = [
   "_063105_", "_063106_", "_063110_", "_063111_", "_063115_", "_063116_",
   "_063120_", "_063121_", "_063125_", "_063126_", "_063130_", "_063131_",
 ]
-reason = "removed by the ECO stage: gates of the old select trees that drive nothing, weak buffers that new cells replace on the west data, and east stages with their inverters rebuilt in the east window (the plan, section Revision of the change)"
+reason = "removed by the ECO stage: gates of the old select trees that drive nothing, weak buffers that new cells replace on the west data, and east stages with their inverters rebuilt in the east window (the plan, section Change after release 1.1)"
 
-# the cells of the revised patch: 196 from the edits and 35 that the repair added, and no
-# antenna diode (the plan, section Revision of the change, gives the count)
+# the cells of the revised patch: 200 from the edits and 37 that the repair added, and no
+# antenna diode (the plan, section Change after release 1.1, gives the count)
 [[goal]]
 figure = "cells_added"
-max = 231
+max = 237
 
 [[goal]]
 figure = "cells_moved"
