@@ -444,10 +444,72 @@ does not apply to the log change, which adds none.
        it, and the bank is unchanged.
      - ``tb ecc_parity_same_op``
 
+Release 1.2 missed setup at the slow corner, and a reading of its run record
+gave E9 to E13, which release 1.3's revision of the ECO answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E9
+     - One window in the spine sends bank 1's class 1.2 mm east and its select
+       0.9 mm back west to the west multiplexers, before the old 2.6 ns tail.
+       Setup misses by 0.535 ns at sign-off on 18 ``ECC_ADDR`` registers and
+       by 0.498 ns in flat timing.
+     - high
+     - Each side's selects come from its own two banks beside its
+       multiplexers. The side choice and the load enable come from the spine,
+       and each group has its own window.
+     - the ECO's sign-off and flat timing (run record *top-eco-sides*)
+   * - E10
+     - A wider join does not fit in place. The neighbours are locked cells or
+       fill outside the windows, so widening one moves a neighbour and fails
+       the ``[frozen]`` placement.
+     - high
+     - No locked gate is widened. Joins get gated inputs from new cells, and
+       the 30 east cells that must change are removed, listed under
+       ``except`` and rebuilt in the east window.
+     - the ``[frozen]`` figures of the ECO's sign-off (cells_moved 0)
+   * - E11
+     - If the log's hold is merged into the last sum of products, a cycle with
+       no event after a logged line A would log A ORed with bank 0's line. If
+       the west stage were a priority against the east's result, bank 1
+       corrected against bank 2 uncorrectable would log bank 1.
+     - medium
+     - The stages were mapped from the routed netlist first. The hold is
+       merged into each join of the west data, and no west stage reads east
+       data. Every west input of a join is gated by the side choice.
+     - the ``ecc`` run and eco-compare at the RTL, the ECO netlist at gate
+       level in sign-off, and the routed equivalence proof
+   * - E12
+     - The side choice and the load enable still need all four banks' kinds
+       over about 1.2 mm, and a best-of-side compare adds depth.
+     - medium
+     - Release 1.2's worst paths were split into stages and the revision was
+       budgeted against them. The side choice and the load enable are flat
+       sums of products with the kinds last.
+     - the budget table in the plan, then the ECO's sign-off
+   * - E13
+     - Release 1.2 read -0.472 ns at global route and -0.535 ns at sign-off,
+       because the detailed router reworked 563 nets besides the 115 whose
+       pins changed, and the changed-net check timed only those 115.
+     - medium
+     - The stage routes in detail only at +0.1 ns or better through the
+       changed nets at global route, with the check's capacitance factor.
+       After routing, every net whose wires changed is timed in both modes
+       at both corners, and flat timing runs before sign-off.
+     - ``make eco-touched`` on every rewired net, and ``make
+       flat-timing-eco``
+
 Open items and weaknesses
 -------------------------
 
-The items below stand at release 1.2. Open items are listed with their
+The items below stand at release 1.3. Open items are listed with their
 figures in ``signoff/pending``.
 
 .. list-table::
@@ -457,11 +519,6 @@ figures in ``signoff/pending``.
    * - item
      - kind
      - state
-   * - ECO top setup
-     - open
-     - -0.535 ns at the slow corner on 18 registers of ``ECC_ADDR``, -0.498 ns in
-       flat timing. The one window in the spine puts about 2 mm of wire between
-       banks 0 and 1 and the log's west multiplexers (run record *top-eco*).
    * - top mutant bar
      - open
      - 25 of 30 caught, 26 needed. A sequential comparison from reset proved
@@ -470,6 +527,13 @@ figures in ``signoff/pending``.
        only on a push into a full queue, undecided at the bank. The check's
        own proofs stop at a 20 s CPU limit (run record *top-mutants*). The
        ECO top's run draws the same five survivors, none in the changed logic.
+   * - ECO judged on estimates
+     - weakness
+     - The stage judges each attempt on its global routes with the extraction
+       rules' estimate, which read 0.22 ns worse than the routed and
+       extracted result for the shipped ECO (+0.184 against +0.406 ns). The
+       repair on the global routes works to a margin of 0.35 ns in place of
+       the capacitance factor, which the estimate does not take.
    * - hold margins
      - weakness
      - The bank's shift hold is +0.016 ns (bank-p24) and the flat fast hold

@@ -1157,58 +1157,233 @@ The ECO stage
 ~~~~~~~~~~~~~
 
 The log's 29 registers (``ECC_ADDR`` and the bank field) are loaded through
-multiplexers whose select nets depend only on the banks' event valids. In
-release 1.1 those selects come from four small trees of gates and weak buffers
-placed beside the multiplexers, at the west of the band, in the spine and at
-the east. The stage finds them in the routed netlist: it walks the fan-in of the
-29 registers, keeps the nets that depend on the valids alone and feed nothing
-outside the log, and takes the 25 of them that reach the multiplexers. A 26th
-select pin sits on a valid net that the flags also read, and moves to a net of
-its own. Each of these nets is then driven by the patch. Because the new selects
-are one-hot or all clear, each old select function of the valids maps to an OR,
-or the complement of an OR, of the new selects. The inputs of the patch are
-nets that exist in both netlists: the banks' valid and kind nets at their
-strongest buffer nearest the window, the serious flags, and the registers of
-the status write strobe.
+four groups of gates that release 1.1 built from the banks' valids alone. The
+stage (``scripts/eco_cut.py``) maps them from the routed netlist, walking the
+fan-in of the 29 registers. The table gives the map. Select nets are the 25
+nets that depend on the valids alone and reach the log's gates, and a 26th
+select pin that sits on a valid net which the flags also read.
 
-The patch logic is written from that cut (``scripts/eco_cut.py``) and
-synthesized alone for speed. It gives the four new selects and their OR, and a
-driver for each old select net reads them. The stage (``flow/l2c_top_eco/eco.tcl``)
-then works on the routed and filled database:
+.. list-table:: Stages of the log in release 1.1's routed top
+   :header-rows: 1
+   :widths: 12 8 16 16 22 26
 
-#. It removes the fill cells of the window ``regs_eco_window``, locks every
-   other cell and cuts the 25 nets from their old drivers.
-#. It adds the patch cells in a fence over the window, places them, and sweeps
-   the gates of the old trees that no longer drive anything.
-#. It destroys the wires of every net whose pins changed, routes them
-   globally, repairs the patch's setup by sizing the patch's own cells on the
-   global routes, and routes them in detail on a fixed thread count.
-#. It repairs antennas, fills the window and the swept gates' sites again, and
-   the stock flow's final step writes the ODB, DEF, netlist, parasitics and GDS.
+   * - stage
+     - gates
+     - data chosen
+     - selects
+     - passed on by
+     - where
+   * - west
+     - 26
+     - banks 0 and 1
+     - two west nets each
+     - the hold join (22), another join (4)
+     - x = 728 to 753 um, beside banks 0 and 1's reports
+   * - hold join
+     - 29
+     - west stage and the log's own value (22), the log alone (7)
+     - one spine net each (26)
+     - east stage (21), another join (5), the register (3)
+     - spine, x = 1596 to 1630 um (23), x = 1943 to 1992 um (6)
+   * - east
+     - 27
+     - banks 2 and 3 and the hold join (22), banks 2 and 3 (5)
+     - two east nets each (25)
+     - an inverter to the register (22), another join (5)
+     - x = 2088 to 2226 um
+   * - join
+     - 5
+     - the outputs above
+     - none
+     - the register (4), an east stage (1)
+     - x = 1598 to 2120 um
 
-The window lies beside the log's registers in the spine, at x = 1603.20 to
-1651.20 um and y = 812.70 to 842.94 um (eight rows). It is the largest run of
-free sites there: 1,377 of its 1,452 um\ :sup:`2` held only fill, and six
-inverters and buffers of other logic stay in it, locked. The patch needs about
-900 um\ :sup:`2`.
+The hold is merged into the join of the west data (E11): each hold join is an
+``o21ai`` whose output is the west stage's line ORed with the log's own value
+when no select is set, so the west stage must pass nothing when the east side
+or the hold wins. No west stage reads the east's data, so no stage is a
+priority against another side's result.
+
+The revised patch follows the plan's selects by side:
+
+* The west selects choose bank 0 when its class is at least bank 1's, from the
+  two banks' valids and kinds, in a window beside the west stages. The east
+  selects do the same for banks 2 and 3, gated by the side choice, in a
+  window between the spine and the east stages.
+* The side choice (the west pair wins when its best class is at least the
+  east pair's) and the load enable are sums of products of the four banks'
+  kinds and the class held after this cycle's clear, in a window beside the
+  register block. They drive the spine's select nets.
+* The west data reaches each join through a small buffer and a strong
+  inverter in the west window and a NAND with the side choice beside the
+  join, in place of release 1.1's weak buffer, so that a join sees its west
+  input idle when the west side does not win.
+* Where a hold join and its register both stand in the spine, release 1.1
+  sent the join's value 1.1 mm east to the east stage and its result back
+  through a weak inverter. Those east stages and their inverters (15 of each)
+  are removed and rebuilt in the east window, the inverters at drive 4.
+* Each select net of a side is driven by a copy of the gate that makes its
+  select, or of that gate's complement, at drive 2. The spine's select nets,
+  which are long, get a buffer or an inverter of drive 4 or 8.
+* A net of the top that the patch reads stays within the library's fanout of
+  8. Where the patch's pins would take it over, each window reads the net
+  through a buffer of its own.
+
+Each window's logic is written by the cut (``patch.west.sv``,
+``patch.spine.sv``, ``patch.east.sv``) and synthesized alone for speed, with
+the kinds arriving 0.9 ns after the valids. The stage
+(``flow/l2c_top_eco/eco.tcl``) then works on the routed and filled database:
+
+#. It removes the fill of the three windows, locks every other cell and cuts
+   the select nets and the rebuilt cells' output nets from their old drivers.
+#. It adds the new cells in a fence over each window, places them, and sweeps
+   the old gates that drive nothing.
+#. It destroys the wires of every net whose pins changed and routes them
+   globally. The patch's own cells are sized and buffered on the global routes
+   to a setup margin of 0.35 ns, every other cell and net untouchable.
+#. It writes the global routes' parasitics and times every changed net in a
+   session of its own, func mode at the slow corner with the capacitance
+   scaled by 1.12, as ``make eco-touched`` does after routing. It stops unless
+   the worst setup through a changed net is +0.1 ns or better (E13).
+#. It routes in detail on a fixed thread count, stops on any router violation,
+   repairs antennas, and fills the windows and the swept gates' sites again.
+   The stock flow's final step writes the ODB, DEF, netlist, parasitics and
+   GDS.
+
+Budget
+~~~~~~
+
+Each path of release 1.2 that misses or nearly misses is split into stages at
+the slow corner, with the capacitance scaled by 1.12 (``make eco-touched``'s
+factor). The start is the bank's report pin, or the register's output for a
+path from the register block. The revision is budgeted against the same
+stages, with 0.1 ns of slack to spare at each group's worst path. Times are in
+ns, and the required time at the log's registers is about 9.36 ns after the
+clock edge.
+
+.. list-table:: Release 1.2's worst paths and the revision's budget
+   :header-rows: 1
+   :widths: 10 18 10 12 10 10 10 10
+
+   * - group
+     - path
+     - start
+     - select logic and wire
+     - multiplexer
+     - tail
+     - slack
+     - revision's budget
+   * - west
+     - bank 0 kind to ``ECC_ADDR[20]``
+     - 5.23
+     - 2.00
+     - 0.24
+     - 2.39
+     - -0.506
+     - select 1.35, tail 2.40 with the gate
+   * - spine
+     - request seen flag to ``ECC_ADDR[5]``
+     - 4.70
+     - 3.13
+     - 0.15
+     - 1.50
+     - -0.013
+     - load enable 2.90, tail 1.50
+   * - east
+     - bank 0 kind to ``ECC_ADDR[3]``
+     - 5.23
+     - 2.56
+     - 1.11
+     - 0.40
+     - +0.159
+     - east select 2.50, multiplexer 1.11, tail 0.40
+
+The west select in release 1.2 took 2.00 ns, of which 1.2 mm east and 0.9 mm
+back west took about half. Two banks' classes, compared beside the
+multiplexers after the kinds' own buffers (0.45 ns), leave the budget of
+1.35 ns. The side's gate on the west data costs the tail about 0.3 ns, which
+the new strong cells on the west data's 0.9 mm and the rebuilt east stages
+must win back. The spine's and the east's paths need the side choice or the
+load enable from all four banks over about 1.2 mm, so those are flat sums of
+products with the kinds last. The run record *top-eco-sides* gives the
+attempts and the figures reached.
+
+Windows
+~~~~~~~
+
+Each window is the largest run of fill beside its group in release 1.1's
+filled top, and is named as a region in the stage.
+
+.. list-table:: ECO windows
+   :header-rows: 1
+   :widths: 26 34 12 28
+
+   * - window
+     - x and y (um)
+     - fill removed
+     - beside
+   * - ``ecc_log_west_window``
+     - 769.44 to 800.64, 963.90 to 1016.82
+     - 128
+     - the west stages, just north-east of them
+   * - ``ecc_log_spine_window``
+     - 1605.12 to 1653.12, 812.70 to 839.16
+     - 95
+     - the log's registers and hold joins
+   * - ``ecc_log_east_window``
+     - 1988.16 to 2050.56, 895.86 to 914.76
+     - 85
+     - between the spine's joins and the east stages, in their rows
+
+Cells added
+~~~~~~~~~~~
 
 The ECO's sign-off bounds the cells that it adds by the patch's count and the
-antenna diodes. The patch has 81 cells (55 of logic and 26 select drivers) and
-needed no diode, so ``cells_added`` is at most 81. Fill is counted apart,
-because the sign-off check counts no fill cell: the stage removed 101 fill cells
-and placed 96, in the window and in the sites of the 32 swept gates. No cell of
-release 1.1 moves.
+antenna diodes. Fill is counted apart, because the sign-off check counts no
+fill cell. The patch has these cells:
 
-The cost of one window
-~~~~~~~~~~~~~~~~~~~~~~
+.. list-table:: Cells of the revised patch
+   :header-rows: 1
+   :widths: 40 12 12 12
 
-The old selects of the west multiplexers needed only banks 0 and 1, whose pins
-are beside them. The new selects need every bank's kind, and a single window in
-the spine puts about 2 mm of wire between banks 0 and 1's reports and the west
-multiplexers, against 0.3 mm before. The paths through the window to those
-multiplexers miss setup at the slow corner, by 0.498 ns in flat timing, and
-the miss is listed in ``signoff/pending``. The run record *top-eco* gives the
-attempts and their figures.
+   * - cells
+     - west
+     - spine
+     - east
+   * - select and load logic from synthesis
+     - 8
+     - 46
+     - 8
+   * - drivers of select nets (copies of gates, or buffers)
+     - 9
+     - 8
+     - 9
+   * - west data, buffer and inverter for each join
+     - 52
+     -
+     -
+   * - NANDs of the west data with the side choice
+     -
+     - 21
+     - 5
+   * - east stages and inverters rebuilt
+     -
+     -
+     - 30
+   * - buffers that keep the top's nets within a fanout of 8
+     - 1
+     - 3
+     -
+   * - buffers from the repair on the global routes
+     - 11
+     - 23
+     - 3
+
+That is 200 cells from the edits and 37 from the repair, so ``cells_added`` is
+at most 237, and no diode was needed. The stage removes 88 cells of release
+1.1, all listed under ``except`` in ``signoff/l2c_top_eco.toml``: 32 gates of
+the old select trees, 26 weak buffers of the west data, and the 30 rebuilt
+east cells. No cell of release 1.1 moves.
 
 Checks of the ECO
 ~~~~~~~~~~~~~~~~~
@@ -1217,14 +1392,16 @@ Checks of the ECO
   port logs cycle for cycle up to the first serious ECC event.
 * ``make eco-mutants`` runs nine mutants of the lines that ``eco/rtl.patch``
   wrote through the ``ecc`` run, and fails if one survives.
-* ``make eco-touched`` times every net that the stage routed again, in both
-  modes at both corners on the release's top and on the ECO's, and fails on a
-  hold slack below 0 (``ECO_CHECK_MARGIN``).
+* ``make eco-touched`` times every net whose wires or pins differ between the
+  release's DEF and the ECO's (``scripts/eco_wire_diff.py``), in both modes at
+  both corners on the release's top and on the ECO's, and fails on a hold
+  slack below 0 (``ECO_CHECK_MARGIN``). ``make flat-timing-eco`` then times
+  the ECO top with the routed banks.
 * ``make equivalence-routed`` proves the ECO's routed netlist equal to the
   patched RTL.
 * ``signoff/l2c_top_eco.toml`` includes the top's limits unchanged and adds a
   ``[frozen]`` table against release 1.1's routed top: ports, pins, pin order,
-  outline, placement and clock tree are kept, and the swept gates are listed
+  outline, placement and clock tree are kept, and the removed cells are listed
   as exceptions.
 
 Model check

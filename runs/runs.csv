@@ -71,3 +71,14 @@ route,top-p39,950929c,0.043,0.000,0.049,8218,0,1248600,72560,"branch buffers bes
 route,top-p40,d9c3cd9,,,,7141,0,,,"clock pin moved inside the die; flat skew 0.571 ns, insertion 3.644 ns, flat PASS"
 route,top-p41,9975847,,,,8324,0,,,"size-4 buffers ahead of early registers; flat skew 0.524 ns, insertion 3.655 ns, flat setup +0.232 ns, PASS"
 eco,top-eco,020b9c3,-0.535,-4.623,0.023,,0,1268210,76061,"ECC log ECO on top-p41: 81 cells added in regs_eco_window, 32 swept, 0 moved, 678 nets rerouted; flat setup -0.498 ns, insertion 3.655 ns, skew 0.524 ns"
+eco-grt,top-eco-sides-a1,92c3719,-0.484,,,,,,,"selects by side on top-p41, judged at global route through the changed nets (func, slow, capacitance x 1.12); joins gated by OR gates; uncommitted edits on 92c3719, database not kept"
+eco-grt,top-eco-sides-a2,92c3719,-0.388,,,,,,,"NAND gates, select drivers sized by reach, tight patch arrivals; uncommitted edits on 92c3719, database not kept"
+eco-grt,top-eco-sides-a3,92c3719,-0.190,,0.181,,,,,"strong buffer for each west stage's data in the west window in place of the weak old buffer; uncommitted edits on 92c3719"
+eco-grt,top-eco-sides-a4,92c3719,-0.136,,0.181,,,,,"west data buffers and NANDs kept out of the repair, repair margin 0.35 ns, kinds late in the patch's constraints; uncommitted edits on 92c3719"
+eco-grt,top-eco-sides-a5,92c3719,-0.341,,0.181,,,,,"inverting west data driver onto the NAND's fast input; uncommitted edits on 92c3719"
+eco-grt,top-eco-sides-a6,92c3719,-0.653,,0.182,,,,,"as a4 with the weak inverters after the east stages rebuilt in the east window; uncommitted edits on 92c3719"
+eco-grt,top-eco-sides-a7,92c3719,-0.146,,0.275,,,,,"as a4 with a buffer and a strong inverter for the west data and a plain NAND; uncommitted edits on 92c3719"
+eco-grt,top-eco-sides-a8,92c3719,-0.192,,0.181,,,,,"as a7 with side select nets driven by copies of their gates; uncommitted edits on 92c3719"
+eco-grt,top-eco-sides-a9,2de662c,0.180,,0.182,,,,,"as a8 with 15 east stages and their inverters rebuilt in the east window; detailed routing started"
+eco-grt,top-eco-sides-a10,87d365d,0.184,,0.181,,,,,"as a9 with a buffer in each window for nets of the top that the patch would take over a fanout of 8"
+eco,top-eco-sides,87d365d,0.226,0.000,0.023,,0,,,"ECC log ECO with selects by side on top-p41: 237 cells added in three windows, 88 removed, 0 moved, 955 nets rerouted (sign-off), 929 with changed wires (DEF compare); rewired nets +0.406 ns; flat setup +0.234 ns, hold +0.015 ns, insertion 3.656 ns, skew 0.525 ns; 76,165 cells without fill against 76,065 for release 1.2 by the same count; DRC column is the router's"
