@@ -79,7 +79,7 @@ signoff: flow eco-top eco-synth
 	$(MAKE) -j 4 eco-touched || status=1; \
 	signoff run signoff/l2c_top_eco.toml -j 8 -D final=$(ECO_FINAL) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan scan-shift-bank scan-shift-top four-state-bank four-state-top flat-timing \
-	  check-floorplan-eco scan-shift-top-eco four-state-top-eco flat-timing-eco || status=1; \
+	  check-floorplan-eco scan-shift-top-eco four-state-top-eco flat-timing-eco eco-gate-bench || status=1; \
 	exit $$status
 
 clean:

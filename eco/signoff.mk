@@ -54,3 +54,12 @@ flat-timing-eco:
 	@$(call eco_final,l2c_top.odb)
 	$(MAKE) -C $(ECO_ROOT) flat-timing FLAT_TOP_NETLIST=$(ECO_FINAL)/l2c_top.v FLAT_TOP_DB=$(ECO_FINAL)/l2c_top.odb \
 	  FLAT_OUT=$(ECO_FLAT_OUT)
+
+# every bench run on the ECO's routed netlist and the routed bank, at gate level in the
+# four-state simulator; sign-off's gate-level check runs them in Verilator
+.PHONY: eco-gate-bench
+eco-gate-bench: eco-sources
+	@$(call eco_final,l2c_top.v)
+	cd $(ECO_ROOT) && $(ECO_PYTHON) scripts/run_bench.py --design designs/l2c_top_eco.json --out build/eco-gate-bench \
+	  --netlist $(ECO_FINAL)/l2c_top.v --netlist $(ECO_ROOT)/build/l2c_bank/final/l2c_bank.v --no-verilator \
+	  --sim "$(SIM_SERIAL)" --sim-random "$(SIM_RANDOM_START)"

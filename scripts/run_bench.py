@@ -30,12 +30,29 @@ endmodule
 """
 
 
-def file_list(design, out):
-    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-    gate = out / "sg13g2_slgcp_1.v"
-    gate.write_text(CLOCK_GATE_MODEL)
-    names = [str(gate)] + [str(sram / name) for name in SRAM_MODELS]
-    names += [str(ROOT / name) for name in design["files"]]
+def file_list(design, out, netlists=()):
+    kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
+    sram = kit / "libs.ref/sg13g2_sram/verilog"
+    if netlists:
+        # Gate level: the kit's cell and SRAM models as the scan check writes them, the routed
+        # netlists, and of the design's sources only the packages that the bench imports. The
+        # flops' outputs take 1 ps, which keeps the zero-delay clock tree free of races and lets
+        # a reset pass its synchronizer and the output flop before the bench judges the
+        # outputs, 10 ps after it falls.
+        sys.path.insert(0, str(ROOT / "scripts"))
+        from scan_shift import write_cell_models
+        models = write_cell_models(kit, [name.removesuffix(".v") for name in SRAM_MODELS[:3]], out / "models",
+                                   output_delay_ns=0.001)
+        names = [str(path) for path in models] + [str(Path(path).resolve()) for path in netlists]
+        names += [str(ROOT / name) for name in design["files"] if name.endswith("_pkg.sv")]
+    else:
+        gate = out / "sg13g2_slgcp_1.v"
+        gate.write_text(CLOCK_GATE_MODEL)
+        names = [str(gate)] + [str(sram / name) for name in SRAM_MODELS]
+        names += [str(ROOT / name) for name in design["files"]]
+    for name in names:
+        if not Path(name).is_file():
+            raise SystemExit(f"bench: missing source {name}")
     names += [str(ROOT / name) for name in design["bench"]["files"]]
     listing = out / "files.f"
     listing.write_text("\n".join(names) + "\n")
@@ -79,13 +96,17 @@ def main():
     parser.add_argument("--sim-random", default="",
                         help="four-state simulator options for a random start, with {seed} and {scope}")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="routed netlist to simulate in place of the RTL, at gate level")
+    parser.add_argument("--run", action="append", default=[], help="take only the runs whose plusargs have this word")
+    parser.add_argument("--no-verilator", action="store_true", help="run the four-state simulator alone")
     args = parser.parse_args()
 
     design = json.loads((ROOT / args.design).read_text())
     period = design["clocks"][0]["period_ns"]
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
-    listing = file_list(design, out)
+    listing = file_list(design, out, args.netlist)
     passed = 0
     failed = 0
     unlisted = 0
@@ -95,6 +116,19 @@ def main():
         for line in pending_file.read_text().splitlines():
             if line.strip():
                 pending.add(line.split()[0].split(":")[-1])
+
+    runs = [plusargs for plusargs in design["bench"]["plusargs"]
+            if not args.run or any(word.lstrip("+") in [item.lstrip("+") for item in plusargs.split()] for word in args.run)]
+    if not runs:
+        print(f"bench: no run of {args.design} has {args.run}")
+        print("0 passed, 1 failed")
+        return 1
+    if args.no_verilator:
+        if not args.sim:
+            print("bench: --no-verilator needs --sim")
+            print("0 passed, 1 failed")
+            return 1
+        return four_state_runs(args, design, runs, listing, out, period, pending, 0, 0, 0)
 
     # build in Verilator
     print(f"bench: building {design['bench']['top']} in Verilator", flush=True)
@@ -110,7 +144,6 @@ def main():
         return 1
 
     # run every plusargs entry
-    runs = design["bench"]["plusargs"]
     for plusargs in runs:
         name = plusargs.replace("+", "").replace(" ", ",")
         log = out / f"verilator.{name}.log"
@@ -130,6 +163,10 @@ def main():
         note = " (listed in tb/pending)" if listed and result != "PASS" else ""
         print(f"bench: verilator {name}: {result} in {seconds:.1f} s{note}", flush=True)
 
+    return four_state_runs(args, design, runs, listing, out, period, pending, passed, failed, unlisted)
+
+
+def four_state_runs(args, design, runs, listing, out, period, pending, passed, failed, unlisted):
     # the same runs in the four-state simulator
     if args.sim:
         for plusargs in runs:

@@ -34,7 +34,7 @@ def kit_folder(kit):
     return folder
 
 
-def write_cell_models(kit, macros, out_dir):
+def write_cell_models(kit, macros, out_dir, output_delay_ns=0.1):
     """Write simulation copies of the kit's cell and SRAM models, and return their paths."""
     stdcell = kit / "libs.ref/sg13g2_stdcell/verilog"
     sram = kit / "libs.ref/sg13g2_sram/verilog"
@@ -54,7 +54,7 @@ def write_cell_models(kit, macros, out_dir):
 
     # In zero-delay simulation a flop on a deeper branch of the clock tree can take its neighbour's
     # new value at the same edge, so give flop and latch outputs 0.1 ns.
-    cells = re.sub(r"^(\s*)buf \((Q|Q_N), ", r"\1buf #(0.1) (\2, ", cells, flags=re.M)
+    cells = re.sub(r"^(\s*)buf \((Q|Q_N), ", rf"\1buf #({output_delay_ns}) (\2, ", cells, flags=re.M)
     cell_file = out_dir / "cells.v"
     cell_file.write_text(cells)
     files = [cell_file]
