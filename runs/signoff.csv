@@ -52,11 +52,11 @@ l2c_top_eco,core_area_um2,6.68182e+06
 l2c_top_eco,die_area_um2,6.72226e+06
 l2c_top_eco,excepted_endpoints,428
 l2c_top_eco,exceptions,11
-l2c_top_eco,hold_slack_ns,0.023091
+l2c_top_eco,hold_slack_ns,0.023089
 l2c_top_eco,max_delays_ns,6.666
 l2c_top_eco,period_ns,6.666
 l2c_top_eco,power_mw,179.615
-l2c_top_eco,setup_slack_ns,-0.535324
+l2c_top_eco,setup_slack_ns,0.226475
 l2c_top_eco,synth_cells,55262
 l2c_top_eco,throughput_margin,128000
 l2c_top_eco,timed_endpoints,48594
