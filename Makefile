@@ -66,8 +66,8 @@ equivalence: sky130-synth sky130-equiv equivalence-routed
 # equivalence check of the routed netlist of each level, after make flow, and of the ECO top
 equivalence-routed: routed-equiv routed-equiv-eco
 
-# whole sign-off of every level, the bank first, then the ECO top after the hold check of the
-# nets that it changed, and the own checks
+# whole sign-off of every level, the bank first, then the ECO top after the timing check of the
+# nets that it rewired and its flat timing, and the own checks
 # Every step runs even when one before it fails, and the target fails at the end. SIGNOFF_ARGS
 # can add --record, which writes the figures to runs/signoff.csv. The ECO top is read from
 # ECO_FINAL, which its sign-off takes as the variable final.
@@ -77,9 +77,10 @@ signoff: flow eco-top eco-synth
 	signoff run signoff/l2c_bank.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/l2c_top.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -j 4 eco-touched || status=1; \
+	$(MAKE) flat-timing-eco || status=1; \
 	signoff run signoff/l2c_top_eco.toml -j 8 -D final=$(ECO_FINAL) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan scan-shift-bank scan-shift-top four-state-bank four-state-top flat-timing \
-	  check-floorplan-eco scan-shift-top-eco four-state-top-eco flat-timing-eco eco-gate-bench || status=1; \
+	  check-floorplan-eco scan-shift-top-eco four-state-top-eco eco-gate-bench || status=1; \
 	exit $$status
 
 clean:
