@@ -201,7 +201,8 @@ Setup and hold pass in both modes at all three corners, and the rows
 ``signoff/pending``. The goals that failed need the bench's figures and the
 die area, whose checks this run left out; cells_added (237) and cells_moved
 (0) pass. The whole sign-off, DRC, LVS, IR drop and the gate-level bench among
-it, runs from a clean checkout of the release (run record *release-1.3*).
+it, ran from a clean checkout of the release, where the ECO top fails the mutant
+bar alone (run record *release-1.3*).
 
 ==============================  =================  =================
 figure                          release 1.2        release 1.3
@@ -217,5 +218,5 @@ cells removed                   32                 88
 cells moved                     0                  0
 nets rerouted (sign-off)        678                955
 router violations               0                  0
-DRC                             clean              in the release run
+DRC and LVS                     clean              clean (release-1.3)
 ==============================  =================  =================
