@@ -407,17 +407,141 @@ package l2c_ref_pkg;
     endfunction
   endclass
 
-  class l2c_regs;
-    logic [31:0] way_enable;
-    logic [31:0] ecc_inject;
+  // ECC_STATUS flag of each event class
+  localparam int ECC_FLAG_CORRECTED = 0;
+  localparam int ECC_FLAG_UNCORRECTABLE = 1;
+  localparam int ECC_FLAG_TAG_PARITY = 2;
+
+  class l2c_ecc_event;
+    int flag;
+    int bank;
+    logic [26:0] line;
+    longint at;
+
+    function new(int flag, int bank, logic [26:0] line, longint at = 0);
+      this.flag = flag;
+      this.bank = bank;
+      this.line = line;
+      this.at = at;
+    endfunction
+  endclass
+
+  // ECC_STATUS and ECC_ADDR. The log keeps the first event of the most serious class
+  // seen since the flags were cleared, and a corrected error is the least serious.
+  class l2c_ecc_log;
+    logic [2:0] flags;
+    int count;
+    int bank;
+    logic [26:0] line;
 
     function new();
       core_reset();
     endfunction
 
     function void core_reset();
+      flags = 0;
+      count = 0;
+      bank = 0;
+      line = 0;
+    endfunction
+
+    function int rank(int flag);
+      case (flag)
+        ECC_FLAG_UNCORRECTABLE: return 2;
+        ECC_FLAG_TAG_PARITY: return 1;
+        default: return 0;
+      endcase
+    endfunction
+
+    function int held_rank();
+      if (flags[ECC_FLAG_UNCORRECTABLE])
+        return 2;
+      if (flags[ECC_FLAG_TAG_PARITY])
+        return 1;
+      return -1;
+    endfunction
+
+    // One clk_core cycle. The clear acts first, then the class held is read from the
+    // flags, and the most serious event of the lowest bank may load the log.
+    function void cycle(logic [2:0] clear, l2c_ecc_event events[$]);
+      l2c_ecc_event chosen;
+      flags = flags & ~clear;
+      if (clear[ECC_FLAG_CORRECTED])
+        count = 0;
+      chosen = null;
+      foreach (events[k])
+        if (chosen == null || rank(events[k].flag) > rank(chosen.flag)
+            || (rank(events[k].flag) == rank(chosen.flag) && events[k].bank < chosen.bank))
+          chosen = events[k];
+      if (chosen != null && rank(chosen.flag) > held_rank()) begin
+        bank = chosen.bank;
+        line = chosen.line;
+      end
+      foreach (events[k]) begin
+        flags[events[k].flag] = 1'b1;
+        if (events[k].flag == ECC_FLAG_CORRECTED && count < 32'hFFFF)
+          count++;
+      end
+    endfunction
+
+    function void clear(logic [2:0] mask);
+      l2c_ecc_event none[$];
+      cycle(mask, none);
+    endfunction
+
+    function void event_in(int flag, int bank, logic [26:0] line);
+      l2c_ecc_event single;
+      l2c_ecc_event events[$];
+      single = new(flag, bank, line);
+      events.push_back(single);
+      cycle(3'b000, events);
+    endfunction
+
+    // Take events in the order of their cycles, those of one cycle together.
+    function void report(l2c_ecc_event events[$]);
+      l2c_ecc_event together[$];
+      l2c_ecc_event later[$];
+      longint first;
+      while (events.size() > 0) begin
+        first = events[0].at;
+        foreach (events[k])
+          if (events[k].at < first)
+            first = events[k].at;
+        together.delete();
+        later.delete();
+        foreach (events[k])
+          if (events[k].at == first)
+            together.push_back(events[k]);
+          else
+            later.push_back(events[k]);
+        cycle(3'b000, together);
+        events = later;
+      end
+    endfunction
+
+    function logic [31:0] status();
+      return {16'(count), 10'd0, 2'(bank), 1'b0, flags};
+    endfunction
+
+    function logic [31:0] address();
+      return {5'd0, line};
+    endfunction
+  endclass
+
+  class l2c_regs;
+    logic [31:0] way_enable;
+    logic [31:0] ecc_inject;
+    l2c_ecc_log ecc;
+
+    function new();
+      ecc = new();
+      core_reset();
+    endfunction
+
+    function void core_reset();
       way_enable = WAY_ENABLE_RESET;
       ecc_inject = 0;
+      ecc.core_reset();
     endfunction
 
     function void written(logic [11:0] address, logic [31:0] data);
