@@ -8,9 +8,6 @@ SYNTH = gatesyn $(TOOLS_DIR)/synth.tcl
 # reference of the RTL for the equivalence check
 SYNTH_REFERENCE = gatesyn ref
 
-# synthesis of an ECO patch, mapped for speed, with the same words as SYNTH
-SYNTH_PATCH = gatesyn $(TOOLS_DIR)/synth_patch.tcl
-
 # place and route: the stock flow runs with this binary in place of openroad
 ROUTER_EXE = /usr/local/bin/laypnr
 ROUTER = $(ROUTER_EXE) -exit -no_init
