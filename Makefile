@@ -12,7 +12,6 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/kitlog.mk
 include flow/common/handoff.mk
-include eco/eco.mk
 
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank
 TOP = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_top
@@ -24,7 +23,7 @@ TOP = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_top
 all: flow
 
 # quick checks of the sources
-test: kit-maps bench kit-logs four-state-bank four-state-top eco-compare eco-mutants
+test: kit-maps bench kit-logs four-state-bank four-state-top
 
 # generated wrappers equal a fresh generation from the installed kits
 kit-maps:
@@ -63,24 +62,18 @@ check-floorplan:
 # equivalence check of the sky130 reference netlists and of both routed levels
 equivalence: sky130-synth sky130-equiv equivalence-routed
 
-# equivalence check of the routed netlist of each level, after make flow, and of the ECO top
-equivalence-routed: routed-equiv routed-equiv-eco
+# equivalence check of the routed netlist of each level, after make flow
+equivalence-routed: routed-equiv
 
-# whole sign-off of every level, the bank first, then the ECO top after the timing check of the
-# nets that it rewired and its flat timing, and the own checks
+# whole sign-off of every level, the bank first, and the own checks
 # Every step runs even when one before it fails, and the target fails at the end. SIGNOFF_ARGS
-# can add --record, which writes the figures to runs/signoff.csv. The ECO top is read from
-# ECO_FINAL, which its sign-off takes as the variable final.
+# can add --record, which writes the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: flow eco-top eco-synth
+signoff: flow
 	status=0; \
 	signoff run signoff/l2c_bank.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/l2c_top.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -j 4 eco-touched || status=1; \
-	$(MAKE) flat-timing-eco || status=1; \
-	signoff run signoff/l2c_top_eco.toml -j 8 -D final=$(ECO_FINAL) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-floorplan scan-shift-bank scan-shift-top four-state-bank four-state-top flat-timing \
-	  check-floorplan-eco scan-shift-top-eco four-state-top-eco eco-gate-bench || status=1; \
+	$(MAKE) -k check-floorplan scan-shift-bank scan-shift-top four-state-bank four-state-top flat-timing || status=1; \
 	exit $$status
 
 clean:

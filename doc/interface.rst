@@ -611,7 +611,7 @@ set, an event between the two reads can pair the flags with a newer address.
 
 Release 1.1 loads ``ECC_ADDR`` and ``ECC_STATUS[5:4]`` on every event, so it logs
 the last event, and among several banks in one cycle the lowest-numbered
-bank's. Release 1.2 keeps the first serious event as described here. The flags
+bank's. Release 1.2 and later releases keep the first serious event as described here. The flags
 and the count are the same in both, and until the first uncorrectable or tag
 parity event both releases behave alike at every port.
 

@@ -1130,28 +1130,37 @@ routing. The routed top of that RTL passes timing, clocks, DRC and LVS at
 sign-off (run ``top-p41``). Later changes need a reason from a report, a
 review or a failing test, as for the bank.
 
-Change after release 1.1
-------------------------
+History of the ECC log change (releases 1.2 and 1.3)
+----------------------------------------------------
 
-Release 1.2 changes the rule that loads ``ECC_ADDR`` and ``ECC_STATUS[5:4]``: the
-log keeps the first event of the most serious class since the flags were last
-cleared, instead of the last event (Tapaculo-L2C interface, section ECC log).
-Nothing else changes at the ports or in the register map, and no flop is added.
+Releases 1.2 and 1.3 changed the rule that loads ``ECC_ADDR`` and
+``ECC_STATUS[5:4]``: the log keeps the first event of the most serious class
+since the flags were last cleared, instead of the last event (Tapaculo-L2C
+interface, section ECC log). Nothing else changed at the ports or in the
+register map, and no flop was added. Release 1.4 carries the rule in ``rtl/``,
+``tb/`` and ``model/``, so the top is laid out from that RTL by the normal flow
+and the ECO stage described below is no longer part of ``make``. This section
+records how the change was built for releases 1.2 and 1.3.
 
-The change is made as a functional ECO on release 1.1's routed and filled top,
-so that the banks, the clock tree and every other cell stay as they were signed
-off. The frozen ``rtl/``, ``tb/``, ``model/`` and flow scripts stay as they are,
-and ``make`` still builds release 1.1's databases bit for bit. The change lives
-in ``eco/``:
+To rebuild release 1.3, check out its commit (7dcf91c) in a folder of its own
+and run ``make flow eco-top`` there. The ECO top's routed DEF is then
+``build/l2c_top_eco/final/l2c_top.def``, with MD5 26baa554 at the start of its
+checksum.
 
-* ``eco/rtl.patch`` changes ``l2c_regs_core.sv`` (the load enable and the bank
-  selection of the log), and ``eco/tb.patch`` gives the reference model the
-  rule and adds six cases to the ``ecc`` run.
-* ``make eco-sources`` applies both with ``patch -p1`` to copies under
-  ``build/eco/src``, which ``designs/l2c_top_eco.json`` reads.
-* ``make eco-synth`` synthesizes the patched RTL with the frozen synthesis
+The change was made as a functional ECO on release 1.1's routed and filled top,
+so that the banks, the clock tree and every other cell stayed as they were
+signed off. The frozen ``rtl/``, ``tb/``, ``model/`` and flow scripts stayed as
+they were, and ``make`` built release 1.1's databases bit for bit. The change
+lived in ``eco/``:
+
+* ``eco/rtl.patch`` changed ``l2c_regs_core.sv`` (the load enable and the bank
+  selection of the log), and ``eco/tb.patch`` gave the reference model the
+  rule and added seven cases to the ``ecc`` run.
+* ``make eco-sources`` applied both with ``patch -p1`` to copies under
+  ``build/eco/src``, which ``designs/l2c_top_eco.json`` read.
+* ``make eco-synth`` synthesized the patched RTL with the frozen synthesis
   command, for the equivalence check of the ECO top.
-* ``make eco-top`` runs the ECO stage on the routed top.
+* ``make eco-top`` ran the ECO stage on the routed top.
 
 The ECO stage
 ~~~~~~~~~~~~~

@@ -6,15 +6,13 @@ include $(HANDOFF_FLOW)/ihp.mk
 HANDOFF_PYTHON ?= $(or $(PYTHON),python3)
 HANDOFF_OUT ?= $(HANDOFF_ROOT)/build/views
 HANDOFF_VARIANT ?= base
-HANDOFF_LEVELS := l2c_bank l2c_top l2c_top_eco
+HANDOFF_LEVELS := l2c_bank l2c_top
 
-# Each level's views go to a folder of its name and are named after its top module. The ECO's top
-# is still the module l2c_top.
+# Each level's views go to a folder of its name and are named after its top module.
 HANDOFF_TOP_l2c_bank = l2c_bank
 HANDOFF_TOP_l2c_top = l2c_top
-HANDOFF_TOP_l2c_top_eco = l2c_top
 
-# Only the frozen levels have a sky130 reference.
+# levels with a sky130 reference
 HANDOFF_SKY130_LEVELS := l2c_bank l2c_top
 
 # one thread a session, so that make -j sets the load
@@ -27,11 +25,6 @@ HANDOFF_DB_l2c_bank := $(call handoff_results,l2c_bank)/6_final.odb
 HANDOFF_DB_l2c_top := $(call handoff_results,l2c_top)/6_final.odb
 HANDOFF_GDS_l2c_bank := $(call handoff_results,l2c_bank)/6_final.gds
 HANDOFF_GDS_l2c_top := $(call handoff_results,l2c_top)/6_final.gds
-
-# the ECO stage's routed database and GDS
-ECO_FINAL ?= $(HANDOFF_ROOT)/build/l2c_top_eco/final
-HANDOFF_DB_l2c_top_eco := $(ECO_FINAL)/l2c_top.odb
-HANDOFF_GDS_l2c_top_eco := $(ECO_FINAL)/l2c_top.gds
 
 # The top's extraction reads the bank abstract that its flow placed.
 HANDOFF_BANK_VIEWS ?= $(HANDOFF_ROOT)/build/l2c_bank/views
@@ -56,8 +49,7 @@ HANDOFF_SRAMS_fast = $(IHP_SRAM_FAST)
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval HANDOFF_LIBS_l2c_bank_$(mode)_$(corner) = $(HANDOFF_CELLS_$(corner)) $(HANDOFF_SRAMS_$(corner)))\
   $(eval HANDOFF_LIBS_l2c_top_$(mode)_$(corner) = $(HANDOFF_CELLS_$(corner)) \
-    $(call HANDOFF_BANK_LIB_$(HANDOFF_BANK_LIBS),$(mode),$(corner)))\
-  $(eval HANDOFF_LIBS_l2c_top_eco_$(mode)_$(corner) = $(HANDOFF_LIBS_l2c_top_$(mode)_$(corner)))))
+    $(call HANDOFF_BANK_LIB_$(HANDOFF_BANK_LIBS),$(mode),$(corner)))))
 
 # Extracted capacitance is scaled to each corner as the bank's views for the top scale it.
 HANDOFF_CAP_slow = 1.12
@@ -70,14 +62,11 @@ HANDOFF_SDC_l2c_bank_func = $(HANDOFF_ROOT)/constraints/l2c_bank.sdc
 HANDOFF_SDC_l2c_bank_shift = $(HANDOFF_ROOT)/constraints/l2c_bank_shift.sdc
 HANDOFF_SDC_l2c_top_func = $(HANDOFF_ROOT)/constraints/l2c_top.sdc
 HANDOFF_SDC_l2c_top_shift = $(HANDOFF_ROOT)/constraints/l2c_top_shift.sdc
-HANDOFF_SDC_l2c_top_eco_func = $(HANDOFF_SDC_l2c_top_func)
-HANDOFF_SDC_l2c_top_eco_shift = $(HANDOFF_SDC_l2c_top_shift)
 
 # Ports that the functional constraints bound with set_max_delay -ignore_clock_latency. Their
 # arcs come from a model with ideal clocks, so that the chip can keep the same bound on them.
 HANDOFF_BOUND_PORTS_l2c_bank = rst_core_n
 HANDOFF_BOUND_PORTS_l2c_top = rst_core_n rst_apb_n
-HANDOFF_BOUND_PORTS_l2c_top_eco = $(HANDOFF_BOUND_PORTS_l2c_top)
 
 # supply pins, and the clocks that time the ports
 # The top's TopMetal2 straps carry no signal, so its abstract leaves that layer open for the chip's
@@ -88,26 +77,19 @@ HANDOFF_OPEN_SUPPLY_l2c_bank = 0
 HANDOFF_OPEN_SUPPLY_l2c_top = 1
 HANDOFF_CLOCKS_l2c_bank = clk_core
 HANDOFF_CLOCKS_l2c_top = clk_core pclk
-HANDOFF_SUPPLY_l2c_top_eco = $(HANDOFF_SUPPLY_l2c_top)
-HANDOFF_OPEN_SUPPLY_l2c_top_eco = $(HANDOFF_OPEN_SUPPLY_l2c_top)
-HANDOFF_CLOCKS_l2c_top_eco = $(HANDOFF_CLOCKS_l2c_top)
 
 # cell and macro abstracts for the extraction
 HANDOFF_LEFS_l2c_bank = $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(IHP_SRAM_LEFS)
 HANDOFF_LEFS_l2c_top = $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(HANDOFF_BANK_VIEWS)/l2c_bank.lef
-HANDOFF_LEFS_l2c_top_eco = $(HANDOFF_LEFS_l2c_top)
 
 # layouts for the GDS merge, read only for a cell that the flow's GDS leaves empty
 HANDOFF_MACRO_GDS_l2c_bank = $(IHP_SRAM_GDS)
 HANDOFF_MACRO_GDS_l2c_top = $(HANDOFF_OUT)/l2c_bank/l2c_bank.gds $(IHP_SRAM_GDS)
 HANDOFF_BLOCKS_l2c_top = l2c_bank
-HANDOFF_MACRO_GDS_l2c_top_eco = $(HANDOFF_MACRO_GDS_l2c_top)
-HANDOFF_BLOCKS_l2c_top_eco = $(HANDOFF_BLOCKS_l2c_top)
 
 # sign-off runs with the slack check, for the correlation of the timing views
 HANDOFF_SIGNOFF_l2c_bank ?= $(HANDOFF_ROOT)/build/so-slack-bank
 HANDOFF_SIGNOFF_l2c_top ?= $(HANDOFF_ROOT)/build/so-slack-top
-HANDOFF_SIGNOFF_l2c_top_eco ?= $(HANDOFF_ROOT)/build/so-slack-top-eco
 HANDOFF_CORRELATION_OUT ?= $(HANDOFF_ROOT)/build/views-correlation
 
 .PHONY: views views-kit-maps views-correlation
@@ -116,10 +98,6 @@ HANDOFF_CORRELATION_OUT ?= $(HANDOFF_ROOT)/build/views-correlation
 $(HANDOFF_FLOW_FILES) &:
 	@echo "views: the routed layouts are missing, running the flow"
 	$(MAKE) -C $(HANDOFF_ROOT) flow
-
-$(HANDOFF_DB_l2c_top_eco) $(HANDOFF_GDS_l2c_top_eco) &:
-	@echo "views: the ECO's layout is missing, running its stage"
-	$(MAKE) -C $(HANDOFF_ROOT) eco-top
 
 views: $(foreach level,$(HANDOFF_LEVELS),views-$(level)) views-kit-maps
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/check_views.py --out $(HANDOFF_OUT) \
