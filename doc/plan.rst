@@ -1130,6 +1130,116 @@ routing. The routed top of that RTL passes timing, clocks, DRC and LVS at
 sign-off (run ``top-p41``). Later changes need a reason from a report, a
 review or a failing test, as for the bank.
 
+Power revision (release 1.4)
+----------------------------
+
+Release 1.4 lowers the power at the sustained workload by 10% with the
+function, the workload and every other target of release 1.3 kept. It is a
+new layout of both levels on release 1.3's floorplan: the outline of
+2922.72 x 2300 um, the bank's outline, its macro placement and the pin order
+stay. The starting RTL is release 1.3's function, with the ECC log rule in
+``rtl/``. The two targets are sign-off's power figure of the top, at most
+161.6 mW against release 1.3's 179.6 mW, and the total with each bank at its
+own activity, at most 90% of the same total for release 1.3.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figure of the top adds each bank instance at the bank's own run,
+whose activity is taken at ``u_bank0``. In release 1.3 (run release-1.3, typical
+corner, sustained window of 66.66 us) it splits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - class
+     - bank, mW
+     - top's own cells, mW
+   * - SRAM macros
+     - 12.40
+     - (the four banks, 106.07)
+   * - sequential
+     - 9.05
+     - 39.82
+   * - clock network
+     - 3.18
+     - 14.82
+   * - combinational
+     - 1.89
+     - 18.89
+   * - leakage
+     - 0.005
+     - 0.016
+   * - total
+     - 26.52
+     - 73.54
+
+In the top, 4,261 of the 10,410 flops have an enable that synthesis built as a
+feedback multiplexer, and they run on the free clock. They draw 25.5 mW, about
+6.0 uW each, although their outputs change in about 2% of cycles: the clock pin
+of ``sg13g2_sdfrbpq_1`` takes about 21 fJ a cycle at the typical corner, which
+is 3.2 uW at 150 MHz before any data moves. The flops already behind clock gates
+(the line buffers and data registers, 5,448 of them) draw 0.1 to 0.3 uW each
+where their enables are rare. The ordering point's entry fields (8.6 mW), the
+line copies and request queues of the two cluster ports (9.4 mW), the ports'
+ID tables (2.9 mW), the fetch queue (2.1 mW) and the AXI4 slice, victim buffers
+and registers (2.2 mW) hold most of it. The clock tree's inverters and buffers
+draw 12.7 mW for 10,400 sinks.
+
+In the bank, the SRAMs are read in about half of all cycles at ``u_bank0``,
+which the stream reads need, and written in 2.5%. The free-running flops with an
+enable (the PLRU bits, the skid buffer, the ECC report) draw 1.8 mW, and the
+pipeline registers without an enable 3.3 mW.
+
+The run record *power-breakdown* gives the tables by unit and for each SRAM,
+and the bank's power at each of its four instances.
+
+Levers
+~~~~~~
+
+Each lever was chosen from the breakdown and estimated before it was built.
+The estimates use release 1.3's activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 15 25
+
+   * - lever
+     - change
+     - saving, mW
+     - risk to timing
+   * - top clock gates
+     - a clock gate for each group of enabled top registers whose load is
+       rare, with the register's own load condition as its enable; where that
+       condition comes from a late input (a bank's answer, a port), a wider
+       enable from registers, with the exact condition kept as a multiplexer
+     - 14 to 18 in sequential, 2 to 4 in the clock tree, less about 15 uW for
+       each new gate and its feed buffer
+     - the enable now meets the gate's setup, earlier than the register's by
+       the gate and the tree behind it; the new gates join the top's scheme of
+       gates fed from the tap's delay chain, so insertion and skew move
+   * - bank clock gates
+     - clock gates on the PLRU bits, the skid buffer's entries and the ECC
+       report's fields
+     - 1 to 1.5 a bank, 4 to 6 in the top's figure
+     - low: enables from the bank's own pipeline registers
+   * - clock tree
+     - no change of its own: the gates take about 5,000 sinks off the free tree
+     - counted in the first lever
+     - hold, which the plan keeps at release 1.3's margins
+
+Levers that were looked at and not taken: the SRAM accesses at ``u_bank0`` are
+the stream reads themselves, and repair buffers and leakage are under 5 mW in
+all. The pipeline registers without an enable would need new enables whose
+values reach the ports, so they are left as they are.
+
+Each RTL lever keeps every port cycle for cycle, which ``make compare-release``
+checks against release 1.3 on all twelve runs of the bench, and its own mutants
+are run by a project script and, where no run catches one, proved equal at the
+ports. The owner hit still kills a pending fetch in one cycle, and the tag
+lookup stays one per cycle.
+
 History of the ECC log change (releases 1.2 and 1.3)
 ----------------------------------------------------
 
