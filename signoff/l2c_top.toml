@@ -121,3 +121,21 @@ reason = "AXI4 addresses of whole 32-byte lines, so bits 4 to 0 are always 0"
 what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "axi_rresp[0]", "axi_bresp[0]"]
 reason = "registers are 16 bits wide, and SLVERR and DECERR both set bit 1 of a response, which alone marks an error"
+
+# targets of release 1.4: power 10% below release 1.3's 179.6 mW at the same workload, with
+# its throughput and latencies kept (the plan, section Power revision)
+[[goal]]
+figure = "power_mw"
+max = 161.6
+
+[[goal]]
+figure = "bench_line_transfers_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_read_hit_latency_cycles"
+max = 10
+
+[[goal]]
+figure = "bench_intervention_latency_cycles"
+max = 11
