@@ -11,6 +11,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/kitlog.mk
+include scripts/power.mk
 include flow/common/handoff.mk
 
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank
