@@ -506,6 +506,70 @@ gave E9 to E13, which release 1.3's revision of the ECO answers.
      - ``make eco-touched`` on every rewired net, and ``make
        flat-timing-eco``
 
+Power revision (release 1.4)
+----------------------------
+
+One reading worked the power revision through the plan, release 1.3's run
+records, the bench and the sign-off configurations, and gave P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A clock gate's enable tied to 1 gives the same port logs in every run,
+       so no bench run can catch that mutant, and the bench is locked. The
+       top's own mutant check already fails its bar with its proofs cut at
+       20 s of CPU.
+     - high
+     - The top's mutant item stays on its ``tool:`` row. Each RTL lever gets
+       mutants of its own on the lines that it changed, and each one that no
+       run catches is proved equal at the ports of its module by the
+       project's sequential comparison, or listed as a survivor with its
+       cause. The bank's mutant bar stays a release bar.
+     - ``make lever-mutants``, and the bank's sign-off
+   * - P2
+     - At release 1.3's commit, ``rtl/`` is release 1.1's RTL, so taken alone
+       it runs the old ECC log rule under the locked bench, and the ``ecc``
+       run parts at cycle 3052. The bench's log holds no APB3 answer, so a
+       register read one ``pclk`` cycle late passes.
+     - high
+     - The reference is the commit's ``rtl/`` with its ``eco/rtl.patch``. All
+       twelve runs are compared whole, with an APB3 answer log of the
+       comparison's own, and ``scan_out`` between netlists only.
+     - ``make compare-release`` and ``make compare-release-netlist``
+   * - P3
+     - Sign-off adds the bank's own run, at ``u_bank0``, for each instance.
+       Stream reads go to banks 0 and 3 and stream writes to banks 1 and 2,
+       so a saving on reads counts four times and one on writes in none.
+     - medium
+     - The bank's power is run at each instance, and the total with each bank
+       at its own activity is a target beside sign-off's figure.
+     - ``make power-instances`` (run record *power-breakdown-1.3*)
+   * - P4
+     - The clock tree is built after placement, so a clock lever has nothing
+       to measure there, and a power estimate of the top alone holds no bank
+       power.
+     - medium
+     - Clock levers are judged after the tree or at global route with
+       propagated clocks, flat timing and the clock limits. Top changes that
+       affect the banks' inputs are judged with bank power runs.
+     - the candidates' rows in ``runs/runs.csv`` and their run records
+   * - P5
+     - CI's bench fails only below 750 transfers per kcycle or above 11
+       cycles, so a lever that costs a read-hit cycle, or drops the
+       throughput to 900, lands and reads as a saving.
+     - medium
+     - Throughput 1000 and latencies 10 and 11 are goals of the top's
+       sign-off, and every candidate's port logs are compared with release
+       1.3's before its power is read or recorded.
+     - the goals in ``signoff/l2c_top.toml``, and ``make compare-release``
+
 Open items and weaknesses
 -------------------------
 

@@ -1187,13 +1187,19 @@ ID tables (2.9 mW), the fetch queue (2.1 mW) and the AXI4 slice, victim buffers
 and registers (2.2 mW) hold most of it. The clock tree's inverters and buffers
 draw 12.7 mW for 10,400 sinks.
 
-In the bank, the SRAMs are read in about half of all cycles at ``u_bank0``,
-which the stream reads need, and written in 2.5%. The free-running flops with an
-enable (the PLRU bits, the skid buffer, the ECC report) draw 1.8 mW, and the
-pipeline registers without an enable 3.3 mW.
+In the bank, the data and check macros are read in 48% of cycles at
+``u_bank0`` and written in 2.5%, and the tag macros are read in 50%. Only 2,312
+of the 4,813 data reads in the window deliver a line. A ``SNOOP_READ`` reads its
+way in stage 2 before the compare, and 2,251 of them miss or hit a line that
+needs no data. The data and check macros draw 8.8 mW of the bank's 12.4 mW of
+macro power. The free-running flops with an enable (the PLRU bits, the skid
+buffer, the ECC report) draw 1.8 mW, and the pipeline registers without an
+enable 3.3 mW.
 
-The run record *power-breakdown* gives the tables by unit and for each SRAM,
-and the bank's power at each of its four instances.
+The bank draws 26.52, 27.29, 27.31 and 26.54 mW at ``u_bank0`` to ``u_bank3``,
+because stream writes go to banks 1 and 2. With each bank at its own activity
+the block draws 181.2 mW, so the second target is at most 163.1 mW. The run
+record *power-breakdown-1.3* gives the tables by unit and for each SRAM.
 
 Levers
 ~~~~~~
@@ -1224,14 +1230,25 @@ The estimates use release 1.3's activity.
        report's fields
      - 1 to 1.5 a bank, 4 to 6 in the top's figure
      - low: enables from the bank's own pipeline registers
+   * - snoop reads of the data macros
+     - a ``SNOOP_READ`` selects the data and check macros only when it hits an
+       owner's line, which is the only case in which its data leaves
+     - 0.23 reads a cycle of 0.48 at every bank: about 6 a bank in
+       sign-off's figure, which prices a macro from the product of its
+       enables' duties, and about 8 from the Liberty's read energy at the
+       simulated count
+     - the chip selects now wait for the compare and the hit's state, as the
+       way on the address pins already does (1.2 ns of slack at release 1.3)
    * - clock tree
      - no change of its own: the gates take about 5,000 sinks off the free tree
      - counted in the first lever
      - hold, which the plan keeps at release 1.3's margins
 
-Levers that were looked at and not taken: the SRAM accesses at ``u_bank0`` are
-the stream reads themselves, and repair buffers and leakage are under 5 mW in
-all. The pipeline registers without an enable would need new enables whose
+The snoop read lever was added after the first three, from a count of the
+reads that deliver a line, and before any layout of it. Levers that were looked
+at and not taken: the lookups' reads of a clean victim or a free way (0.02 a
+cycle) would put the free-way search on the chip selects, and repair buffers
+and leakage are under 5 mW in all. The pipeline registers without an enable would need new enables whose
 values reach the ports, so they are left as they are.
 
 Each RTL lever keeps every port cycle for cycle, which ``make compare-release``
