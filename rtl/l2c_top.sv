@@ -504,6 +504,7 @@ module l2c_top
   l2c_order_point u_order (
     .clk                   (clk_core),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .all_init_done         (all_init_done),
     .head_valid            (head_valid),
     .head_write            (head_write),
@@ -665,6 +666,7 @@ module l2c_top
     .rst_apb_n       (rst_apb_n),
     .clk_core        (clk_core),
     .rst_core_n      (rst_n),
+    .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),

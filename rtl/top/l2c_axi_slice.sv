@@ -62,11 +62,13 @@ module l2c_axi_slice (
   logic [2:0] ar_id_q [2];
   logic ar_load;
   logic ar_credit_q;
+  logic ar_queue_clk;
 
   // AR register
   logic arvalid_q;
   logic [26:0] araddr_q;
   logic [2:0] arid_q;
+  logic ar_clk;
 
   // R register
   logic rready_q;
@@ -81,6 +83,7 @@ module l2c_axi_slice (
   logic awvalid_q;
   logic [26:0] awaddr_q;
   logic [1:0] awid_q;
+  logic aw_clk;
   logic wvalid_q;
   logic [255:0] wdata_q;
   logic w_load;
@@ -109,7 +112,15 @@ module l2c_axi_slice (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the read address queue
+  l2c_clock_gate u_ar_queue_gate (
+    .clk         (clk),
+    .enable      (ar_push),
+    .test_enable (scan_en),
+    .gclk        (ar_queue_clk)
+  );
+
+  always_ff @(posedge ar_queue_clk) begin
     if (ar_push) begin
       ar_line_q[ar_head_q ^ ar_count_q[0]] <= ar_push_line;
       ar_id_q[ar_head_q ^ ar_count_q[0]] <= ar_push_id;
@@ -122,14 +133,31 @@ module l2c_axi_slice (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arvalid_q <= 1'b0;
+    end else if (ar_load) begin
+      arvalid_q <= 1'b1;
+    end else if (axi_phase & axi_arready) begin
+      arvalid_q <= 1'b0;
+    end
+  end
+
+  // gate the read address
+  // The gate opens whenever an address is queued, because ar_load also waits on axi_phase and
+  // axi_arready, which come from the pins too late for the gate. It also opens in reset, so
+  // that the reset branch runs in simulations where rst_n starts low and never falls.
+  l2c_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      ((ar_count_q != 2'd0) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk or negedge rst_n) begin
+    if (!rst_n) begin
       araddr_q <= '0;
       arid_q <= '0;
     end else if (ar_load) begin
-      arvalid_q <= 1'b1;
       araddr_q <= ar_line_q[ar_head_q];
       arid_q <= ar_id_q[ar_head_q];
-    end else if (axi_phase & axi_arready) begin
-      arvalid_q <= 1'b0;
     end
   end
 
@@ -181,20 +209,37 @@ module l2c_axi_slice (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       awvalid_q <= 1'b0;
-      awaddr_q <= '0;
-      awid_q <= '0;
       wvalid_q <= 1'b0;
       w_taken_q <= 1'b0;
     end else begin
       w_taken_q <= w_load;
       if (w_load) begin
         awvalid_q <= 1'b1;
-        awaddr_q <= w_offer_line;
-        awid_q <= w_offer_id;
         wvalid_q <= 1'b1;
       end else if (axi_phase) begin
         awvalid_q <= awvalid_q & ~axi_awready;
         wvalid_q <= wvalid_q & ~axi_wready;
+      end
+    end
+  end
+
+  // gate the write address
+  // The gate opens for the whole offer, because w_load also waits on the pins, and in reset.
+  l2c_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (w_offer | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awaddr_q <= '0;
+      awid_q <= '0;
+    end else begin
+      if (w_load) begin
+        awaddr_q <= w_offer_line;
+        awid_q <= w_offer_id;
       end
     end
   end

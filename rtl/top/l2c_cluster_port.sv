@@ -101,9 +101,13 @@ module l2c_cluster_port
   logic [1:0][WRITE_BUFFER_BITS-1:0] pop_buffer;
 
   // per-transaction tables
+  // Each entry loads on a gated clock of its own, which Verilator reports as drivers with
+  // different clocking. That costs only simulation speed.
+  // verilator lint_off MULTIDRIVEN
   logic [11:0] id_table_q [16];
   logic [WRITE_BUFFER_BITS-1:0] buffer_table_q [16];
   logic [15:0] mine_q;
+  // verilator lint_on MULTIDRIVEN
 
   // outbound copies
   logic [1:0] copy_push;
@@ -238,6 +242,7 @@ module l2c_cluster_port
   l2c_request_queue u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .req_valid  (req_valid),
     .req        (req),
     .req_buffer   (buffer_alloc_q),
@@ -256,22 +261,38 @@ module l2c_cluster_port
   assign pop[1] = op_valid[1] & op_lookup[1];
 
   // record requester, id and buffer of each transaction
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 2; pair++) begin
-      if (pop[pair]) begin
-        id_table_q[op_txn[pair]] <= pop_id[pair];
-        buffer_table_q[op_txn[pair]] <= pop_buffer[pair];
+  for (genvar txn = 0; txn < 16; txn++) begin : g_txn
+    logic txn_clk;
+    logic [1:0] op_here;
+
+    assign op_here[0] = op_valid[0] & (op_kind[0] != 3'(OP_FILL)) & (op_txn[0] == 4'(txn));
+    assign op_here[1] = op_valid[1] & (op_kind[1] != 3'(OP_FILL)) & (op_txn[1] == 4'(txn));
+
+    // gate the transaction's entries
+    l2c_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|op_here),
+      .test_enable (scan_en),
+      .gclk        (txn_clk)
+    );
+
+    always_ff @(posedge txn_clk) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        if (pop[pair] & (op_txn[pair] == 4'(txn))) begin
+          id_table_q[txn] <= pop_id[pair];
+          buffer_table_q[txn] <= pop_buffer[pair];
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mine_q <= '0;
-    end else begin
-      for (int pair = 0; pair < 2; pair++) begin
-        if (op_valid[pair] & (op_kind[pair] != 3'(OP_FILL))) begin
-          mine_q[op_txn[pair]] <= op_lookup[pair];
+    always_ff @(posedge txn_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mine_q[txn] <= 1'b0;
+      end else begin
+        for (int pair = 0; pair < 2; pair++) begin
+          if (op_here[pair]) begin
+            mine_q[txn] <= op_lookup[pair];
+          end
         end
       end
     end
@@ -289,6 +310,7 @@ module l2c_cluster_port
     ) u_copy (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push       (copy_push[pair]),
       .push_local (copy_push_local[pair]),
       .push_id    (copy_push_id[pair]),

@@ -103,9 +103,11 @@ module l2c_crossbar_centre
 
     assign victim_in = tx_valid[port] & tx_victim[port];
 
+    // The gate also opens in reset, so that the reset branch of the beat fields runs in
+    // simulations where rst_n starts low and never falls.
     l2c_clock_gate u_victim_gate (
       .clk         (clk),
-      .enable      (victim_in),
+      .enable      (victim_in | ~rst_n),
       .test_enable (scan_en),
       .gclk        (victim_clk)
     );
@@ -114,21 +116,27 @@ module l2c_crossbar_centre
       victim_data_q <= tx_data[port];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge victim_clk or negedge rst_n) begin
       if (!rst_n) begin
-        victim_write_q <= 1'b0;
         victim_beat_q <= '0;
         victim_last_q <= 1'b0;
         victim_stage_txn_q <= '0;
-        victim_done_q[port] <= 1'b0;
-        victim_txn_q[port] <= '0;
       end else begin
-        victim_write_q <= victim_in;
         if (victim_in) begin
           victim_beat_q <= source_beat_q[port];
           victim_last_q <= tx_last[port];
           victim_stage_txn_q <= tx_txn[port];
         end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        victim_write_q <= 1'b0;
+        victim_done_q[port] <= 1'b0;
+        victim_txn_q[port] <= '0;
+      end else begin
+        victim_write_q <= victim_in;
         victim_done_q[port] <= victim_write_q & victim_last_q;
         victim_txn_q[port] <= victim_stage_txn_q;
       end
@@ -167,6 +175,7 @@ module l2c_crossbar_centre
     logic data_last_q;
     logic data_end;
     send_state_e state_d;
+    logic send_clk;
 
     logic out_valid_q;
     logic [W-1:0] out_data_q;
@@ -238,19 +247,38 @@ module l2c_crossbar_centre
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state_q <= SEND_IDLE;
-        buffer_q <= '0;
-        txn_q <= '0;
-        pair_q <= 1'b0;
-        beat_q <= '0;
         allow_q <= 1'b1;
         read_valid_q <= 1'b0;
-        read_beat_q <= '0;
-        read_last_q <= 1'b0;
         data_valid_q <= 1'b0;
         data_last_q <= 1'b0;
       end else begin
         state_q <= state_d;
         allow_q <= state_d == SEND_IDLE;
+        read_valid_q <= send_beat;
+        data_valid_q <= read_valid_q;
+        data_last_q <= read_last_q;
+      end
+    end
+
+    // gate the line command fields
+    // The gate stays open through the drain and the line, because send_beat waits on beat_in,
+    // which comes from the banks' outbound queues through the port too late for a gate.
+    l2c_clock_gate u_send_gate (
+      .clk         (clk),
+      .enable      (((state_q == SEND_IDLE) & fill_cmd_valid[c]) | (state_q == SEND_DRAIN) | (state_q == SEND_LINE) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (send_clk)
+    );
+
+    always_ff @(posedge send_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_q <= '0;
+        txn_q <= '0;
+        pair_q <= 1'b0;
+        beat_q <= '0;
+        read_beat_q <= '0;
+        read_last_q <= 1'b0;
+      end else begin
         if ((state_q == SEND_IDLE) & fill_cmd_valid[c]) begin
           buffer_q <= fill_cmd_buffer[c];
           txn_q <= fill_cmd_txn[c];
@@ -259,13 +287,10 @@ module l2c_crossbar_centre
         end else if (send_beat) begin
           beat_q <= send_last ? '0 : beat_q + BEAT_BITS'(1);
         end
-        read_valid_q <= send_beat;
         if (send_beat) begin
           read_beat_q <= beat_q;
           read_last_q <= send_last;
         end
-        data_valid_q <= read_valid_q;
-        data_last_q <= read_last_q;
       end
     end
 
@@ -279,7 +304,7 @@ module l2c_crossbar_centre
     // register the beat toward the port
     l2c_clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (beat_in | data_valid_q),
+      .enable      (beat_in | data_valid_q | ~rst_n),
       .test_enable (scan_en),
       .gclk        (out_clk)
     );
@@ -291,13 +316,19 @@ module l2c_crossbar_centre
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         out_valid_q <= 1'b0;
+      end else begin
+        out_valid_q <= beat_in | data_valid_q;
+      end
+    end
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+      if (!rst_n) begin
         out_txn_q <= '0;
         out_last_q <= 1'b0;
         out_err_q <= 1'b0;
         out_pair_q <= 1'b0;
         out_intervention_q <= 1'b0;
       end else begin
-        out_valid_q <= beat_in | data_valid_q;
         if (beat_in) begin
           out_txn_q <= tx_txn[SOURCE];
           out_last_q <= tx_last[SOURCE];

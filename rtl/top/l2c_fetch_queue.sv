@@ -5,6 +5,7 @@ module l2c_fetch_queue
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // allocation from the ordering point, [slot]
   input  logic [1:0] alloc_valid,
@@ -55,12 +56,17 @@ module l2c_fetch_queue
   // fetch entries
   fetch_state_e state_q [ENTRIES];
   fetch_state_e state_d [ENTRIES];
-  logic [26:0] line_q [ENTRIES];
-  logic [3:0] txn_q [ENTRIES];
   logic [ENTRIES-1:0] killed_q;
   logic [ENTRIES-1:0] killed_d;
   logic [3:0] free_count_q;
   logic [3:0] free_count_d;
+
+  // Each entry loads its line and txn on its own gated clock. Verilator reports that as drivers
+  // with different clocking, which costs only simulation speed.
+  // verilator lint_off MULTIDRIVEN
+  logic [26:0] line_q [ENTRIES];
+  logic [3:0] txn_q [ENTRIES];
+  // verilator lint_on MULTIDRIVEN
 
   // buffers holding a line for an entry
   logic [3:0] buffer_valid_q;
@@ -88,12 +94,14 @@ module l2c_fetch_queue
   logic push_q;
   logic [26:0] push_line_q;
   logic [2:0] push_id_q;
+  logic push_clk;
 
   // allocation
   logic [ENTRIES-1:0] free_entries;
   logic [2:0] alloc_first;
   logic [2:0] alloc_second;
   logic [ENTRIES-1:0] alloc_onehot [2];
+  logic report_clk;
 
   function automatic logic [2:0] lowest8(logic [7:0] vector);
     logic [2:0] index;
@@ -255,8 +263,18 @@ module l2c_fetch_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
+  // gate the entry fields
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    l2c_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc_onehot[0][e] | alloc_onehot[1][e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (alloc_onehot[0][e]) begin
         line_q[e] <= alloc_line[0];
         txn_q[e] <= alloc_txn[0];
@@ -265,6 +283,17 @@ module l2c_fetch_queue
         txn_q[e] <= alloc_txn[1];
       end
     end
+  end
+
+  // gate the buffer reports
+  l2c_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report_valid),
+    .test_enable (scan_en),
+    .gclk        (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
     if (report_valid) begin
       buffer_entry_q[report_buffer] <= report_id;
       buffer_txn_q[report_buffer] <= txn_q[report_id];
@@ -326,14 +355,30 @@ module l2c_fetch_queue
       credits_q <= 2'd2;
       ar_turn_q <= '0;
       push_q <= 1'b0;
-      push_line_q <= '0;
-      push_id_q <= '0;
     end else begin
       credits_q <= credits_q - 2'(push) + 2'(ar_credit);
       push_q <= push;
       if (push) begin
         ar_turn_q <= ar_pick + 3'd1;
       end
+    end
+  end
+
+  // gate the pushed address
+  // The gate also opens in reset, so that the reset branch runs in simulations where rst_n
+  // starts low and never falls.
+  l2c_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      ((|ready_entries) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (push_clk)
+  );
+
+  always_ff @(posedge push_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_line_q <= '0;
+      push_id_q <= '0;
+    end else begin
       if (|ready_entries) begin
         push_line_q <= ar_line;
         push_id_q <= ar_pick;

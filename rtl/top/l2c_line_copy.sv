@@ -5,6 +5,7 @@ module l2c_line_copy #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // a line announced by the bank's answer
   input  logic push,
@@ -20,8 +21,12 @@ module l2c_line_copy #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
+  // Each entry loads on a gated clock of its own, which Verilator reports as drivers with
+  // different clocking. That costs only simulation speed.
+  // verilator lint_off MULTIDRIVEN
   logic [DEPTH-1:0] local_q;
   logic [11:0] id_q [DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
 
@@ -30,7 +35,6 @@ module l2c_line_copy #(
     if (!rst_n) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
-      local_q <= '0;
     end else begin
       if (push) begin
         write_pointer_q <= write_pointer_q + POINTER_BITS'(1);
@@ -38,15 +42,36 @@ module l2c_line_copy #(
       if (pop) begin
         read_pointer_q <= read_pointer_q + POINTER_BITS'(1);
       end
-      if (push) begin
-        local_q[write_pointer_q] <= push_local;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      id_q[write_pointer_q] <= push_id;
+  // Gate each entry while the write pointer rests on it. The push comes from the bank's
+  // answer, too late for the gate, so it stays the load condition inside.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+    logic selected;
+
+    assign selected = write_pointer_q == POINTER_BITS'(entry);
+
+    l2c_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (selected),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        local_q[entry] <= 1'b0;
+      end else if (push & selected) begin
+        local_q[entry] <= push_local;
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      if (push & selected) begin
+        id_q[entry] <= push_id;
+      end
     end
   end
 

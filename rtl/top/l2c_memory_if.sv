@@ -109,6 +109,7 @@ module l2c_memory_if
   l2c_fetch_queue u_fetch (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .alloc_valid     (fetch_valid),
     .alloc_line      (fetch_line),
     .alloc_txn       (fetch_txn),

@@ -5,6 +5,7 @@ module l2c_order_point
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic all_init_done,
 
   // queue heads, [cluster][pair][rank]
@@ -75,19 +76,10 @@ module l2c_order_point
 
   // in-flight table
   logic [ENTRIES-1:0] valid_q;
-  logic [ENTRIES-1:0] cluster_q;
-  logic [ENTRIES-1:0] pair_q;
-  logic [ENTRIES-1:0] write_q;
-  logic [25:0] line_q [ENTRIES];
   logic [ENTRIES-1:0] holds_set_q;
   logic [ENTRIES-1:0] own_pending_q;
   logic [ENTRIES-1:0] peer_pending_q;
-  logic [ENTRIES-1:0] own_hit_q;
-  logic [1:0] own_way_q [ENTRIES];
-  logic [ENTRIES-1:0] peer_owner_q;
-  logic [ENTRIES-1:0] peer_shared_q;
   logic [ENTRIES-1:0] victim_pending_q;
-  logic [19:0] victim_tag_q [ENTRIES];
   logic [ENTRIES-1:0] peer_line_pending_q;
   logic [ENTRIES-1:0] has_fetch_q;
   logic [ENTRIES-1:0] got_inbound_q;
@@ -96,7 +88,21 @@ module l2c_order_point
   logic [ENTRIES-1:0] fill_issued_q;
   logic [ENTRIES-1:0] fill_done_q;
   logic [ENTRIES-1:0] in_order_q;
+
+  // Each entry loads these fields on its own gated clock. Verilator reports that as drivers
+  // with different clocking, which costs only simulation speed.
+  // verilator lint_off MULTIDRIVEN
+  logic [ENTRIES-1:0] cluster_q;
+  logic [ENTRIES-1:0] pair_q;
+  logic [ENTRIES-1:0] write_q;
+  logic [25:0] line_q [ENTRIES];
+  logic [ENTRIES-1:0] own_hit_q;
+  logic [1:0] own_way_q [ENTRIES];
+  logic [ENTRIES-1:0] peer_owner_q;
+  logic [ENTRIES-1:0] peer_shared_q;
+  logic [19:0] victim_tag_q [ENTRIES];
   logic [3:0] order_place_q [ENTRIES];
+  // verilator lint_on MULTIDRIVEN
 
   // entry classes once both answers are in
   logic [ENTRIES-1:0] answered;
@@ -767,6 +773,8 @@ module l2c_order_point
     logic fill_sent;
     logic fill_issue;
     logic late_fetch;
+    logic line_clk;
+    logic answer_clk;
 
     // this entry's bit of each bank's decode
     for (genvar b = 0; b < 4; b++) begin : g_at
@@ -890,22 +898,40 @@ module l2c_order_point
       end
     end
 
-    // fields without reset
-    always_ff @(posedge clk) begin
+    // gate the line fields
+    l2c_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (load_here),
+      .test_enable (scan_en),
+      .gclk        (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
       if (load_here) begin
         cluster_q[e] <= issue_cluster[allocate_pair];
         pair_q[e] <= allocate_pair;
         write_q[e] <= issue_write[allocate_pair];
         line_q[e] <= issue_line[allocate_pair];
       end
+    end
+
+    // gate the answer fields
+    // The answers reach this module from the banks too late for a gate, so it stays open while
+    // the entry waits for either answer or holds a place in an order.
+    l2c_clock_gate u_answer_gate (
+      .clk         (clk),
+      .enable      (valid_q[e] & (own_pending_q[e] | peer_pending_q[e] | in_order_q[e])),
+      .test_enable (scan_en),
+      .gclk        (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
       if (ordered[e]) begin
         order_place_q[e] <= order_place[own_bank[e]];
       end else if (order_moves) begin
         order_place_q[e] <= order_place_q[e] - 4'd1;
       end
-      if (allocate) begin
-        line_err_q[e] <= 1'b0;
-      end else begin
+      if (!allocate) begin
         if (lookup_answer) begin
           own_hit_q[e] <= ans_hit[own_bank[e]];
           own_way_q[e] <= ans_way[own_bank[e]];
@@ -915,6 +941,14 @@ module l2c_order_point
           peer_owner_q[e] <= ans_data[peer_bank[e]];
           peer_shared_q[e] <= answer_shared[peer_bank[e]];
         end
+      end
+    end
+
+    // line error
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        line_err_q[e] <= 1'b0;
+      end else begin
         if (intervention_here) begin
           line_err_q[e] <= intervention_err[intervention_side];
         end

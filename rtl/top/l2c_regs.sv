@@ -5,6 +5,7 @@ module l2c_regs (
   input  logic         rst_apb_n,
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         scan_en,
   input  logic         scan_mode,
 
   input  logic         apb_psel,
@@ -63,6 +64,7 @@ module l2c_regs (
   l2c_regs_core u_core (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
+    .scan_en         (scan_en),
     .request         (request),
     .acknowledge     (acknowledge),
     .hold_write      (hold_write),

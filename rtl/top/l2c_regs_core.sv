@@ -3,6 +3,7 @@
 module l2c_regs_core (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         scan_en,
 
   input  logic         request,
   output logic         acknowledge,
@@ -42,6 +43,7 @@ module l2c_regs_core (
   logic        read_strobe;
   logic [31:0] read_value;
   logic [31:0] read_data_q;
+  logic        access_clk;
 
   logic [15:0] way_enable_q;
   logic [2:0]  ecc_inject_q;
@@ -125,16 +127,26 @@ module l2c_regs_core (
     endcase
   end
 
+  // gate accesses and error counts
+  // The gate also opens in reset, so that the reset branch runs in simulations where
+  // rst_core_n starts low and never falls.
+  l2c_clock_gate u_access_gate (
+    .clk         (clk_core),
+    .enable      (access | mem_write_error | ~rst_core_n),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
   // Keep the read data out of reset. It changes only in an access, before the
   // acknowledge rises, and the pclk half samples it only after seeing the acknowledge.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge access_clk) begin
     if (read_strobe) begin
       read_data_q <= read_value;
     end
   end
 
   // write the control registers
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge access_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       way_enable_q <= 16'hFFFF;
       ecc_inject_q <= 3'd0;
@@ -222,7 +234,7 @@ module l2c_regs_core (
   end
 
   // count memory write errors, saturating
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge access_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_error_count_q <= 8'd0;
     end else if (mem_write_error && (write_error_count_q != 8'hFF)) begin

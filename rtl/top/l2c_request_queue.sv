@@ -5,6 +5,7 @@ module l2c_request_queue
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // request link, registered here
   input  logic req_valid,
@@ -33,10 +34,15 @@ module l2c_request_queue
 
   // entries
   logic [ENTRIES-1:0] valid_q;
+
+  // Each entry loads on a gated clock of its own, which Verilator reports as drivers with
+  // different clocking. That costs only simulation speed.
+  // verilator lint_off MULTIDRIVEN
   logic [ENTRIES-1:0] write_q;
   logic [11:0] id_q [ENTRIES];
   logic [26:0] line_q [ENTRIES];
   logic [WRITE_BUFFER_BITS-1:0] buffer_q [ENTRIES];
+  // verilator lint_on MULTIDRIVEN
 
   // order of the entries of each pair, oldest first, [pair][position]
   logic [1:0][ENTRIES-1:0][2:0] order_q;
@@ -112,13 +118,23 @@ module l2c_request_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (push_onehot[i]) begin
-        write_q[i] <= input_write_q;
-        id_q[i] <= input_id_q;
-        line_q[i] <= input_line_q;
-        buffer_q[i] <= input_buffer_q;
+  // gate each entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic entry_clk;
+
+    l2c_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_onehot[entry]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push_onehot[entry]) begin
+        write_q[entry] <= input_write_q;
+        id_q[entry] <= input_id_q;
+        line_q[entry] <= input_line_q;
+        buffer_q[entry] <= input_buffer_q;
       end
     end
   end

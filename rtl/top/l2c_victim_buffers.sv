@@ -53,6 +53,7 @@ module l2c_victim_buffers
   victim_state_e state_d [4];
   logic [26:0] line_q [4];
   logic [255:0] data [4];
+  logic line_clk;
 
   // kept buffer of each port
   logic [1:0] kept_q;
@@ -169,7 +170,15 @@ module l2c_victim_buffers
   assign victim_ok = kept_q;
   assign victim_seq = seq_q;
 
-  always_ff @(posedge clk) begin
+  // gate the victim lines
+  l2c_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (|first_beat),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     for (int port = 0; port < 2; port++) begin
       if (first_beat[port]) begin
         line_q[kept_id_q[port]] <= victim_line[port];
