@@ -120,6 +120,7 @@ module l2c_bank
   l2c_bank_skid u_skid (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .port_valid  (op_valid),
     .port_op     (port_op),
     .advance     (advance),
@@ -324,6 +325,7 @@ module l2c_bank
   l2c_bank_ecc_report u_ecc_report (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .line_valid         (line_meta.line),
     .tag_error          (line_meta.tag_error),
     .set                (line_meta.set),

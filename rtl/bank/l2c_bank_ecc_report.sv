@@ -5,6 +5,7 @@ module l2c_bank_ecc_report
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic line_valid,
   input  logic tag_error,
   input  logic [5:0] set,
@@ -28,6 +29,7 @@ module l2c_bank_ecc_report
   logic ecc_valid_q;
   logic [1:0] ecc_kind_q;
   logic [25:0] ecc_line_q;
+  logic event_clk;
 
   // Register the decoder flags before the event is chosen, because the syndrome
   // of four words leaves no time for the enable of the event register. Events
@@ -58,10 +60,24 @@ module l2c_bank_ecc_report
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ecc_valid_q <= 1'b0;
+    end else begin
+      ecc_valid_q <= data_event | tag_error_q;
+    end
+  end
+
+  // gate the event fields
+  l2c_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (data_event | tag_error_q),
+    .test_enable (scan_en),
+    .gclk        (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ecc_kind_q <= 2'd0;
       ecc_line_q <= 26'd0;
     end else begin
-      ecc_valid_q <= data_event | tag_error_q;
       if (data_event) begin
         ecc_kind_q <= line_uncorrectable_q ? ECC_UNCORRECTABLE : ECC_CORRECTED;
         ecc_line_q <= {line_tag_q, set_q};

@@ -5,6 +5,7 @@ module l2c_bank_skid
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // bank input port
   input  logic port_valid,
@@ -31,6 +32,7 @@ module l2c_bank_skid
   logic pop;
   logic head_load;
   logic tail_load;
+  logic tail_clk;
   bank_op_t head_d;
 
   assign stored = count_q != 2'd0;
@@ -63,14 +65,30 @@ module l2c_bank_skid
     end
   end
 
+  // The head loads in every cycle that the buffer is empty, so it stays on the
+  // free clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_q <= '0;
-      tail_q <= '0;
     end else begin
       if (head_load) begin
         head_q <= head_d;
       end
+    end
+  end
+
+  // gate the tail entry
+  l2c_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gclk        (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_q <= '0;
+    end else begin
       if (tail_load) begin
         tail_q <= port_op;
       end

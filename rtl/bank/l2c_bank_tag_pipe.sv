@@ -260,6 +260,7 @@ module l2c_bank_tag_pipe
   l2c_bank_plru u_plru (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .read_set     (stage1_op_q.set),
     .read_bits    (plru_bits),
     .update_valid (plru_update_q),
