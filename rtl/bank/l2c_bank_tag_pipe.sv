@@ -361,10 +361,12 @@ module l2c_bank_tag_pipe
   assign access_way = stage2_write_q ? stage2_op_q.way : (any_match ? hit_way : plru_way);
 
   // hand the data access to the data path
-  // Every lookup and SNOOP_READ reads its way whether or not a line leaves, so
-  // that the macro enables do not wait for the compare.
+  // Every lookup reads its way whether or not a line leaves, so that its macro
+  // enables do not wait for the compare. A SNOOP_READ reads only when it hits an
+  // owner's line, since most snoops miss and their reads drew half of the data
+  // macros' power. Its way already waits for the compare.
   always_comb begin
-    request.access = stage2_access_q;
+    request.access = stage2_access_q & ~(is_snoop_read & ~owner);
     request.write = stage2_write_q;
     request.set = stage2_op_q.set;
     request.way = access_way;
