@@ -125,31 +125,37 @@ foreach entry $feeds {
   puts [format "clock gates: %s %.3f ns after its tap, fed from %s" [$gate getName] $late [$best getName]]
 }
 
-# one branch buffer for each chain net in use, beside its tap
+# Hang every feed on a branch buffer of the chain net that it takes, beside its tap, with at most
+# eight feeds a branch. A branch on the tap's own input comes out with the tap, so no feed loads
+# the tap's output. Liberty allows a fanout of 8, and one chain net fed 11 gates at the first
+# layout of the release 1.4 RTL.
 set branches [dict create]
+set branch_count 0
 foreach move $moves {
   lassign $move feed tap net
-  if {$net ne [[$tap findITerm A] getNet]} {
-    if {![dict exists $branches [$net getName]]} {
-      set index [dict size $branches]
-      set branch [odb::dbInst_create $block [$tap getMaster] "clock_gate_branch_$index"]
-      set branch_net [odb::dbNet_create $block "clock_gate_branch_net_$index"]
-      $branch_net setSigType CLOCK
-      [$branch findITerm A] connect $net
-      [$branch findITerm X] connect $branch_net
-      lassign [$tap getLocation] tap_x tap_y
-      $branch setLocation $tap_x $tap_y
-      $branch setPlacementStatus PLACED
-      set_dont_touch [get_cells clock_gate_branch_$index]
-      dict set branches [$net getName] $branch_net
-    }
-    set input [$feed findITerm A]
-    $input disconnect
-    $input connect [dict get $branches [$net getName]]
+  set key [$net getName]
+  if {![dict exists $branches $key] || [lindex [dict get $branches $key] 1] >= 8} {
+    set index $branch_count
+    incr branch_count
+    set branch [odb::dbInst_create $block [$tap getMaster] "clock_gate_branch_$index"]
+    set branch_net [odb::dbNet_create $block "clock_gate_branch_net_$index"]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $net
+    [$branch findITerm X] connect $branch_net
+    lassign [$tap getLocation] tap_x tap_y
+    $branch setLocation $tap_x $tap_y
+    $branch setPlacementStatus PLACED
+    set_dont_touch [get_cells clock_gate_branch_$index]
+    dict set branches $key [list $branch_net 0]
   }
+  lassign [dict get $branches $key] branch_net loads
+  set input [$feed findITerm A]
+  $input disconnect
+  $input connect $branch_net
+  dict set branches $key [list $branch_net [expr {$loads + 1}]]
   set_dont_touch [get_cells [$feed getName]]
 }
-puts "clock gates: [dict size $branches] branch buffers on the delay chains"
+puts "clock gates: $branch_count branch buffers on the delay chains"
 detailed_placement
 
 # Delay early registers of clk_core
