@@ -12,6 +12,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/kitlog.mk
 include scripts/power.mk
+include scripts/release.mk
 include flow/common/handoff.mk
 
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank
@@ -66,7 +67,8 @@ equivalence: sky130-synth sky130-equiv equivalence-routed
 # equivalence check of the routed netlist of each level, after make flow
 equivalence-routed: routed-equiv
 
-# whole sign-off of every level, the bank first, and the own checks
+# whole sign-off of every level, the bank first, and the own checks, with the port logs of every
+# bench run on the RTL and the routed netlists against release 1.3's
 # Every step runs even when one before it fails, and the target fails at the end. SIGNOFF_ARGS
 # can add --record, which writes the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -74,7 +76,8 @@ signoff: flow
 	status=0; \
 	signoff run signoff/l2c_bank.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/l2c_top.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-floorplan scan-shift-bank scan-shift-top four-state-bank four-state-top flat-timing || status=1; \
+	$(MAKE) -k check-floorplan scan-shift-bank scan-shift-top four-state-bank four-state-top flat-timing \
+	  compare-release compare-release-netlist || status=1; \
 	exit $$status
 
 clean:
