@@ -82,3 +82,4 @@ eco-grt,top-eco-sides-a8,92c3719,-0.192,,0.181,,,,,,as a7 with side select nets 
 eco-grt,top-eco-sides-a9,2de662c,0.180,,0.182,,,,,,as a8 with 15 east stages and their inverters rebuilt in the east window; detailed routing started
 eco-grt,top-eco-sides-a10,87d365d,0.184,,0.181,,,,,,as a9 with a buffer in each window for nets of the top that the patch would take over a fanout of 8
 eco,top-eco-sides,87d365d,0.226,0.000,0.023,,0,,,179.6,"ECC log ECO with selects by side on top-p41: 237 cells added in three windows, 88 removed, 0 moved, 955 nets rerouted (sign-off), 929 with changed wires (DEF compare); rewired nets +0.406 ns; flat setup +0.234 ns, hold +0.015 ns, insertion 3.656 ns, skew 0.525 ns; 76,165 cells without fill against 76,065 for release 1.2 by the same count; DRC column is the router's"
+signoff,power-baseline,d7bfdf5,0.080,0.000,0.082,,0,1273977,,179.35,"top from the merged RTL on release 1.3 floorplan, before any lever; bank unchanged (26.52 mW, PASS); fails fanout 11 on a clock gate branch, the power goal and the record; mutants on the tool row"
