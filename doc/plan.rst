@@ -1004,10 +1004,13 @@ are delayed to the banks' internal latency, taken from their timing views.
      - 0.8
 
 The flat budget is measured over both levels by the project's own flat timing
-script. On the routed top (run ``top-p41``) the insertion is 3.66 ns and the
-skew 0.52 ns. Each of the top's 30 clock gates is fed from its tap's delay
-chain, at the point that makes up for the gate and the tree behind it, so
-that its registers meet the tap's free registers (see ``doc/flat_timing.rst``).
+script. On the routed top of release 1.3 (run ``top-p41``) the insertion is
+3.66 ns and the skew 0.52 ns, and with the 191 clock gates of release 1.4 (run
+``power-levers``) 4.08 ns and 0.78 ns. Each of the top's clock gates is fed
+from its tap's delay chain through a buffer of its own, at the point that makes
+up for the gate and the tree behind it, so that its registers meet the tap's
+free registers (see ``doc/flat_timing.rst``). The feeds hang on branch buffers
+beside the tap, eight at most on each.
 
 Modes and scan
 --------------
