@@ -1133,6 +1133,10 @@ routing. The routed top of that RTL passes timing, clocks, DRC and LVS at
 sign-off (run ``top-p41``). Later changes need a reason from a report, a
 review or a failing test, as for the bank.
 
+The power revision's RTL of both levels (``rtl/``) is frozen at commit
+``80ab2d6``, which holds the ECC log rule and the three levers of the section
+Power revision. Release 1.4 is laid out from it.
+
 Power revision (release 1.4)
 ----------------------------
 
