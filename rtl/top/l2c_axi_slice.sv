@@ -58,8 +58,8 @@ module l2c_axi_slice (
   // read address queue, two entries, filled against credits
   logic [1:0] ar_count_q;
   logic ar_head_q;
-  logic [26:0] ar_line_q [2];
-  logic [2:0] ar_id_q [2];
+  logic [1:0][26:0] ar_line_q;
+  logic [1:0][2:0] ar_id_q;
   logic ar_load;
   logic ar_credit_q;
   logic ar_queue_clk;

@@ -104,8 +104,8 @@ module l2c_cluster_port
   // Each entry loads on a gated clock of its own, which Verilator reports as drivers with
   // different clocking. That costs only simulation speed.
   // verilator lint_off MULTIDRIVEN
-  logic [11:0] id_table_q [16];
-  logic [WRITE_BUFFER_BITS-1:0] buffer_table_q [16];
+  logic [15:0][11:0] id_table_q;
+  logic [15:0][WRITE_BUFFER_BITS-1:0] buffer_table_q;
   logic [15:0] mine_q;
   // verilator lint_on MULTIDRIVEN
 

@@ -64,15 +64,15 @@ module l2c_fetch_queue
   // Each entry loads its line and txn on its own gated clock. Verilator reports that as drivers
   // with different clocking, which costs only simulation speed.
   // verilator lint_off MULTIDRIVEN
-  logic [26:0] line_q [ENTRIES];
-  logic [3:0] txn_q [ENTRIES];
+  logic [ENTRIES-1:0][26:0] line_q;
+  logic [ENTRIES-1:0][3:0] txn_q;
   // verilator lint_on MULTIDRIVEN
 
   // buffers holding a line for an entry
   logic [3:0] buffer_valid_q;
   logic [3:0] buffer_valid_d;
-  logic [2:0] buffer_entry_q [4];
-  logic [3:0] buffer_txn_q [4];
+  logic [3:0][2:0] buffer_entry_q;
+  logic [3:0][3:0] buffer_txn_q;
   logic [3:0] buffer_err_q;
   logic [3:0] release_d;
   logic [3:0] release_q;

@@ -25,7 +25,7 @@ module l2c_line_copy #(
   // different clocking. That costs only simulation speed.
   // verilator lint_off MULTIDRIVEN
   logic [DEPTH-1:0] local_q;
-  logic [11:0] id_q [DEPTH];
+  logic [DEPTH-1:0][11:0] id_q;
   // verilator lint_on MULTIDRIVEN
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;

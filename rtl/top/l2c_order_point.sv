@@ -97,11 +97,11 @@ module l2c_order_point
   logic [ENTRIES-1:0] write_q;
   logic [25:0] line_q [ENTRIES];
   logic [ENTRIES-1:0] own_hit_q;
-  logic [1:0] own_way_q [ENTRIES];
+  logic [ENTRIES-1:0][1:0] own_way_q;
   logic [ENTRIES-1:0] peer_owner_q;
   logic [ENTRIES-1:0] peer_shared_q;
-  logic [19:0] victim_tag_q [ENTRIES];
-  logic [3:0] order_place_q [ENTRIES];
+  logic [ENTRIES-1:0][19:0] victim_tag_q;
+  logic [ENTRIES-1:0][3:0] order_place_q;
   // verilator lint_on MULTIDRIVEN
 
   // entry classes once both answers are in

@@ -39,9 +39,9 @@ module l2c_request_queue
   // different clocking. That costs only simulation speed.
   // verilator lint_off MULTIDRIVEN
   logic [ENTRIES-1:0] write_q;
-  logic [11:0] id_q [ENTRIES];
-  logic [26:0] line_q [ENTRIES];
-  logic [WRITE_BUFFER_BITS-1:0] buffer_q [ENTRIES];
+  logic [ENTRIES-1:0][11:0] id_q;
+  logic [ENTRIES-1:0][26:0] line_q;
+  logic [ENTRIES-1:0][WRITE_BUFFER_BITS-1:0] buffer_q;
   // verilator lint_on MULTIDRIVEN
 
   // order of the entries of each pair, oldest first, [pair][position]

@@ -51,7 +51,7 @@ module l2c_victim_buffers
 
   victim_state_e state_q [4];
   victim_state_e state_d [4];
-  logic [26:0] line_q [4];
+  logic [3:0][26:0] line_q;
   logic [255:0] data [4];
   logic line_clk;
 
