@@ -1134,8 +1134,10 @@ sign-off (run ``top-p41``). Later changes need a reason from a report, a
 review or a failing test, as for the bank.
 
 The power revision's RTL of both levels (``rtl/``) is frozen at commit
-``80ab2d6``, which holds the ECC log rule and the three levers of the section
-Power revision. Release 1.4 is laid out from it.
+``98c3554``, which holds the ECC log rule and the three levers of the section
+Power revision. Release 1.4 is laid out from it. The freeze was first declared
+at ``80ab2d6``, and moved to ``98c3554`` when sign-off's RTL check could not map
+the top's gated register arrays, which are now declared packed.
 
 Power revision (release 1.4)
 ----------------------------
