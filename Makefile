@@ -13,6 +13,7 @@ include scripts/flat.mk
 include scripts/kitlog.mk
 include scripts/power.mk
 include scripts/release.mk
+include scripts/levers.mk
 include flow/common/handoff.mk
 
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank

@@ -573,7 +573,7 @@ records, the bench and the sign-off configurations, and gave P1 to P5.
 Open items and weaknesses
 -------------------------
 
-The items below stand at release 1.3. Open items are listed with their
+The items below stand at release 1.4. Open items are listed with their
 figures in ``signoff/pending``.
 
 .. list-table::
@@ -591,8 +591,33 @@ figures in ``signoff/pending``.
        only on a push into a full queue, undecided at the bank. The check's
        own proofs stop at a 20 s CPU limit (run record *top-mutants*). The
        ECO top's run draws the same five survivors, none in the changed logic.
-   * - ECO judged on estimates
+   * - lever proofs at the modules' ports
+     - open
+     - ``make lever-mutants`` proves each changed module equal to its release
+       1.3 form at its own ports, with every input free. The ordering point
+       and the crossbar differ there on inputs that the top does not give: a
+       bank's answer for an entry that waits for none, and data moving during
+       reset, which the crossbar's gates now let in (they open in reset, so
+       that a reset that starts low reaches their flops in simulation). The
+       port logs of all twelve runs equal release 1.3's.
+   * - SRAM power in sign-off
      - weakness
+     - Sign-off prices each SRAM from its enables' duties, weighed as if
+       independent, which counts about half of the reads that a simulation of
+       the window counts. Priced at the simulated enable states, the bank's
+       SRAMs draw 2.5 times sign-off's figure, in release 1.3 as in release
+       1.4 (run record *power-levers*). The saving of the snoop read lever is
+       5.9 mW a bank by sign-off and 7.5 mW by that estimate.
+   * - gate-level bench timescale
+     - weakness
+     - The kit's cell models set a time scale of 1 ns / 10 ps, which every file
+       read after them takes, so the gate-level bench ran ``clk_core`` at
+       6.66 ns and rounded the flops' 1 ps output delay to 0. ``make
+       compare-release-netlist`` sets its own copies of the models to
+       1 ns / 1 ps. The ECO top's gate-level bench of release 1.3 ran with the
+       rounded values.
+   * - ECO judged on estimates
+     - weakness (release 1.3)
      - The stage judges each attempt on its global routes with the extraction
        rules' estimate, which read 0.22 ns worse than the routed and
        extracted result for the shipped ECO (+0.184 against +0.406 ns). The
