@@ -594,12 +594,15 @@ figures in ``signoff/pending``.
    * - lever proofs at the modules' ports
      - open
      - ``make lever-mutants`` proves each changed module equal to its release
-       1.3 form at its own ports, with every input free. The ordering point
-       and the crossbar differ there on inputs that the top does not give: a
-       bank's answer for an entry that waits for none, and data moving during
-       reset, which the crossbar's gates now let in (they open in reset, so
-       that a reset that starts low reaches their flops in simulation). The
-       port logs of all twelve runs equal release 1.3's.
+       1.3 form at its own ports, with every input free. Ten of twelve prove
+       equal. The crossbar's gates now open in reset, so that a reset that
+       starts low reaches their flops in simulation, and its data registers
+       without a reset then load during reset, at every reset of the top.
+       Their readers take them only with their valids, which nothing has
+       proved. The ordering point's copies part after bank answers arrive
+       during reset, which the banks' reset answer registers do not give. 8 of
+       60 mutants differ at their module's ports. The port logs of all twelve
+       runs equal release 1.3's.
    * - SRAM power in sign-off
      - weakness
      - Sign-off prices each SRAM from its enables' duties, weighed as if
