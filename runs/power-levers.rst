@@ -166,3 +166,32 @@ top is 1 ps above release 1.3's margin.
 Not checked in this run: the full sign-off of the top (DRC, LVS, IR drop,
 antennas, mutants and the rest), which runs next with ``--record``, and the
 levers' own mutants.
+
+Second layout: packed register arrays
+-------------------------------------
+
+The first layout's full sign-off of the top gave an error in its RTL check:
+the check read 24 of the gated register arrays as memories, which it could not
+map once their entries were written on clocks of their own (``$mem_v2`` left
+over), and the mutant check could then prove no survivor. Commit ``98c3554``
+declares those arrays packed, which is the RTL freeze, and both levels were
+laid out again (run ``power-levers-2``, flow of ``2fa7037``). The bank's DEF is
+the same as the first layout's (MD5 98350443…), and the top's is new
+(2366d214…).
+
+::
+
+    signoff run signoff/l2c_bank.toml -j 6
+    SIGNOFF PASS l2c_bank: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    signoff run signoff/l2c_top.toml --only bench,size,structure,placement,exceptions,slack,power,routing,goals --record
+    power_mw=129.28 setup_slack_ns=0.210211 hold_slack_ns=0.074484, goals pass
+    make flat-timing: PASS, setup +0.175 ns, fast hold +0.021 ns, insertion 3.947 ns, skew 0.710 ns
+    make compare-release-netlist: PASS, 12 of 12 runs equal to their end
+
+A full sign-off run of the top on this layout passed every check through
+``gatesim`` except LVS and power, which found the bank's own run out of date,
+since the bank's sign-off was running again beside it: that run counted each
+bank at 0 mW. Its DRC decks were stopped after 58 minutes on a loaded machine,
+and its mutant check gave 24 of 30 caught with 2 proved equivalent. The
+release run repeats all of it. The figures above were recorded in
+``runs/signoff.csv``.
