@@ -585,12 +585,12 @@ figures in ``signoff/pending``.
      - state
    * - top mutant bar
      - open
-     - 25 of 30 caught, 26 needed. A sequential comparison from reset proved
-       survivors 6 and 12 equal to the frozen RTL. Survivors 3 and 8 are
-       undecided at the top, and 26 differs at the outbound queue's ports
-       only on a push into a full queue, undecided at the bank. The check's
-       own proofs stop at a 20 s CPU limit (run record *top-mutants*). The
-       ECO top's run draws the same five survivors, none in the changed logic.
+     - 24 of 30 caught at release 1.4, 26 needed, with 2 proved equivalent.
+       Survivor 8 is a line copy's gate enable, whose lever proves equal at
+       its module's ports, and survivor 30 a clock gate's clock inverted. The
+       check's own proofs stop at a 20 s CPU limit. At release 1.1, a
+       sequential comparison from reset proved two of its survivors equal and
+       left three undecided (run record *top-mutants*).
    * - lever proofs at the modules' ports
      - open
      - ``make lever-mutants`` proves each changed module equal to its release
@@ -628,9 +628,10 @@ figures in ``signoff/pending``.
        the capacitance factor, which the estimate does not take.
    * - hold margins
      - weakness
-     - The bank's shift hold is +0.016 ns (bank-p24) and the flat fast hold
-       +0.015 ns (top-p41). At the top's views the shift reset hold reads
-       +0.008 ns at the fast corner against sign-off's +0.023 ns.
+     - The bank's hold is +0.021 ns and the flat fast hold +0.021 ns (run
+       release-1.4), against release 1.3's +0.016 and +0.015 ns. The top's
+       hold is +0.074 ns. The flat skew is 0.710 ns against its limit of
+       0.8 ns, because gated registers come up to half a delay stage late.
    * - bank reset minimum
      - weakness
      - The RTL does not need the stated 100 ns. A shorter reset is caught

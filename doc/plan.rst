@@ -1266,6 +1266,17 @@ are run by a project script and, where no run catches one, proved equal at the
 ports. The owner hit still kills a pending fetch in one cycle, and the tag
 lookup stays one per cycle.
 
+Result
+~~~~~~
+
+Release 1.4 (run release-1.4) draws 129.28 mW in sign-off's figure, 72% of
+release 1.3's, and 130.0 mW with each bank at its own activity, 71.7%. The bank
+falls from 26.52 to 18.37 mW, 5.9 mW of it in the data macros, and the top's
+own cells from 73.54 to 55.81 mW, 17.5 mW of it in the flops. The clock tree
+gains back most of what the gates take off it, because each new gate has a
+feed buffer of its own. Timing, hold, flat timing and the clock limits are met
+(run record *release-1.4*).
+
 History of the ECC log change (releases 1.2 and 1.3)
 ----------------------------------------------------
 
