@@ -32,7 +32,7 @@ differ (m50 and m54 at ``out_ready``, m79 at ``rx_data``, m106 and m107 at
 their module's outputs in ways that no bench run shows at the top's ports, and
 none of them was traced further.
 
-The 17 gated arrays that ``98c3554`` declares packed are matched to their
+The 16 gated array declarations that ``98c3554`` makes packed are matched to their
 unpacked form in the base by word, so that the rename gives no difference at
 cycle 0. The check was seen to fail on bad inputs. With the ordering point's
 line gate narrowed to ``free_low[e]``, all twelve runs fail and the lever's
