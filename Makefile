@@ -33,8 +33,9 @@ kit-maps:
 	$(PYTHON) scripts/gen_kit_maps.py --check
 
 # every testbench run in Verilator and in the four-state simulator
+# (BENCH_ARGS="--run test=regs --jobs 2" takes one run and builds on two threads)
 bench:
-	$(PYTHON) scripts/run_bench.py --sim "$(SIM_SERIAL)" --sim-random "$(SIM_RANDOM_START)"
+	$(PYTHON) scripts/run_bench.py --sim "$(SIM_SERIAL)" --sim-random "$(SIM_RANDOM_START)" $(BENCH_ARGS)
 
 # layout of each level to GDS, the bank first
 flow: flow-bank flow-top

@@ -424,9 +424,14 @@ across with a four-phase request and acknowledge, so an access needs several
 ``clk_core`` before its access completes.
 
 ``apb_pslverr`` is high for an access while the core domain is in reset or
-sweeping its tags. Such an access changes nothing and reads 0. An access to an
-address outside the map reads 0, ignores a write and completes with
-``apb_pslverr`` low.
+sweeping its tags. Such an access changes nothing and reads 0.
+
+The map holds the five registers of the table below, and every other word
+address from 0x014 to 0xFFC is outside it. While the core is ready, a read
+outside the map completes like a register read, with ``apb_prdata`` 0 and
+``apb_pslverr`` low, whatever was read before. A write outside the map is
+ignored and completes with ``apb_pslverr`` low. No read changes a register,
+inside the map or outside it.
 
 .. list-table:: Register map
    :header-rows: 1

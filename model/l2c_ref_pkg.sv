@@ -531,6 +531,7 @@ package l2c_ref_pkg;
   class l2c_regs;
     logic [31:0] way_enable;
     logic [31:0] ecc_inject;
+    int write_errors;
     l2c_ecc_log ecc;
 
     function new();
@@ -541,6 +542,7 @@ package l2c_ref_pkg;
     function void core_reset();
       way_enable = WAY_ENABLE_RESET;
       ecc_inject = 0;
+      write_errors = 0;
       ecc.core_reset();
     endfunction
 
@@ -549,6 +551,24 @@ package l2c_ref_pkg;
         REG_WAY_ENABLE: way_enable = data & WAY_ENABLE_MASK;
         REG_ECC_INJECT: ecc_inject = data & ECC_INJECT_MASK;
         default: ;
+      endcase
+    endfunction
+
+    // count a write response with an error, saturating
+    function void write_error();
+      if (write_errors < 255)
+        write_errors++;
+    endfunction
+
+    // give the data of a read without PSLVERR, 0 outside the map
+    function logic [31:0] value(logic [11:0] address);
+      case ({address[11:2], 2'b00})
+        REG_WAY_ENABLE: return way_enable;
+        REG_ECC_STATUS: return ecc.status();
+        REG_ECC_ADDR: return ecc.address();
+        REG_ECC_INJECT: return ecc_inject;
+        REG_STATUS: return {16'd0, 8'(write_errors), 7'd0, 1'b1};
+        default: return 0;
       endcase
     endfunction
   endclass

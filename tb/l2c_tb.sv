@@ -319,6 +319,12 @@ module l2c_tb;
       read_transfers <= read_transfers + longint'(c0_rd_valid === 1'b1) + longint'(c1_rd_valid === 1'b1);
     end
 
+  // count write responses with an error for STATUS
+  always @(posedge clk_core)
+    if (rst_core_n === 1'b1 && axi_phase === 1'b1 && axi_bvalid === 1'b1 && axi_bready === 1'b1
+        && axi_bresp[1] === 1'b1)
+      regs.write_error();
+
   // ------------------------------------------------------------------
   // resets
 
@@ -2951,6 +2957,97 @@ module l2c_tb;
     return 1;
   endfunction
 
+  // Every register is read after each kind of update, each read followed by one outside
+  // the map, so that a read there which returns the data of the read before it fails. The
+  // eight outside addresses are taken in turn, five to a round, so over the case each
+  // register's read is followed by each of them. 0x014 and 0x018 decode to unused register
+  // indices, and the others to the index that the slave gives every address outside the map.
+  // Checks Tapaculo-L2C interface, sections APB3 slave and registers (the map, reads and
+  // writes outside it, no read changes a register, the register fields) and ECC log.
+  localparam int OUTSIDE_COUNT = 8;
+  logic [11:0] outside_addresses[OUTSIDE_COUNT] = '{12'h01C, 12'h014, 12'h020, 12'h018, 12'h0FC, 12'h100,
+                                                    12'h800, 12'hFFC};
+  int outside_next = 0;
+
+  function void read_every_register(string after);
+    logic [11:0] registers[5];
+    registers = '{REG_WAY_ENABLE, REG_ECC_STATUS, REG_ECC_ADDR, REG_ECC_INJECT, REG_STATUS};
+    log_ecc_events();
+    foreach (registers[k]) begin
+      reg_check(registers[k], regs.value(registers[k]));
+      reg_check(outside_addresses[outside_next], 32'h0);
+      outside_next = (outside_next + 1) % OUTSIDE_COUNT;
+    end
+    $display("  after %s: WAY_ENABLE %h, ECC_STATUS %h, ECC_ADDR %h, ECC_INJECT %h, STATUS %h expected", after,
+             regs.value(REG_WAY_ENABLE), regs.value(REG_ECC_STATUS), regs.value(REG_ECC_ADDR),
+             regs.value(REG_ECC_INJECT), regs.value(REG_STATUS));
+  endfunction
+
+  function bit case_reads_after_updates(int step);
+    if (step == 0) begin
+      restart();
+      return 1;
+    end
+    if (step == 1) begin
+      read_every_register("rst_core_n");
+      return 1;
+    end
+    if (step < 2 + SOURCE_STEPS)
+      return ecc_sources(step - 2);
+    case (step - 2 - SOURCE_STEPS)
+      // writable registers
+      0: reg_write(REG_WAY_ENABLE, 32'hFFFF_5A3C);
+      1: read_every_register("a write of WAY_ENABLE");
+      2: reg_write(REG_ECC_INJECT, 32'hFFFF_FFFD);
+      3: read_every_register("a write of ECC_INJECT");
+      4: reg_write(REG_ECC_INJECT, 32'h0);
+      5: read_every_register("a write of 0 to ECC_INJECT");
+
+      // one event of each class, each loading the log
+      6: void'(read_source(0, SOURCE_CORRECTED));
+      7: read_every_register("a corrected error in bank 0");
+      8: void'(read_source(1, SOURCE_PARITY));
+      9: read_every_register("a tag parity error in bank 1");
+      10: void'(read_source(2, SOURCE_UNCORRECTABLE));
+      11: read_every_register("an uncorrectable error in bank 2");
+
+      // writes that change nothing
+      12: begin
+        reg_write(REG_ECC_STATUS, 32'hFFFF_FFF8);
+        reg_write(REG_ECC_ADDR, 32'hFFFF_FFFF);
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+        reg_write(12'h01C, 32'hFFFF_FFFF);
+        reg_write(12'hFFC, 32'hFFFF_FFFF);
+      end
+      13: read_every_register("writes to read-only bits and outside the map");
+
+      // clears
+      14: ecc_clear(3'b001);
+      15: read_every_register("a clear of ECC_STATUS bit 0");
+      16: ecc_clear(3'b111);
+      17: read_every_register("a clear of every flag");
+
+      // a write-back with an error response
+      18: set_ways(0, 4'b0001);
+      19: write(0, fresh_line(16, 0));
+      20: begin
+        u_memory.write_errors = 1;
+        write(0, fresh_line(16, 0));
+      end
+      21: begin
+        if (u_memory.write_errors != 0)
+          fail("no write-back took the error response");
+        read_every_register("a write response with an error");
+      end
+
+      // rst_core_n with the log, the write error count and WAY_ENABLE changed
+      22: restart();
+      23: read_every_register("rst_core_n");
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
+
   // ------------------------------------------------------------------
   // resets
 
@@ -3331,6 +3428,7 @@ module l2c_tb;
       "way_enable_change": return case_way_enable_change(step);
       "way_enable_traffic": return case_way_enable_traffic(step);
       "pslverr_in_reset": return case_pslverr_in_reset(step);
+      "reads_after_updates": return case_reads_after_updates(step);
       "reset_lengths": return case_reset_lengths(step);
       "core_reset_axi": return case_core_reset_axi(step);
       "core_reset_mid_traffic": return case_core_reset_mid_traffic(step);
@@ -3358,7 +3456,8 @@ module l2c_tb;
                        "ecc_log_clear", "memory_error", "write_error_count", "ecc_keep_uncorrectable",
                        "ecc_keep_tag_parity", "ecc_two_banks_classes", "ecc_parity_same_op",
                        "ecc_reset_held", "ecc_clear_stepped", "ecc_clear_stepped_tag"};
-      "regs": names = '{"register_map", "way_enable_change", "way_enable_traffic", "pslverr_in_reset"};
+      "regs": names = '{"register_map", "way_enable_change", "way_enable_traffic", "pslverr_in_reset",
+                        "reads_after_updates"};
       "reset_core": names = '{"reset_lengths", "core_reset_axi", "core_reset_mid_traffic"};
       "reset_apb": names = '{"apb_reset_phase", "apb_reset_mid_traffic"};
       "reset_random": names = '{"random_start", "first_cycle_access", "ports_closed_in_reset",
