@@ -14,6 +14,7 @@ include scripts/kitlog.mk
 include scripts/power.mk
 include scripts/release.mk
 include scripts/levers.mk
+include scripts/traces.mk
 include flow/common/handoff.mk
 
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank

@@ -205,6 +205,10 @@ module l2c_tb;
 
   l2c_tb_reset u_reset ();
 
+`ifdef L2C_TRACE_CASES
+  l2c_trace_cases u_trace ();
+`endif
+
   // read the run's options, then start the clocks
   initial begin
     clk_core = 0;
@@ -1256,6 +1260,76 @@ module l2c_tb;
       6: r = probe(owner, line);
       7: check_hit(r, $sformatf("shared copy in bank %0d", bank));
       8: $display("  bank %0d as a clean peer done at cycle %0d", bank, cycle);
+    endcase
+    return 1;
+  endfunction
+
+  // A read that misses while the peer holds the line in E leaves S in both banks, and a
+  // SNOOP_READ that finds S changes no state, so it makes no tag-write hold (specification,
+  // sections Protocol, Bank operations and Stalls). Cluster 0's reads right behind a snoop of
+  // such a line must take as long as behind a snoop that finds I. Up to nine misses whose
+  // data memory holds back are open while the line is read, so that over the rounds the
+  // read takes a different entry of the ordering point's table in each pair.
+  localparam int PEER_E_ROUNDS = 20;
+
+  function bit case_peer_e_fill_entries(int step);
+    logic [26:0] line;
+    logic [26:0] alone;
+    logic [26:0] behind[4];
+    l2c_request after_alone[4];
+    l2c_request after_shared[4];
+    longint t;
+    int round;
+    int pair;
+    int held;
+    round = step / 7;
+    pair = round / 10;
+    held = round % 10;
+    if (round == PEER_E_ROUNDS)
+      return 0;
+    case (step % 7)
+      0: begin
+        line = fresh_line(3, pair);
+        alone = fresh_line(4, pair);
+        read(1, line);
+        read(1, alone);
+        for (int k = 0; k < 4; k++) begin
+          behind[k] = fresh_line(40 + k, pair);
+          read(0, behind[k]);
+        end
+      end
+      1: begin
+        for (int k = 0; k < held; k++) begin
+          logic [26:0] waiting;
+          waiting = fresh_line(50 + k, pair);
+          u_memory.held_lines[waiting] = 1;
+          read(k % 2, waiting);
+        end
+        pause(60);
+      end
+      2: begin
+        read(0, line);
+        pause(60);
+      end
+      3: u_memory.held_lines.delete();
+
+      // the same reads behind a snoop that finds I, then behind one that finds S
+      4: begin
+        t = soon();
+        read(1, alone, t);
+        for (int k = 0; k < 4; k++)
+          after_alone[k] = request(0, 0, behind[k], t + longint'(k) + 1);
+      end
+      5: begin
+        t = soon();
+        read(1, line, t);
+        for (int k = 0; k < 4; k++)
+          after_shared[k] = request(0, 0, behind[k], t + longint'(k) + 1);
+      end
+      6: for (int k = 0; k < 4; k++)
+        if (!after_shared[k].returned || after_shared[k].latency() != after_alone[k].latency())
+          fail($sformatf("pair %0d, fill behind %0d held misses: read %0d behind a snoop that finds S took %0d cycles, behind one that finds I %0d",
+                         pair, held, k, after_shared[k].latency(), after_alone[k].latency()));
     endcase
     return 1;
   endfunction
@@ -3382,6 +3456,10 @@ module l2c_tb;
       return 1;
     end
     step--;
+`ifdef L2C_TRACE_CASES
+    if (u_trace.owns(name))
+      return u_trace.run_case(name, step);
+`endif
     case (name)
       "read_hit_latency": return case_read_hit_latency(step);
       "intervention_latency": return case_intervention_latency(step);
@@ -3395,6 +3473,7 @@ module l2c_tb;
       "intervention_then_hit": return case_intervention_then_hit(step);
       "fetch_full_peer_e": return case_fetch_full_peer_e(step);
       "peer_clean_copy": return case_peer_clean_copy(step);
+      "peer_e_fill_entries": return case_peer_e_fill_entries(step);
       "eight_writes_head_held": return case_eight_writes_head_held(step);
       "skid_back_to_back": return case_skid_back_to_back(step);
       "skid_state_changes": return case_skid_state_changes(step);
@@ -3444,7 +3523,7 @@ module l2c_tb;
     case (name)
       "sustained": names = '{"sustained"};
       "latency": names = '{"read_hit_latency", "intervention_latency", "hold_unneeded_fetch",
-                           "fetch_kill_reuse", "peer_clean_copy"};
+                           "fetch_kill_reuse", "peer_clean_copy", "peer_e_fill_entries"};
       "collide": names = '{"same_line_cycle_apart", "same_set_cycle_apart", "victim_race",
                            "write_clean_victim", "fill_vs_state_change", "back_to_back_hits",
                            "intervention_then_hit", "skid_back_to_back", "skid_state_changes",
