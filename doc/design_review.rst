@@ -570,6 +570,69 @@ records, the bench and the sign-off configurations, and gave P1 to P5.
        1.3's before its power is read or recorded.
      - the goals in ``signoff/l2c_top.toml``, and ``make compare-release``
 
+Verification closure (release 1.5)
+----------------------------------
+
+One reading worked the verification closure through the requirements,
+sign-off's function and lock rules, release 1.4's run records, the bench and
+the RTL of the survivors, and gave V1 to V4. The closure was first planned to
+reach SIGNOFF PASS at the top with tests, and V4 shows that it cannot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - New stimulus in new runs makes a thirteenth run, which fails the
+       design check at both levels, because both use the twelve runs that
+       sign-off allows.
+     - high
+     - New directed cases are appended to the case lists of existing runs.
+       ``sustained`` stays as it is, for the power, throughput and latency
+       figures, and every changed run is compared with release 1.3's
+       function.
+     - the design check, and ``make compare-release`` and
+       ``compare-release-netlist`` on the changed runs
+   * - V2
+     - A bench assertion on an internal invariant (a valid that guards its
+       data, the crossbar centre's readers) reaches inside the design, which
+       sign-off's bench may not, and the routed netlists keep only flop
+       names.
+     - high
+     - Tests check the top's ports only. Internal invariants are settled by
+       the project's proofs at a cut.
+     - the proofs' run record *mutant-proofs*
+   * - V3
+     - A proof at the top's ports does not finish (release 1.1's miter of
+       the top did not pass reset and the tag sweep in 1,500 s), and a proof
+       at the mutated module's own ports fails for the 8 open lever mutants.
+     - high
+     - A proof counts at any cut that contains the mutated module and every
+       reader of its outputs, with the cut's inputs free or held only by
+       rules proved at their source. The whole top is used for traces only.
+     - ``make lever-mutants``, ``make mutant-proofs`` and the run record
+       *mutant-proofs*
+   * - V4
+     - Survivors 3, 5, 7, 8 and 32 change nothing at the top's ports by a
+       reading of the RTL, so tests can add survivor 30 at most, which
+       gives 25 of 30 (83%) against the bar of 85%.
+     - high
+     - The top's mutant item stays on its ``tool:`` row, which names each
+       survivor's trace, test or proof at a cut.
+     - the row ``l2c_top:mutants`` in ``signoff/pending``, and the run
+       records *mutant-traces* and *mutant-proofs*
+
+Two smaller points were taken into the plan. Index 7 of the register
+block's read gate is any address outside the register map, so only a read
+there after a read of another register shows the fault of the bad-input
+trial. ``cC_rd_data`` and ``axi_wdata`` have no reset, so a reset test
+follows the specification's statement of each output.
+
 Open items and weaknesses
 -------------------------
 
