@@ -30,6 +30,8 @@ SIM_VERILATE = poppy verilate
 # every flop of the design drawn from {seed}, for a run that asks Verilator for a random
 # start ({scope} is the design's instance in the bench)
 SIM_RANDOM_START = --two-state=random:{seed} --two-state-scope {scope} --seed {seed}
+# every file forced to the kit's former 1ns/10ps, on which the gate-level time scale checks must fail
+SIM_SCALE_10PS = $(SIM_SERIAL) --timescale-override 1ns/10ps
 
 # equivalence: $(EQUIV) JOB
 EQUIV = eqcheck --config
