@@ -20,7 +20,7 @@ include flow/common/handoff.mk
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank
 TOP = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_top
 
-.PHONY: all test bench kit-maps flow flow-bank flow-top place-top early check-floorplan equivalence equivalence-routed views signoff clean
+.PHONY: all test bench bench-netlist-bank bench-netlist-top kit-maps flow flow-bank flow-top place-top early check-floorplan equivalence equivalence-routed views signoff clean
 
 # The included files come first and bring targets of their own, so name the default.
 .DEFAULT_GOAL := all
@@ -37,6 +37,16 @@ kit-maps:
 # (BENCH_ARGS="--run test=regs --jobs 2" takes one run and builds on two threads)
 bench:
 	$(PYTHON) scripts/run_bench.py --sim "$(SIM_SERIAL)" --sim-random "$(SIM_RANDOM_START)" $(BENCH_ARGS)
+
+# every testbench run with a routed level in place of its RTL, in both simulators
+BENCH_JOBS ?= 4
+bench-netlist-bank:
+	$(PYTHON) scripts/run_bench.py --design designs/l2c_bank.json --netlist $(BANK_FINAL) --out build/bench-l2c_bank \
+	  --jobs $(BENCH_JOBS) --run-jobs $(BENCH_JOBS) --sim "$(SIM_SERIAL)" --sim-random "$(SIM_RANDOM_START)"
+
+bench-netlist-top:
+	$(PYTHON) scripts/run_bench.py --netlist $(TOP_FINAL) --netlist $(BANK_FINAL) --out build/bench-l2c_top \
+	  --jobs $(BENCH_JOBS) --run-jobs $(BENCH_JOBS) --sim "$(SIM_SERIAL)" --sim-random "$(SIM_RANDOM_START)"
 
 # layout of each level to GDS, the bank first
 flow: flow-bank flow-top
@@ -84,4 +94,5 @@ signoff: flow
 	exit $$status
 
 clean:
-	rm -rf build/l2c_bank build/l2c_top build/sky130 build/model build/bench build/views
+	rm -rf build/l2c_bank build/l2c_top build/sky130 build/model build/bench build/bench-l2c_bank build/bench-l2c_top \
+	  build/views

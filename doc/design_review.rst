@@ -675,13 +675,14 @@ figures in ``signoff/pending``.
        1.4 (run record *power-levers*). The saving of the snoop read lever is
        5.9 mW a bank by sign-off and 7.5 mW by that estimate.
    * - gate-level bench timescale
-     - weakness
+     - closed after release 1.4
      - The kit's cell models set a time scale of 1 ns / 10 ps, which every file
-       read after them takes, so the gate-level bench ran ``clk_core`` at
-       6.66 ns and rounded the flops' 1 ps output delay to 0. ``make
-       compare-release-netlist`` sets its own copies of the models to
-       1 ns / 1 ps. The ECO top's gate-level bench of release 1.3 ran with the
-       rounded values.
+       read after them takes in the four-state simulator, so the gate-level
+       bench ran ``clk_core`` at 6.66 ns and rounded the flops' 1 ps output
+       delay to 0. The ECO top's gate-level bench of release 1.3 ran with the
+       rounded values. Every gate-level script now writes its copies of the
+       models at 1 ns / 1 ps, and fails a run whose measured clock period or
+       1 ps delay shows another scale (run record *gate-timescale*).
    * - ECO judged on estimates
      - weakness (release 1.3)
      - The stage judges each attempt on its global routes with the extraction
@@ -710,6 +711,7 @@ figures in ``signoff/pending``.
      - That the bank never pushes into a full outbound queue rests on the
        ready reservation and the bank port rules, which no proof covers.
    * - flat clock at the fast corner
-     - not run
-     - Insertion and skew over both levels are measured at the slow corner
-       only.
+     - measured after release 1.4
+     - On release 1.4's layouts the flat insertion is 1.686 ns and the skew
+       0.301 ns at the fast corner, against 3.947 and 0.710 ns at the slow
+       one (run record *gate-timescale*).

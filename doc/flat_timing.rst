@@ -41,6 +41,7 @@ Variable                 Default                                                
 ``FLAT_BANK_SPEF_fast``  ``build/l2c_bank/views/l2c_bank_fast.spef``            bank parasitics of the view step
 ``FLAT_SDC_func``        ``constraints/l2c_top.sdc``                            functional constraints
 ``FLAT_SDC_shift``       ``constraints/l2c_top_shift.sdc``                      shift constraints
+``FLAT_CLOCK_CORNERS``   ``slow fast``                                          corners of the clock figures
 ``FLAT_OUT``             ``build/flat/l2c_top``                                 logs, report and summary
 ``FLAT_ARGS``            empty                                                  further options of the driver
 =======================  =====================================================  ==========================================
@@ -79,16 +80,20 @@ four banks. Clock gates are branches of the tree and are not counted. A sink's
 arrival is taken midway between its early and late arrival, so the 5% derates
 of the constraints cancel out. The insertion delay is the latest arrival, and
 the skew is the latest minus the earliest. Both are measured in the ``func`` mode
-at the slow corner. The report also gives the derated range, from the earliest
-early arrival to the latest late one, and the number of sinks of each level.
+at the slow and at the fast corner, each from the sinks of its own session, so
+that no arrival mixes the delays of two corners. The report gives each corner's
+figures in a section of its own, with the derated range, from the earliest
+early arrival to the latest late one, and the number of sinks of each level. In
+``summary.json`` the list ``clocks`` holds every corner's figures, and
+``clock`` the slow corner's.
 
 ==========================================  ===================
 Limit                                       Value
 ==========================================  ===================
 setup slack, each mode and corner           at least 0 ns
 hold slack, each mode and corner            at least 0 ns
-insertion delay of ``clk_core``             at most 5.1 ns
-skew of ``clk_core``                        at most 0.8 ns
+insertion of ``clk_core``, each corner      at most 5.1 ns
+skew of ``clk_core``, each corner           at most 0.8 ns
 ==========================================  ===================
 
 ==========  ============  ===========================================================
@@ -113,6 +118,7 @@ when any of the following happens:
 * a loaded net has no parasitics, or a SPEF file names a net or pin that the netlists lack
 * a sink of ``clk_core`` has no arrival, or no setup or hold path is timed
 * the bank instances differ in their number of register or SRAM sinks, or one has none
+* a corner of ``FLAT_CLOCK_CORNERS`` is not timed, or its ``func`` session gave no clock figures
 
 Tie cells and unconnected outputs drive no timed net and are not counted as
 unannotated. The final netlists leave out the antenna diodes
@@ -126,7 +132,13 @@ For example, with a missing bank SPEF file the report ends as follows::
       fast bank parasitics build/flat/none.spef is missing or empty
 
 The bank timed alone with the skew limit lowered to 0.3 ns ends with FAIL and
-the line ``clk_core skew 0.415 ns over 0.3 ns``.
+the line ``clk_core skew 0.415 ns over 0.3 ns``. Release 1.4's top with
+``FLAT_MAX_SKEW=0.3`` fails at both corners::
+
+    Limits missed
+
+      clk_core skew 0.710 ns over 0.3 ns at the slow corner
+      clk_core skew 0.301 ns over 0.3 ns at the fast corner
 
 Routed top
 ----------
@@ -143,6 +155,16 @@ hold slack, shift slow / fast       0.164 / 0.015 ns      0 ns
 insertion delay of ``clk_core``     3.655 ns              5.1 ns
 skew of ``clk_core``                0.524 ns              0.8 ns
 ==================================  ====================  ========
+
+On release 1.4's layouts the clock figures of both corners are as follows (run
+record *gate-timescale*):
+
+==========  ==============  ===========  ============  ==========================
+Corner      Insertion (ns)  Skew (ns)    Mean (ns)     Derated range (ns)
+==========  ==============  ===========  ============  ==========================
+slow        3.947           0.710        3.570         3.075 to 4.144
+fast        1.686           0.301        1.531         1.316 to 1.770
+==========  ==============  ===========  ============  ==========================
 
 Run ``top-p36`` had a skew of 0.983 ns. The registers behind the top's 30 clock
 gates came up to 0.8 ns after the free registers of their taps, and each gate's

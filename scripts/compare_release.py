@@ -100,13 +100,6 @@ def reference_sources(commit, patch, folder):
 def listing(design, folder, netlists=()):
     """The bench's own file list with the port logger and the answer monitor added."""
     files = run_bench.file_list(design, folder, netlists)
-
-    # The kit's cell models set 1ns/10ps, which every later file inherits. That rounds the
-    # flops' 1 ps output delay to 0 and the bench's clk_core period to 6.66 ns, which moves
-    # the clock crossings against the RTL runs, so the copies here are set to 1ns/1ps.
-    if netlists:
-        for model in sorted((folder / "models").glob("*.v")):
-            model.write_text(re.sub(r"`timescale\s+\S+\s*/\s*\S+", "`timescale 1ns/1ps", model.read_text()))
     names = files.read_text().splitlines() + [str(ROOT / kit.LOGGER), str(ROOT / MONITOR)]
     files.write_text("\n".join(names) + "\n")
     return files
@@ -144,7 +137,7 @@ def count_of(output, kind):
     return int(counts[-1]) if counts else None
 
 
-def simulate(side, command, plusargs, period, folder, sim_random, scan):
+def simulate(side, command, plusargs, period, folder, sim_random, scan, gate_level):
     """Run one entry on one side and return its status, PASS or the reason."""
     name = run_name(plusargs)
     logs = {kind: folder / f"{name}.{kind}" for kind in KINDS if kind != "scan" or scan}
@@ -175,9 +168,9 @@ def simulate(side, command, plusargs, period, folder, sim_random, scan):
     if seconds >= RUN_SECONDS:
         status = f"timed out after {RUN_SECONDS} s"
     elif code != 0:
-        status = f"exit {code}, {run_bench.verdict(output)}"
+        status = f"exit {code}, {run_bench.judge(output, period, gate_level)}"
     else:
-        status = run_bench.verdict(output)
+        status = run_bench.judge(output, period, gate_level)
 
     # Each logger states its line count at the end, which shows that its file is complete.
     if status == "PASS":
@@ -347,7 +340,7 @@ def main():
     def job(side, plusargs):
         try:
             status[(side, plusargs)] = simulate(side, commands[side], plusargs, period, folder / side,
-                                                args.sim_random if gate else None, gate)
+                                                args.sim_random if gate else None, gate, bool(sides[side][1]))
         except OSError as error:
             status[(side, plusargs)] = f"cannot start: {error}"
             log(f"{side} {run_name(plusargs)}: {status[(side, plusargs)]}")

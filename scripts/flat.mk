@@ -40,9 +40,10 @@ FLAT_DB_LIBS_fast = $(IHP_CELL_FAST) $(FLAT_BANK_VIEWS)/l2c_bank_fast.lib
 FLAT_CAP_slow = 1.12
 FLAT_CAP_fast = 0.88
 
-# clock tree limits, in ns
+# clock tree limits, in ns, judged at each corner of FLAT_CLOCK_CORNERS
 FLAT_MAX_INSERTION = 5.1
 FLAT_MAX_SKEW = 0.8
+FLAT_CLOCK_CORNERS ?= slow fast
 
 # further options, such as --estimate --ideal-clocks for a placed top
 FLAT_ARGS ?=
@@ -61,4 +62,5 @@ flat-timing:
 	  --mode func=$(FLAT_SDC_func) --mode shift=$(FLAT_SDC_shift) \
 	  $(foreach corner,slow fast,--libs $(corner)="$(FLAT_LIBS_$(corner))" --db-libs $(corner)="$(FLAT_DB_LIBS_$(corner))") \
 	  $(foreach corner,slow fast,--cap-scale $(corner)=$(FLAT_CAP_$(corner))) \
-	  --max-insertion $(FLAT_MAX_INSERTION) --max-skew $(FLAT_MAX_SKEW) $(FLAT_ARGS)
+	  --clock-corners "$(FLAT_CLOCK_CORNERS)" --max-insertion $(FLAT_MAX_INSERTION) --max-skew $(FLAT_MAX_SKEW) \
+	  $(FLAT_ARGS)

@@ -66,7 +66,8 @@ def parse_args():
     parser.add_argument("--libs", action="append", metavar="CORNER=FILES", help="cell and SRAM Liberty files of a corner")
     parser.add_argument("--cap-scale", action="append", metavar="CORNER=FACTOR", help="capacitance scale of the extracted top")
     parser.add_argument("--clock", default="clk_core")
-    parser.add_argument("--clock-corner", default="slow")
+    parser.add_argument("--clock-corners", default="slow fast",
+                        help="corners whose clock figures are measured and judged, the first is the summary's")
     parser.add_argument("--max-insertion", type=float, default=5.1, help="ns")
     parser.add_argument("--max-skew", type=float, default=0.8, help="ns")
     parser.add_argument("--estimate", action="store_true", help="placement parasitics for the top; never a pass")
@@ -83,6 +84,7 @@ def parse_args():
     args.bank_spef = pairs(args.bank_spef, "--bank-spef")
     args.cap_scale = {corner: float(value) for corner, value in pairs(args.cap_scale, "--cap-scale").items()}
     args.banks = args.banks.split()
+    args.clock_corners = args.clock_corners.split()
     if args.ideal_clocks and not args.estimate:
         raise SystemExit("flat: --ideal-clocks is for an estimate only")
     return args
@@ -105,8 +107,11 @@ def check_inputs(args):
         raise Fault("no corner given (--libs)")
     if not args.modes:
         raise Fault("no mode given (--mode)")
-    if args.clock_corner not in corners:
-        raise Fault(f"the clock figures' corner {args.clock_corner} is not among {corners}")
+    if not args.clock_corners:
+        raise Fault("no corner for the clock figures (--clock-corners)")
+    for corner in args.clock_corners:
+        if corner not in corners:
+            raise Fault(f"the clock figures' corner {corner} is not among {corners}")
     for corner in corners:
         if not args.libs[corner]:
             raise Fault(f"no Liberty file for the {corner} corner")
@@ -304,7 +309,7 @@ def clock_figures(sinks, banks):
 
 # judgement
 
-def judge(args, sessions, clock, faults):
+def judge(args, sessions, clocks, faults):
     misses = []
     for session in sessions:
         label = f"{session['mode']} {session['corner']}"
@@ -327,25 +332,56 @@ def judge(args, sessions, clock, faults):
                           f"{' '.join(session['unclocked_pins'][:3])}")
         if session["sinks"] == 0:
             faults.append(f"{label}: no sink of {args.clock}")
-    if clock is None:
-        if not args.ideal_clocks and not faults:
-            faults.append("the clock figures were not measured")
+    if args.ideal_clocks:
         return misses
-    counts = {level: clock["levels"][level] for level in args.banks}
-    if args.banks and len({(c["registers"], c["macros"]) for c in counts.values()}) != 1:
-        faults.append(f"the bank instances have different sinks: {counts}")
-    if any(c["registers"] == 0 or c["macros"] == 0 for c in counts.values()):
-        faults.append(f"a bank instance has no register or no SRAM sink: {counts}")
-    if clock["insertion_ns"] > args.max_insertion:
-        misses.append(f"{args.clock} insertion {clock['insertion_ns']:.3f} ns over {args.max_insertion} ns")
-    if clock["skew_ns"] > args.max_skew:
-        misses.append(f"{args.clock} skew {clock['skew_ns']:.3f} ns over {args.max_skew} ns")
+    for corner in args.clock_corners:
+        clock = clocks.get(corner)
+        if clock is None:
+            if not faults:
+                faults.append(f"the clock figures of the {corner} corner were not measured")
+            continue
+        counts = {level: clock["levels"][level] for level in args.banks}
+        if args.banks and len({(c["registers"], c["macros"]) for c in counts.values()}) != 1:
+            faults.append(f"{corner}: the bank instances have different sinks: {counts}")
+        if any(c["registers"] == 0 or c["macros"] == 0 for c in counts.values()):
+            faults.append(f"{corner}: a bank instance has no register or no SRAM sink: {counts}")
+        if clock["insertion_ns"] > args.max_insertion:
+            misses.append(f"{args.clock} insertion {clock['insertion_ns']:.3f} ns over {args.max_insertion} ns "
+                          f"at the {corner} corner")
+        if clock["skew_ns"] > args.max_skew:
+            misses.append(f"{args.clock} skew {clock['skew_ns']:.3f} ns over {args.max_skew} ns at the {corner} corner")
     return misses
 
 
 # report
 
-def write_report(args, corners, sessions, clock, faults, misses, result, inputs):
+def clock_report(args, corner, clock):
+    lines = ["", f"Clock {args.clock}, {next(iter(args.modes))} mode, {corner} corner", ""]
+    if clock is None:
+        return lines + ["  not measured" + (" (ideal clocks)" if args.ideal_clocks else "")]
+    register_count = sum(level["registers"] for level in clock["levels"].values())
+    macro_count = sum(level["macros"] for level in clock["levels"].values())
+    lines.append(f"  sinks           {register_count} registers and {macro_count} SRAM clock pins")
+    for level, counts in clock["levels"].items():
+        lines.append(f"    {level:<13} {counts['registers']} registers, {counts['macros']} SRAMs")
+    lines.append(f"  insertion       {clock['insertion_ns']:.3f} ns (limit {args.max_insertion} ns)")
+    lines.append(f"  skew            {clock['skew_ns']:.3f} ns (limit {args.max_skew} ns)")
+    lines.append(f"  mean arrival    {clock['mean_ns']:.3f} ns")
+    lines.append(f"  derated range   {clock['early_min_ns']:.3f} early to {clock['late_max_ns']:.3f} ns late")
+    lines.append("  latest sinks")
+    lines += [f"    {sink['arrival_ns']:.3f}  {sink['pin']}" for sink in clock["latest"]]
+    lines.append("  earliest sinks")
+    lines += [f"    {sink['arrival_ns']:.3f}  {sink['pin']}" for sink in clock["earliest"]]
+    return lines
+
+
+def clock_summary(args, corner, clocks):
+    if corner not in clocks:
+        return None
+    return dict(clocks[corner], name=args.clock, mode=next(iter(args.modes)), corner=corner)
+
+
+def write_report(args, corners, sessions, clocks, faults, misses, result, inputs):
     lines = [f"Flat timing of {args.top}" + (f", {' '.join(args.banks)} read from the bank's netlist" if args.banks else ""),
              "", f"Result: {RESULT_NAMES[result]}"]
     if args.estimate:
@@ -370,23 +406,8 @@ def write_report(args, corners, sessions, clock, faults, misses, result, inputs)
         for side, worst in sorted(session.get("worst", {}).items(), reverse=True):
             lines.append(f"  {session['mode']} {session['corner']} {side}: {worst['endpoint']} "
                          f"({worst['group']}) {worst['slack_ns']:.3f} ns")
-    lines += ["", f"Clock {args.clock}, {next(iter(args.modes))} mode, {args.clock_corner} corner", ""]
-    if clock is None:
-        lines.append("  not measured" + (" (ideal clocks)" if args.ideal_clocks else ""))
-    else:
-        register_count = sum(level["registers"] for level in clock["levels"].values())
-        macro_count = sum(level["macros"] for level in clock["levels"].values())
-        lines.append(f"  sinks           {register_count} registers and {macro_count} SRAM clock pins")
-        for level, counts in clock["levels"].items():
-            lines.append(f"    {level:<13} {counts['registers']} registers, {counts['macros']} SRAMs")
-        lines.append(f"  insertion       {clock['insertion_ns']:.3f} ns (limit {args.max_insertion} ns)")
-        lines.append(f"  skew            {clock['skew_ns']:.3f} ns (limit {args.max_skew} ns)")
-        lines.append(f"  mean arrival    {clock['mean_ns']:.3f} ns")
-        lines.append(f"  derated range   {clock['early_min_ns']:.3f} early to {clock['late_max_ns']:.3f} ns late")
-        lines.append("  latest sinks")
-        lines += [f"    {sink['arrival_ns']:.3f}  {sink['pin']}" for sink in clock["latest"]]
-        lines.append("  earliest sinks")
-        lines += [f"    {sink['arrival_ns']:.3f}  {sink['pin']}" for sink in clock["earliest"]]
+    for corner in args.clock_corners:
+        lines += clock_report(args, corner, clocks.get(corner))
     if misses:
         lines += ["", "Limits missed", ""] + [f"  {miss}" for miss in misses]
     if faults:
@@ -404,7 +425,8 @@ def write_report(args, corners, sessions, clock, faults, misses, result, inputs)
                    "clock_insertion_ns": args.max_insertion, "clock_skew_ns": args.max_skew},
         "sessions": [{key: value for key, value in session.items() if key not in ("unannotated_nets", "unclocked_pins", "spef_mismatches")}
                      for session in sessions],
-        "clock": dict(clock, name=args.clock, mode=next(iter(args.modes)), corner=args.clock_corner) if clock else None,
+        "clock": clock_summary(args, args.clock_corners[0], clocks),
+        "clocks": [clock_summary(args, corner, clocks) for corner in args.clock_corners],
         "misses": misses,
         "faults": faults,
     }
@@ -421,7 +443,7 @@ def main():
     base_env = dict(os.environ)
     faults = []
     sessions = []
-    clock = None
+    clocks = {}
     inputs = {}
     corners = []
     try:
@@ -469,15 +491,16 @@ def main():
                     session.update(parse_session(run_session(args, name, env), name, args.physical_only))
                     say(f"{name}: setup {session['setup_slack']:.3f} ns (TNS {session['setup_tns']:.3f}), "
                         f"hold {session['hold_slack']:.3f} ns (TNS {session['hold_tns']:.3f}), {session['sinks']} sinks")
-                    if mode == first_mode and corner == args.clock_corner and not args.ideal_clocks:
-                        clock = clock_figures(read_sinks(sinks_file), args.banks)
-                        say(f"{args.clock}: insertion {clock['insertion_ns']:.3f} ns, skew {clock['skew_ns']:.3f} ns")
+                    if mode == first_mode and corner in args.clock_corners and not args.ideal_clocks:
+                        clock = clocks[corner] = clock_figures(read_sinks(sinks_file), args.banks)
+                        say(f"{args.clock} at the {corner} corner: insertion {clock['insertion_ns']:.3f} ns, "
+                            f"skew {clock['skew_ns']:.3f} ns")
                 except Fault as fault:
                     faults.append(str(fault))
                     session["failed"] = True
                 sessions.append(session)
 
-    misses = judge(args, sessions, clock, faults)
+    misses = judge(args, sessions, clocks, faults)
     if faults:
         result = FAULT
     elif misses:
@@ -486,7 +509,7 @@ def main():
         result = ESTIMATE
     else:
         result = PASS
-    lines = write_report(args, corners, sessions, clock, faults, misses, result, inputs)
+    lines = write_report(args, corners, sessions, clocks, faults, misses, result, inputs)
     print("\n".join(lines), flush=True)
     say(f"{RESULT_NAMES[result]}, report {args.out / 'report.txt'}")
     return result

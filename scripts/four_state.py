@@ -8,8 +8,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import ROOT, CheckError, kit_folder, level_settings, parse_netlist, run_simulator, say, \
-    write_cell_models
+from scan_shift import ROOT, TIME_SCALE, CheckError, clock_probe, kit_folder, level_settings, parse_netlist, \
+    run_simulator, say, time_scale_fault, write_cell_models
 
 PORT = re.compile(r"^(?:(input|output|inout)\s+)?(?:(?:var\s+)?(?:logic|wire|reg)\s+)?(?:signed\s+)?"
                   r"((?:\[[^\]]+\]\s*)*)([A-Za-z_]\w*)$")
@@ -127,7 +127,9 @@ def write_state_bench(path, top, ports, imports, settings, idle, alternate, cont
     periods = dict(zip(settings["clocks"], settings["periods"]))
     sample_clock = clocks[0]
 
-    lines = ["`timescale 1ns/10ps", "", "module state_tb;"]
+    # The bench has no timescale directive, so it runs on the one that the design takes from the
+    # cell models, and its probe measures that.
+    lines = ["module state_tb;"]
     lines += [f"  import {name};" for name in imports]
     lines += [""]
     lines += [f"  logic {port.declaration()};" for port in inputs]
@@ -135,7 +137,7 @@ def write_state_bench(path, top, ports, imports, settings, idle, alternate, cont
     lines += [f"  int unknown_{index} = 0;" for index in range(len(controls))]
     lines += ["  bit released = 0;", "", f"  {top} dut ("]
     lines += [",\n".join(f"    .{port.name}({port.name})" for port in ports)]
-    lines += ["  );", ""]
+    lines += ["  );", "", f"  clock_probe u_clock_probe (.clock({sample_clock}));", ""]
 
     # run the clocks
     for name in clocks:
@@ -174,7 +176,8 @@ def write_state_bench(path, top, ports, imports, settings, idle, alternate, cont
         lines.append(f"    $display(\"four-state: output {name} unknown in %0d of {cycles} cycles, last %b\", "
                      f"unknown_{index}, {name});")
     lines += ["    $display(\"four-state: done\");", "    $finish;", "  end", "", "endmodule", ""]
-    path.write_text("\n".join(lines))
+    path.write_text("\n".join(lines) + "\n" + clock_probe())
+    return periods[sample_clock]
 
 
 def check_run(label, args, settings, models, sources, ports, imports, idle, out_dir):
@@ -182,8 +185,8 @@ def check_run(label, args, settings, models, sources, ports, imports, idle, out_
     controls = control_outputs(ports)
     say(f"{label}: {len(controls)} control outputs: {' '.join(controls)}")
     bench = out_dir / f"{label}_tb.sv"
-    write_state_bench(bench, settings["top"], ports, imports, settings, idle, args.alternate, controls, args.reset_ns,
-                      args.cycles)
+    period = write_state_bench(bench, settings["top"], ports, imports, settings, idle, args.alternate, controls,
+                               args.reset_ns, args.cycles)
     result_line = re.compile(r"four-state: output (\S+) unknown in (\d+) of (\d+) cycles, last (\S+)$")
     code, lines = run_simulator(args.sim, models + sources + [bench], "state_tb", args.seed, out_dir, label,
                                 lambda line: not result_line.search(line))
@@ -200,6 +203,10 @@ def check_run(label, args, settings, models, sources, ports, imports, idle, out_
     missing = [name for name in controls if name not in counts]
     if missing:
         raise CheckError(f"{label}: no result for {', '.join(missing)}")
+    fault = time_scale_fault(lines, period)
+    if fault:
+        raise CheckError(f"{label}: {fault} (see {out_dir / (label + '.log')})")
+    say(f"{label}: time scale {TIME_SCALE}, clock period {period:.3f} ns measured")
     say(f"{label}: values at the end: {' '.join(f'{name}={finals[name]}' for name in controls)}")
     unknown = [name for name in controls if counts[name]]
     for name in unknown:

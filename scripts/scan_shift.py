@@ -15,6 +15,9 @@ ROOT = Path(__file__).resolve().parent.parent
 
 SCAN_CELL_PIN = "SCD"
 SHIFT_OUTPUTS = {"Q": 0, "Q_N": 1}
+TIME_SCALE = "1ns/1ps"
+SHIFT_PERIOD_NS = 10.0
+CLOCK_LINE = re.compile(r"CLOCK period (\S+) ns, 1 ps delay (\S+) ns")
 
 
 class CheckError(Exception):
@@ -55,6 +58,10 @@ def write_cell_models(kit, macros, out_dir, output_delay_ns=0.1):
     # In zero-delay simulation a flop on a deeper branch of the clock tree can take its neighbour's
     # new value at the same edge, so give flop and latch outputs 0.1 ns.
     cells = re.sub(r"^(\s*)buf \((Q|Q_N), ", rf"\1buf #({output_delay_ns}) (\2, ", cells, flags=re.M)
+
+    # Set the copies to 1ns/1ps. The kit's 1ns/10ps rounds a 1 ps output delay to 0, and every
+    # file read after the models without a directive of its own takes it, the benches included.
+    cells = f"`timescale {TIME_SCALE}\n" + re.sub(r"`timescale\b[^\n]*", f"`timescale {TIME_SCALE}", cells)
     cell_file = out_dir / "cells.v"
     cell_file.write_text(cells)
     files = [cell_file]
@@ -62,16 +69,49 @@ def write_cell_models(kit, macros, out_dir, output_delay_ns=0.1):
     # take the SRAMs' functional views
     kit_macros = [name for name in macros if name.startswith("RM_IHPSG13_")]
     if kit_macros:
-        text = "`define FUNCTIONAL\n"
+        text = f"`timescale {TIME_SCALE}\n`define FUNCTIONAL\n"
         for name in kit_macros + ["RM_IHPSG13_1P_core_behavioral_bm_bist"]:
             source = sram / f"{name}.v"
             if not source.is_file():
                 raise CheckError(f"missing SRAM model {source}")
-            text += source.read_text() + "\n"
+            text += re.sub(r"`timescale\b[^\n]*", f"`timescale {TIME_SCALE}", source.read_text()) + "\n"
         sram_file = out_dir / "srams.v"
         sram_file.write_text(text)
         files.append(sram_file)
     return files
+
+
+def clock_probe():
+    """Return a module that prints the period of its clock and the length of a 1 ps delay."""
+    return "\n".join([
+        "module clock_probe (input logic clock);",
+        "  realtime start;",
+        "  realtime step;",
+        "  initial begin",
+        "    start = $realtime;",
+        "    #1ps;",
+        "    step = $realtime - start;",
+        "    @(posedge clock) start = $realtime;",
+        "    @(posedge clock) $display(\"CLOCK period %0.4f ns, 1 ps delay %0.4f ns\", ($realtime - start) / 1ns, step / 1ns);",
+        "  end",
+        "endmodule",
+        "",
+    ])
+
+
+def time_scale_fault(lines, period_ns):
+    """Return why a run's CLOCK line shows a time scale other than 1ns/1ps, or None."""
+    found = [match for match in map(CLOCK_LINE.search, lines) if match]
+    if not found:
+        return "no CLOCK line, so the time scale was not measured"
+    try:
+        period, step = float(found[-1].group(1)), float(found[-1].group(2))
+    except ValueError:
+        return f"unparsed CLOCK line: {found[-1].group(0)}"
+    if abs(period - period_ns) > 0.0005 or abs(step - 0.001) > 0.0005:
+        return (f"time scale is not {TIME_SCALE}: clock period {period:.4f} ns where {period_ns} ns is set, "
+                f"1 ps delay {step:.4f} ns")
+    return None
 
 
 def read_cell_pins(model_files):
@@ -521,9 +561,13 @@ def write_shift_bench(path, module, settings, pattern_file, cycles):
     inputs = [port for port in module.ports if module.directions[port] == "input"]
     outputs = [port for port in module.ports if module.directions[port] != "input"]
     scan_width = module.width("scan_in")
+    clocks = [port for port in settings["clocks"] if port in inputs]
+    if not clocks:
+        raise CheckError(f"{module.name} has none of the clock ports {settings['clocks']}")
+
+    # The bench has no timescale directive, so it runs on the one that the netlist takes from the
+    # cell models, and its probe measures that.
     lines = [
-        "`timescale 1ns/10ps",
-        "",
         "module scan_tb;",
         "",
         f"  logic [{scan_width - 1}:0] pattern [0:{cycles - 1}];",
@@ -532,7 +576,8 @@ def write_shift_bench(path, module, settings, pattern_file, cycles):
     lines += [f"  wire {declaration(module, port)};" for port in outputs]
     lines += ["", f"  {module.name} dut ("]
     lines += [",\n".join(f"    .{port}({port})" for port in module.ports)]
-    lines += ["  );", "", "  initial begin", f"    $readmemb(\"{pattern_file}\", pattern);"]
+    lines += ["  );", "", f"  clock_probe u_clock_probe (.clock({clocks[0]}));"]
+    lines += ["", "  initial begin", f"    $readmemb(\"{pattern_file}\", pattern);"]
     for port in inputs:
         if port in settings["resets"]:
             value = 1 - settings["resets"][port]
@@ -541,14 +586,13 @@ def write_shift_bench(path, module, settings, pattern_file, cycles):
         else:
             value = 0
         lines.append(f"    {port} = '{value};")
-    clocks = [port for port in settings["clocks"] if port in inputs]
     lines += [
         "    #5;",
         f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
         "      scan_in = pattern[cycle];",
-        "      #5;",
+        f"      #{SHIFT_PERIOD_NS / 2:g};",
         *[f"      {port} = 1'b1;" for port in clocks],
-        "      #5;",
+        f"      #{SHIFT_PERIOD_NS / 2:g};",
         *[f"      {port} = 1'b0;" for port in clocks],
         "      $display(\"scan: after %0d %b\", cycle + 1, scan_out);",
         "    end",
@@ -559,7 +603,7 @@ def write_shift_bench(path, module, settings, pattern_file, cycles):
         "endmodule",
         "",
     ]
-    path.write_text("\n".join(lines))
+    path.write_text("\n".join(lines) + "\n" + clock_probe())
 
 
 def run_simulator(sim, files, top, seed, out_dir, log_name, echo):
@@ -698,6 +742,10 @@ def main():
                              f"(see {out_dir / 'scan_shift.log'})")
         if len(samples) != cycles:
             raise CheckError(f"{len(samples)} samples of scan_out where {cycles} were due")
+        fault = time_scale_fault(lines, SHIFT_PERIOD_NS)
+        if fault:
+            raise CheckError(f"{fault} (see {out_dir / 'scan_shift.log'})")
+        say(f"scan: time scale {TIME_SCALE}, shift clock period {SHIFT_PERIOD_NS:.3f} ns measured")
 
         # compare each chain
         for chain in range(chain_count):
