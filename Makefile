@@ -15,6 +15,7 @@ include scripts/power.mk
 include scripts/release.mk
 include scripts/levers.mk
 include scripts/traces.mk
+include scripts/proofs.mk
 include flow/common/handoff.mk
 
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank

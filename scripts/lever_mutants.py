@@ -19,6 +19,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 import compare_kit_logs as kit  # noqa: E402
+import prove_cuts as cuts  # noqa: E402
 import prove_mutants as proof  # noqa: E402
 import run_bench  # noqa: E402
 
@@ -920,6 +921,76 @@ def main():
             else:
                 levers[job["module"]] = (kind, text, seconds)
 
+    # Each module or mutant that differs at its module's ports is judged at the cuts around it, and a
+    # cut with rules on its inputs counts only where each rule is proved at its source.
+    files = {side: [str(out / side / name) for name in rtl_design["files"]]
+             for side, rtl_design in (("base", base_design), ("tree", design))}
+    cut_jobs = []
+    for module, (kind, _, _) in sorted(levers.items()):
+        if kind != "equal":
+            for cut in cuts.RELEASE_CUTS.get(module, []):
+                cut_jobs.append(cuts.make_job(f"lever-{module}-{cut}", cut, files["base"], files["tree"],
+                                              settings.base, "levers", owner=("lever", module)))
+    for mutant in drawn:
+        number = mutant["number"]
+        if verdicts[number][0] in ("differs", "undecided") and not stopping.is_set():
+            gate = [str(out / f"m{number}" / name) for name in design["files"]]
+            for cut in cuts.MUTANT_CUTS.get(mutant["module"], []):
+                cut_jobs.append(cuts.make_job(f"m{number}-{cut}", cut, files["tree"], gate, "levers",
+                                              f"m{number}", owner=("mutant", number)))
+    sources = []
+    waiting = [source for job in cut_jobs for source in cuts.RULE_SOURCES.get(job["cut"]["name"], [])]
+    while waiting:
+        label = waiting.pop(0)
+        if label not in sources:
+            sources.append(label)
+            job = dict(cuts.source_job(label, files["tree"]), owner=("rule", label))
+            cut_jobs.append(job)
+            waiting += cuts.RULE_SOURCES.get(job["cut"]["name"], [])
+    cut_settings = argparse.Namespace(out=out / "cuts", engines=settings.engines, depth=settings.depth,
+                                      seconds=settings.proof_seconds)
+    cut_results = {}
+    if cut_jobs:
+        log(f"{len(cut_jobs)} cut proofs, {parallel} at a time, {settings.proof_seconds} s each")
+        with ThreadPoolExecutor(max_workers=parallel) as proofs:
+            futures = {proofs.submit(cuts.run_job, job, cut_settings): job for job in cut_jobs}
+            for future in as_completed(futures):
+                job = futures[future]
+                cut_results[job["label"]] = future.result()
+                kind, text, seconds = cut_results[job["label"]]
+                log(f"{job['label']} at {cuts.cut_text(job['cut'])}: {text} in {seconds:.0f} s")
+    cut_of = {job["label"]: job["cut"]["name"] for job in cut_jobs}
+
+    def proved(label):
+        return cut_results[label][0] == "equal" and all(proved(source)
+                                                         for source in cuts.RULE_SOURCES.get(cut_of[label], []))
+
+    rules = {label: proved(label) for label in sources}
+    for label, done in rules.items():
+        if not done:
+            problems.append(f"rule source {label}: {cut_results[label][1]}")
+    for job in cut_jobs:
+        kind, text, seconds = cut_results[job["label"]]
+        owner, key = job["owner"]
+        if owner == "rule":
+            continue
+        needed = cuts.RULE_SOURCES.get(job["cut"]["name"], [])
+        if kind == "equal" and not all(rules[source] for source in needed):
+            kind, text = "undecided", f"{text}, but its rules are not all proved ({', '.join(needed)})"
+        elif kind == "equal" and needed:
+            text += f", with the rules of {', '.join(needed)}"
+        where = f"cut {job['cut']['name']}"
+        if owner == "lever":
+            previous = levers[key]
+            if previous[0] != "equal":
+                levers[key] = (kind, f"{where}: {text}" if kind == "equal" else f"{previous[1]}; {where}: {text}",
+                               previous[2] + seconds)
+        else:
+            previous = verdicts[key]
+            if previous[0] != "equal":
+                verdicts[key] = [kind, f"{where}: {text}" if kind == "equal" else f"{previous[1]}; {where}: {text}",
+                                 previous[2], previous[3] + seconds]
+
     # table
     rows = [("mutant", "file:line", "change", "result", "bench s", "proof s")]
     for module, (kind, text, seconds) in sorted(levers.items()):
@@ -957,6 +1028,7 @@ def main():
 if __name__ == "__main__":
     def stop(number, frame):
         stop_engines()
+        cuts.lever.stop_engines()
         raise SystemExit(f"lever-mutants: stopped by signal {number}")
 
     signal.signal(signal.SIGTERM, stop)
@@ -965,3 +1037,4 @@ if __name__ == "__main__":
         sys.exit(main())
     finally:
         stop_engines()
+        cuts.lever.stop_engines()
