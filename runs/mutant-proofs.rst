@@ -5,7 +5,10 @@ Release 1.4's top fails sign-off's mutant bar with six survivors, and
 ``make lever-mutants`` left eight mutants and two module differences open. This
 record gives the proofs of each of them at a cut of the top, the reset proofs
 of the crossbar centre and the ordering point, and the lever check that now
-uses them. The RTL is release 1.4's (``f827ad6``), unchanged.
+uses them. A second round proved the outbound queue's rule at its source and
+survivor 30 with it, and lever mutants m106, m107 and m109 at the cluster port
+under a new rule of the banks (section Strengthened proofs). The RTL is release
+1.4's (``f827ad6``), unchanged.
 
 How the proofs are made
 -----------------------
@@ -56,6 +59,22 @@ the result is undecided. Where an engine finds a difference and leaves no
 trace, a SymbiYosys ``abc bmc3`` run to its frame gives one. The flow's
 equivalence checker was not tried on these cuts.
 
+A job can also name a depth for k-induction (SymbiYosys with ``smtbmc yices``).
+That engine runs first and alone, and the pair above runs only if it does not
+decide within the job's limit. k-induction proves only a property that is
+inductive within its depth, so such a job strengthens its claim until it is.
+Three kinds of strengthening are used, and each makes the claim stronger, so a
+proof of it also proves the weaker one:
+
+* A property job adds invariants of the cut's own registers, read through
+  probes, to its flag.
+* A miter compares internal registers as outputs (probes), masked where the
+  two copies may rightly differ.
+* A miter adds an invariant of the mutated copy alone as an output that the
+  reference copy ties high, and compares the harness's own state (the clock
+  phase, the boot count and a rule's count) so that both copies start an
+  induction in the same phase.
+
 You run all jobs with ``make mutant-proofs`` (``PROOFS_THREADS``, default 4
 engine threads, and ``PROOFS_SECONDS``, default 900 s a proof), or chosen jobs
 with ``python3 scripts/prove_cuts.py JOB...``. Each job writes its folder under
@@ -87,11 +106,16 @@ Cuts
    * - outbound-rule
      - ``u_bank3.u_outbound``
      - no push while the queue holds 8 lines (rule-outbound-bank0)
+   * - outbound-entries
+     - every cell of ``u_bank3.u_outbound``, flattened
+     - as outbound-rule, with the entries, pointers and counts compared
+       (section Strengthened proofs)
    * - bank, bank0
      - ``u_bank3`` or ``u_bank0``
      - none
    * - bank0-ports
-     - every cell of ``u_bank0``, flattened
+     - every cell of ``u_bank0``, flattened, with probes on the outbound
+       queue, the ready logic, the skid buffer and the pipeline registers
      - the bank port rules on its ops (rule-ports-order)
    * - copy0, copy1
      - ``u_port0.g_copy[0].u_copy``, ``u_port1.g_copy[0].u_copy``
@@ -99,6 +123,16 @@ Cuts
    * - port0, port1
      - ``u_port0`` or ``u_port1``
      - none
+   * - port0-registers
+     - every cell of ``u_port0``, flattened, with every named register
+       compared
+     - lines from a bank only after their answers, at most 9 announced and
+       not gone (rule-announced-bank0); ``out_ready`` compared only with
+       ``out_valid`` (reader-out-ready); a line copy's entry compared only
+       while it holds such a line
+   * - reader-out-ready
+     - every cell of ``u_bank0.u_outbound``, flattened
+     - the second copy's ``out_ready`` is free while ``out_valid`` is low
    * - port0-rule
      - ``u_port0``
      - ``rx_err`` of every beat equal to that of its line's first beat (no
@@ -182,11 +216,16 @@ rule's own job goes, and the last column says how far that is.
      - outbound
      - differs at cycle 15, ``out_data`` (BMC)
      - 78
-     - open
+     - proved (second round)
    * -
      - outbound-rule
      - undecided, PDR stopped at 300 s
      - 319
+     -
+   * -
+     - outbound-entries
+     - proved equal (k-induction, 6 steps), with rule-outbound-bank0
+     - 57
      -
    * - survivor 32
      - order
@@ -209,12 +248,23 @@ rule's own job goes, and the last column says how far that is.
      - copy0, port0
      - differ at cycle 2 (``copy_local``) and cycle 3 (``bank_out_ready``)
      - 18, 129
-     - open
+     - proved (second round)
+   * -
+     - port0-registers
+     - proved equal (k-induction, 6 steps), with rule-announced-bank0 and
+       reader-out-ready
+     - 152, 179
+     -
    * - m109
      - copy0, port0
      - differs at cycle 0 (``copy_id``) and cycle 6 (``c0_rd_id``)
      - 19, 207
-     - open
+     - proved (second round)
+   * -
+     - port0-registers
+     - proved equal (k-induction, 6 steps), with the same rules
+     - 211
+     -
    * - m118, m119
      - order-reset
      - differ at cycle 4, ``bank_op_state`` (PDR, scorr)
@@ -272,12 +322,23 @@ rule's own job goes, and the last column says how far that is.
    * - rule-ports-order
      - the ordering point drives an op only with ``ready`` high two cycles
        before, and a line op only with ``line_ready`` high too
-     - 28
-     - proved (PDR)
+     - 28, 31
+     - proved (PDR), in both rounds
    * - rule-outbound-bank0
      - under the port rules, no line is pushed into a full outbound queue
-     - 919
-     - undecided (PDR)
+     - 25
+     - proved (k-induction, 6 steps, with the reservation count); first
+       round undecided after 919 s of PDR
+   * - rule-announced-bank0
+     - under the port rules, a bank sends a line only after the answer that
+       announces it (``ans_data`` or ``ans_victim``), and announces none while
+       9 are announced and not gone
+     - 25
+     - proved (k-induction, 6 steps, with the reservation count)
+   * - reader-out-ready
+     - a bank's outbound queue takes ``out_ready`` only with ``out_valid``
+     - 64
+     - proved (k-induction, 6 steps)
    * - reader-bank0
      - under the port rules, a bank takes ``op_state`` only for a valid op of
        kind 4 or above, at SRAM pins compared where the macro takes them
@@ -332,6 +393,155 @@ rule-ports-order and the three sram jobs. So the ordering point's difference
 from release 1.3 is not proved harmless, and reset c stays open.
 
 
+Strengthened proofs
+-------------------
+
+The second round ran ``python3 scripts/prove_cuts.py`` on its jobs with
+``--engines prove --threads 3 --seconds 600``, so k-induction first and PDR
+alone where it did not decide. trial-port0-registers and
+trial-outbound-entries ran with ``--engines prove,bmc``, because PDR found no
+trace on those miters within minutes. ``build/mutant-proofs/summary.txt`` holds
+the second round's last run of the other jobs, and the first round's summary
+was kept as ``summary-first-round.txt``. Times below are from that run, on a
+machine with a load of about 20.
+
+Outbound queue rule
+~~~~~~~~~~~~~~~~~~~
+
+PDR did not prove rule-outbound-bank0 in 919 s. k-induction over 6 steps on
+the bare property fails its induction step within a second, from a free start
+state with 9 lines in the queue. The job now proves the property together with
+the bookkeeping that keeps it. The bank's reservation count
+``u_ready.reserved_q`` equals, in every cycle, the sum of these terms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Term
+     - Entry held for
+   * - ``line_ready_q``, ``line_ready_history_q[0]`` and ``[1]``
+     - a grant whose op can still arrive
+   * - ``line_ready_history_q[2]`` without ``line_arrival_q``
+     - a grant whose slot passed unused, released in this cycle
+   * - each line op (kind 0 to 2) in the skid buffer and in stages 0 to 2
+     - an op that has arrived and not yet been compared
+   * - ``line_kind_q``
+     - an op after its compare, released in this cycle if it makes no line
+   * - ``push`` (``stage4_meta_q.line``)
+     - a line that enters the queue at the coming edge
+   * - ``u_outbound.count_q``
+     - each line in the queue
+   * - ``line_pop_q``
+     - a line that left in the last cycle, released in this cycle
+
+The reservation count is at most 8, so a push into a queue that holds 8 lines
+would make the sum 9, and the rule follows. The sum holds only while the skid
+buffer loses no op. The property therefore also bounds the backlog that the
+ready logic computes over the next three edges. Taken from the skid count, the
+ready history and the pending tag write, with every snoop in stages 1 and 2
+counted as a hold, that backlog never exceeds 2. The other conjuncts are small:
+
+* Once the reset synchronizer has released, the harness's history of
+  ``ready`` and ``line_ready`` equals ``ready_history_q`` and
+  ``line_ready_history_q``.
+* ``line_arrival_q`` is high only with ``line_ready_history_q[2]``.
+* ``stage3_meta_q.line`` equals ``ans_data_q | ans_victim_q``, and is high only
+  with ``line_kind_q``.
+* ``count_copy_q`` equals ``count_q``, and neither is 3.
+* During the tag sweep the skid buffer is empty, and ``ready``, ``line_ready``
+  and the ready history are low.
+
+SymbiYosys proves the conjunction by k-induction over 6 steps (3 cycles)::
+
+    SBY 12:26:56 [induction] summary: engine_0 (smtbmc yices) returned pass for basecase
+    SBY 12:26:56 [induction] summary: engine_0 (smtbmc yices) returned pass for induction
+    SBY 12:26:56 [induction] DONE (PASS, rc=0)
+
+The job took 25 s with the build of the model.
+
+A first version without the skid buffer's bound failed its induction step on a
+start state with two ops in the skid buffer and a third arriving. PDR alone,
+on the final property, was stopped undecided after 900 s. The job rests on
+rule-ports-order, which was run again and proved in 31 s.
+
+Survivor 30
+~~~~~~~~~~~
+
+The mutated gate writes entry 5 at the falling edge, half a cycle before the
+reference does. The data is the same, because the inputs are held across the
+falling edge. The cut outbound-entries flattens the queue and compares, next
+to its outputs, every entry's ``data_q``, ``txn_q``, ``victim_q`` and ``err_q``,
+both pointers, ``count_q`` and ``beat_q``. Entry 5 is not compared in the low
+half of a cycle that pushes into it (``write_pointer_q`` = 5 and the rule's
+push). The mutated copy must also keep ``count_q`` equal to the rule's count
+and at most 8, and ``write_pointer_q`` - ``read_pointer_q`` equal to the count
+modulo 8. The first attempt failed its induction step on a start state whose
+two copies had their clocks in opposite phase, so the harness's clock, boot
+count and rule count are now compared as well. k-induction over 6 steps then
+proves the miter in 57 s, under rule-outbound-bank0.
+
+That rule is proved on ``u_bank0`` and holds for ``u_bank3``, the same module.
+The mutant changes only the time at which entry 5 is written, not the count or
+``pop``, so while the cut's outputs are equal the bank around it behaves as
+around the reference, and the rule applies. Survivor 30 is therefore proved
+equal at the top.
+
+Line copy mutants
+~~~~~~~~~~~~~~~~~
+
+Mutants m106, m107 and m109 load the line copy's entry at the write pointer in
+every cycle, with or without a push. That entry holds no announced line, so
+the mutants are equal as long as the cluster port reads a copy's head only
+while the copy holds a line, and the copy never fills. Three jobs prove this.
+
+rule-announced-bank0 counts, from the bank's ports, the lines announced by an
+answer with ``ans_data`` or ``ans_victim`` and not yet gone (the last beat
+taken with ``out_valid``, ``out_ready`` and ``out_last``). On top of the
+reservation conjunction above, the property states that this count equals
+``push`` + ``count_q`` + (``out_valid`` and ``out_last``), that it never
+exceeds 9, that no answer announces a line while it is 9, that ``out_valid``
+is never high while it is 0, and that a first beat in the beat register leaves
+``count_q`` above 0. k-induction over 6 steps proves it in 25 s.
+
+The port drives ``out_ready`` from ``route_drop`` even while ``out_valid`` is low,
+and the mutants change it there. reader-out-ready proves that the bank's
+outbound queue gives the same outputs when ``out_ready`` is free while
+``out_valid`` is low, with every entry, pointer and count compared (k-induction,
+64 s). ``out_ready`` has no other reader.
+
+The cut port0-registers flattens ``u_port0`` and compares every named register
+of it (161 outputs in all). The harness keeps the count of
+rule-announced-bank0 for each of the port's two banks, from the port's own
+inputs, and holds a bank's ``out_valid`` low while its count is 0 and its
+announcing answers while its count is 9. The count is cleared with the top's
+``rst_n``, for the reason given for order-reset. ``out_ready`` is compared only
+with ``out_valid``. An entry of each line copy is compared only while it lies
+between the read pointer and the read pointer plus the count, and the mutated
+copy must keep its write pointer minus its read pointer equal to the count,
+modulo 16. k-induction over 6 steps proves m106, m107 and m109 equal there, in
+152, 179 and 211 s.
+The mutations are the built-in edits of the lever check's ``mutation.diff``
+(seed 1), applied to ``l2c_line_copy``, so both copies of the port are
+mutated. The other cluster port is the same module.
+
+Script changes
+~~~~~~~~~~~~~~
+
+* ``prove_cuts.py`` takes a k-induction depth per job or per cut, probes on a
+  flattened cut (cell names are compared without Yosys's escapes), a probe on
+  every named register (``probe_registers``), single-copy invariants
+  (``invariants``) and compared harness state (``shared``).
+* The job list named rule-ports-order twice, once as a rule of reader-bank0 and
+  once on its own, so a full run started it twice in the same folder. Each
+  rule source is now listed once.
+* ``lever_mutants.py`` is unchanged. Its cut stage calls the same job runner
+  and reads ``MUTANT_CUTS`` and ``RULE_SOURCES`` from ``prove_cuts.py``, so a
+  mutant of ``l2c_line_copy`` that no bench run catches is now also tried at
+  port0-registers, with rule-announced-bank0, reader-out-ready and
+  rule-ports-order run as its rule sources.
+
+
 Counterexamples
 ---------------
 
@@ -382,7 +592,7 @@ Lever check
 own module's ports after the bench runs and the module proofs. A mutant of
 ``l2c_crossbar_centre`` is tried at centre-masked, of ``l2c_order_point`` at
 order-reset and order-reset-masked, of ``l2c_cluster_port`` at port0, and of
-``l2c_line_copy`` at copy0 and port0. A module that differs from release 1.3 at
+``l2c_line_copy`` at copy0, port0 and port0-registers. A module that differs from release 1.3 at
 its own ports is tried at centre-masked (the centre) or at the two order cuts
 (the ordering point). The check also runs every job that proves a rule of
 those cuts, and the rules of those jobs in turn, on the snapshot of the tree
@@ -443,7 +653,13 @@ proofs, to free the threads for the order proofs under Reset proofs. Up to
 there it gave the same results as the first run: 32 mutants caught, 28 through
 every bench run, and the same module proofs. The final script has therefore
 not run whole as ``make lever-mutants``. Its verdict can only stay FAIL,
-because m50, m54, m106, m107 and m109 have no cut that proves them.
+because m50, m54, m118 and m119 and the ordering point's difference from
+release 1.3 have no cut that proves them.
+
+The second round did not run ``make lever-mutants`` either. It ran the jobs
+that the check now adds for the line copy (m106, m107 and m109 at
+port0-registers, and their rule sources) through ``prove_cuts.py``, with the
+same edits and the same job runner.
 
 
 Checks of the checks
@@ -475,6 +691,36 @@ Each kind of job was seen to fail on a bad input:
    * - s30-outbound, s3-queue, copy0
      - mutants that change the cut's outputs
      - differ, as listed above
+   * - trial-outbound-count
+     - the reservation count of rule-outbound-bank0 one too high
+     - differs at cycle 0, ``bad`` (k-induction base case, 17 s)
+   * - trial-outbound-reserved
+     - a bank whose ``line_resolved_free`` ignores ``ans_victim_q``, so that a
+       victim line's entry is released at its compare
+     - differs at cycle 78, ``bad`` (k-induction undecided, then PDR, 52 s),
+       so line ops reach the queue under the port rules
+   * - trial-announced
+     - a bank whose ``ans_data`` is low for odd transactions, on the property
+       of rule-announced-bank0
+     - differs at cycle 75, ``bad`` (k-induction undecided, then PDR, 62 s)
+   * - trial-reader-out-ready
+     - ``out_ready`` free in every cycle, on the cut of reader-out-ready
+     - differs at cycle 2, at ``line_pop`` (k-induction base case, 19 s)
+   * - trial-port0-registers
+     - m106 at port0-registers with every line copy entry compared
+     - differs at cycle 3, at the second copy's ``local_q`` (k-induction
+       undecided, then BMC, 67 s)
+   * - trial-outbound-entries
+     - survivor 30 at outbound-entries with entry 5 compared in every half
+       cycle
+     - differs at cycle 7 after the falling edge, at entry 5's ``err_q``
+       (k-induction undecided, then BMC, 81 s)
+
+In the second round, trial-outbound-count was at one point proved equal. A
+change of the script had moved the reservation conjunction into a wire of its
+own, and the trial's property no longer drove ``bad``, which Yosys then tied
+low. The harness now refuses a property that does not drive ``bad``, and
+every job of the table above was run again after the fix.
 
 The lever check's own trials on bad inputs (run lever-mutants) were not run
 again. Its cut stage was seen to fail in the first run above, on the mutants
@@ -487,10 +733,14 @@ are void and were run again.
 Not proved
 ----------
 
-Survivor 5 and lever mutant m79 are proved equal at a cut, and so are the
-centre's reset change (reset a) and the banks' quiet reset (reset b). The rest
-stays open, each for the reason below. None of these was shown to change a
-port of the top.
+Survivors 5 and 30 and lever mutants m79, m106, m107 and m109 are proved
+equal at a cut, and so are the centre's reset change (reset a) and the banks'
+quiet reset (reset b).
+Survivor 32 is caught by the bench case ``peer_e_fill_entries`` (see
+mutant-traces, the record of the survivors' traces at the top's ports) and
+needs no proof. The rest stays open, each for the reason below. None of these
+was shown to change a port of the top, and the second round ran no new proof
+for any of them.
 
 * Survivor 3 needs the ordering point in the cut, because ``head_write`` leaves
   the queue without its valid, and then a bank, because ``op_state`` leaves the
@@ -500,32 +750,20 @@ port of the top.
 * Survivor 7 rests on the rule that a line's error flag is the same on every
   beat from the centre. Its sources were not proved. For an intervention line
   the flag comes from the bank's outbound queue, whose two beats share an
-  entry only while no line is pushed into a full queue (rule-outbound-bank0,
-  undecided). For a memory line it comes from a fill buffer, whose flag stays
-  put only while the buffer is not filled again during its reads, a rule of
+  entry only while no line is pushed into a full queue. That rule is now
+  proved (rule-outbound-bank0), but no job proves the flag's rule at the queue
+  or at the centre. For a memory line it comes from a fill buffer, whose flag
+  stays put only while the buffer is not filled again during its reads, a rule of
   the fetch queue and the ordering point that no job states. The cut
   port0-rule, which assumes the rule, was itself undecided after 300 s of
   PDR.
-* Mutants m106, m107 and m109 need the bank's order of answers and lines:
-  every line that leaves a bank was announced before by an answer with
-  ``ans_data`` or ``ans_victim``, so the copy is never empty while
-  ``out_valid`` is high. Survivor 8 needs more. A push to entry 2 also writes
-  entry 10, which is still waiting whenever 8 or more lines are announced and
+* Survivor 8 needs more than the rule that proves mutants m106, m107 and
+  m109 (rule-announced-bank0). A push to entry 2 also writes entry 10, which
+  is still waiting whenever 8 or more lines are announced and
   not yet gone, and the copy is sized for ``OUT_DEPTH`` + 2 = 10 of them. So
   survivor 8 is equal only if a bank never has more than 7 lines in flight,
-  which the RTL does not appear to promise. No job states either rule. Each
-  would be a property of ``u_bank0`` under the port rules, like
-  rule-outbound-bank0.
-* Survivor 30 is equal at the outbound queue as long as no line is pushed
-  into a full queue (cut outbound-rule). The bank's reservation keeps that
-  rule under the port rules, and rule-ports-order proves that the ordering
-  point keeps the port rules, but the bank's part (rule-outbound-bank0) was
-  undecided after 900 s of PDR, and outbound-rule itself after 300 s.
-* Survivor 32 changes the fill state from S to E for entry 8. That state is
-  written into the tag SRAMs by the ``FILL``, so every cut that holds the bank
-  compares it at the tag macro's ``A_DIN`` and differs there, and a smaller cut
-  differs at ``op_state``. It stays a difference at the ordering point. Whether
-  E in place of S changes a port of the top later was not checked.
+  which the RTL does not appear to promise. rule-announced-bank0 bounds them
+  at 9, not 7, and no job states a tighter bound.
 * Mutants m50 and m54 need the ordering point's rule that no ``FILL`` reaches a
   transaction between its lookup and the answer that carries its line. No job
   states it.
@@ -534,10 +772,13 @@ port of the top.
   order-reset-masked, whose rules are all proved, the proofs were undecided
   (900 s for reset c, 600 s for each mutant). A longer run, or a cut that
   splits the entries' answer registers from the issue logic, may close them.
+  The second round's method (every register compared, masked where an entry
+  is not in use) would need each of the 16 entries' answer registers masked by
+  the entry's own state, and was not tried.
 
 Jobs that the script defines but that were not run to an end here: s7-port,
 s8-port, s30-bank (release 1.1's bank-level run of the same kind of mutant was
-undecided after 1,500 s), m118-order and m119-order (the ordering point without
+undecided after 1,500 s, and survivor 30 no longer needs it), m118-order and m119-order (the ordering point without
 the reset rule, which the lever check's module proof already shows differing)
 and s32-order-reset-masked. The s32-order folder holds no record, because the
 run of 400 s was replaced by a BMC run that was stopped.

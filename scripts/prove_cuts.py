@@ -188,8 +188,11 @@ def extract(design, cut):
     what they drive and anything outside reads. Returns (design, inputs, outputs)."""
     top_name = cut.get("top", TOP)
     top = design["modules"][top_name]
+    # Flattened cell names escape each level ($flatten\u_bank3.\u_outbound.$0), so compare them
+    # without the escapes.
     kept = set(cut["instances"]) | {name for name in top["cells"]
-                                    if any(name.startswith((prefix, "$flatten\\" + prefix)) for prefix in cut.get("prefixes", []))}
+                                    if any(name.replace("\\", "").startswith((prefix, "$flatten" + prefix))
+                                           for prefix in cut.get("prefixes", []))}
     missing = set(cut["instances"]) - set(top["cells"])
     if missing:
         raise RuntimeError(f"instances not found after flattening: {', '.join(sorted(missing))}")
@@ -224,7 +227,16 @@ def extract(design, cut):
 
     inputs = group(inputs_bits)
     outputs = group(output_bits)
-    for probe in cut.get("probes", []):
+    probes = list(cut.get("probes", []))
+
+    # Compare every named register of the cut, for an induction that must see all state.
+    if cut.get("probe_registers"):
+        held = {bit for name in kept for cell in [top["cells"][name]] if re.search(r"dff|dlatch", cell["type"])
+                for bit in cell["connections"].get("Q", []) if isinstance(bit, int)}
+        probes += sorted(name for name, net in top["netnames"].items()
+                         if not net["hide_name"] and "$" not in name and net["bits"]
+                         and all(bit in held for bit in net["bits"]) and name not in probes)
+    for probe in dict.fromkeys(probes):
         bits = top["netnames"][probe]["bits"]
         if not set(bits) <= driven:
             raise RuntimeError(f"probe {probe} is not driven inside the cut")
@@ -298,6 +310,14 @@ def harness_text(inputs, outputs, cut, check, side):
             pins.append(f"    .{name} ({name}_cut)")
         else:
             pins.append(f"    .{name} ({name})")
+    # A single-copy invariant is an output that the reference copy ties high. The harness's own
+    # state can also be compared, so that an induction starts both copies in the same phase.
+    invariants = cut.get("invariants", {})
+    shared = cut.get("shared", {})
+    for name in invariants:
+        header.append(f"  output wire {name}")
+    for name, (width, _) in shared.items():
+        header.append(f"  output wire {vector(width)}{name}")
     if check is not None:
         header.append("  output wire bad")
     text = "// Cut harness\n`default_nettype none\nmodule harness (\n" + ",\n".join(header) + "\n);\n"
@@ -307,7 +327,15 @@ def harness_text(inputs, outputs, cut, check, side):
     text += "".join(rule + "\n" for rule in rules.values() if rule)
     if side == "gate" and cut.get("gate_logic"):
         text += cut["gate_logic"] + "\n"
+    for name, expression in invariants.items():
+        value = expression if side == "gate" else "1'b1"
+        text += f"  assign {name} = {value};\n"
+    for name, (_, expression) in shared.items():
+        text += f"  assign {name} = {expression};\n"
     if check is not None:
+        # An undriven flag would read as zero and prove anything.
+        if check and not re.search(r"assign bad\b", check):
+            raise RuntimeError("the property does not drive bad")
         text += (check if check else "  assign bad = 1'b0;") + "\n"
     text += "  cut u_cut (\n" + ",\n".join(pins) + "\n  );\nendmodule\n"
     return text
@@ -470,6 +498,36 @@ def write_counterexample(trace, target, title):
 
 # one proof
 
+SBY_INDUCTION = """[options]
+mode prove
+depth {depth}
+
+[engines]
+smtbmc yices
+
+[script]
+read_rtlil miter.il
+prep -top miter
+
+[files]
+miter.il
+"""
+
+
+def induction(work, depth, limit):
+    """k-induction over depth steps: pass, fail (a trace from reset), undecided or timeout."""
+    (work / "induction.sby").write_text(SBY_INDUCTION.format(depth=depth))
+    code, _ = command(["sby", "-f", "induction.sby"], work / "induction.log", work, limit)
+    text = (work / "induction.log").read_text(errors="replace")
+    if "DONE (PASS" in text:
+        return "pass"
+    if "DONE (FAIL" in text:
+        return "fail"
+    if "DONE (UNKNOWN" in text:
+        return "undecided"
+    return "timeout" if code == "timeout" else f"error {code}"
+
+
 def cut_text(cut):
     return ", ".join(cut["instances"] + [prefix + "*" for prefix in cut.get("prefixes", [])])
 
@@ -482,8 +540,10 @@ def run_job(job, settings):
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     start = time.time()
+    depth = job.get("induction") or job["cut"].get("induction")
+    engines = (["induction"] if depth else []) + settings.engines
     record = {"label": job["label"], "cut": cut_text(job["cut"]), "rules": job["cut"].get("rules_text", []),
-              "gold": job["gold_name"], "gate": job["gate_name"], "engines": settings.engines,
+              "gold": job["gold_name"], "gate": job["gate_name"], "engines": engines,
               "limit_s": job.get("limit", settings.seconds)}
     try:
         models = []
@@ -508,7 +568,14 @@ def run_job(job, settings):
         record["miter_cells"] = int(cells[-1]) if cells else None
         log(f"{job['label']}: miter of {cut_text(job['cut'])} built in {time.time() - start:.0f} s "
             f"({len(inputs)} inputs, {len(outputs)} outputs, gate model {'/'.join(models)})")
-        results = lever.solve(work, settings.engines, settings.depth, job.get("limit", settings.seconds))
+        # A job that names a depth tries k-induction first, alone, and the other engines only if
+        # it does not decide.
+        limit = job.get("limit", settings.seconds)
+        results = {}
+        if depth:
+            results["induction"] = induction(work, depth, limit)
+        if results.get("induction") not in ("pass", "fail"):
+            results.update(lever.solve(work, settings.engines, settings.depth, max(60, limit - (time.time() - start))))
     except (RuntimeError, OSError, KeyError, ValueError) as error:
         record.update(result="undecided", detail=f"error: {error}", seconds=round(time.time() - start))
         (work / "record.json").write_text(json.dumps(record, indent=1))
@@ -516,7 +583,9 @@ def run_job(job, settings):
     seconds = time.time() - start
     record["engine_results"] = results
     summary = ", ".join(f"{engine} {status}" for engine, status in results.items())
-    if results.get("prove") == "pass" or results.get("scorr") == "pass":
+    if results.get("induction") == "pass":
+        kind, text = "equal", f"proved equal (k-induction, {depth} steps)"
+    elif results.get("prove") == "pass" or results.get("scorr") == "pass":
         engine = "PDR" if results.get("prove") == "pass" else "scorr and PDR"
         kind, text = "equal", f"proved equal ({engine})"
     elif "fail" in results.values():
@@ -527,7 +596,8 @@ def run_job(job, settings):
             code, more = command(["sby", "-f", "bmc.sby"], work / "bmc.log", work, settings.seconds)
             seconds += more
             results["bmc"] = proof.status_of((work / "bmc.log").read_text(errors="replace")) or f"error {code}"
-        traces = [work / engine / "engine_0" / "trace.vcd" for engine in ("prove", "bmc") if results.get(engine) == "fail"]
+        traces = [work / engine / "engine_0" / "trace.vcd" for engine in ("induction", "prove", "bmc")
+                  if results.get(engine) == "fail"]
         trace = next((path for path in traces if path.is_file()), None)
         kind = "differs"
         if trace:
@@ -660,6 +730,9 @@ GARBAGE_RX = """  assign rule_rx_data = rx_valid ? rx_data : rx_data_other;"""
 GARBAGE_VICTIM = """  assign rule_victim_data = {victim_write[1] ? victim_data[255:128] : victim_data_other[255:128],
                              victim_write[0] ? victim_data[127:0] : victim_data_other[127:0]};"""
 
+# A bank's out_ready, free while its out_valid is low.
+GARBAGE_OUT_READY = """  assign rule_bank_out_ready = bank_out_valid ? bank_out_ready : bank_out_ready_other;"""
+
 # The centre's data outputs compared only where their valids mark them.
 MASKS_CENTRE = {
     "rx_data": "{{128{rx_valid[1]}}, {128{rx_valid[0]}}} & rx_data_cut",
@@ -700,6 +773,145 @@ CHECK_PORTS = """  reg [3:0] check_ready_1_q = 4'd0;
 # Property of a bank: no line is pushed into a full outbound queue.
 CHECK_OUTBOUND_FULL = """  assign bad = probe_u_bank0_u_outbound_push & (probe_u_bank0_u_outbound_count_q == 4'd8);"""
 
+# The same property with the reservation count and the skid buffer's bound that keep it, so that
+# k-induction closes within three cycles. PDR ran 900 s on the bare property without a result.
+RESERVE_PROBES = [f"u_bank0.{name}" for name in (
+    "u_ready.reserved_q", "u_ready.line_ready_q", "u_ready.line_ready_history_q", "u_ready.line_arrival_q",
+    "u_ready.line_pop_q", "u_skid.count_q", "u_skid.count_copy_q", "u_skid.head_q", "u_skid.tail_q",
+    "u_tag_pipe.stage0_valid_q", "u_tag_pipe.stage1_valid_q", "u_tag_pipe.stage2_valid_q",
+    "u_tag_pipe.stage0_op_q", "u_tag_pipe.stage1_op_q", "u_tag_pipe.stage2_op_q", "u_tag_pipe.line_kind_q",
+    "u_tag_pipe.ans_data_q", "u_tag_pipe.ans_victim_q", "u_data_path.stage3_meta_q",
+    "u_reset_sync.sync_stage1_q", "u_reset_sync.sync_stage2_q", "u_ready.ready_q", "u_ready.ready_history_q",
+    "u_tag_pipe.write_pending_q", "u_tag_init.active_q")]
+
+RESERVE_COUNT = """  function automatic [4:0] line_op(input valid, input [37:0] op);
+    line_op = {{4'd0, valid & ~op[37] & ~(op[36] & op[35])}};
+  endfunction
+
+  function automatic snoop_op(input valid, input [37:0] op);
+    snoop_op = valid & (op[37:35] == 3'd2 | op[37:35] == 3'd3);
+  endfunction
+
+  function automatic [2:0] backlog(input [2:0] count, input arrival, input held);
+    backlog = count + {{2'd0, arrival}} - {{2'd0, (count + {{2'd0, arrival}} != 3'd0) & ~held}};
+  endfunction
+
+  // the skid buffer holds every op that ready has admitted and that can still arrive
+  wire [1:0] check_ready_history = probe_u_bank0_u_ready_ready_history_q;
+  wire [2:0] check_backlog_now = backlog({{1'b0, probe_u_bank0_u_skid_count_q}}, check_ready_history[1],
+                                         probe_u_bank0_u_tag_pipe_write_pending_q);
+  wire [2:0] check_backlog_first = backlog(check_backlog_now, check_ready_history[0],
+                                           snoop_op(probe_u_bank0_u_tag_pipe_stage2_valid_q, probe_u_bank0_u_tag_pipe_stage2_op_q));
+  wire [2:0] check_backlog_second = backlog(check_backlog_first, probe_u_bank0_u_ready_ready_q,
+                                            snoop_op(probe_u_bank0_u_tag_pipe_stage1_valid_q, probe_u_bank0_u_tag_pipe_stage1_op_q));
+  wire check_skid_kept = (check_backlog_now <= 3'd2) & (check_backlog_first <= 3'd2) & (check_backlog_second <= 3'd2);
+  wire check_sweep_quiet = ~probe_u_bank0_u_tag_init_active_q
+                           | ((probe_u_bank0_u_skid_count_q == 2'd0) & ~probe_u_bank0_u_ready_ready_q
+                              & (check_ready_history == 2'd0) & ~probe_u_bank0_u_ready_line_ready_q);
+
+  // count what holds an outbound entry
+  wire [2:0] check_history = probe_u_bank0_u_ready_line_ready_history_q;
+  wire [1:0] check_skid = probe_u_bank0_u_skid_count_q;
+  wire check_arrival = probe_u_bank0_u_ready_line_arrival_q;
+  wire check_stage3_line = probe_u_bank0_u_data_path_stage3_meta_q[52];
+  wire check_kind3 = probe_u_bank0_u_tag_pipe_line_kind_q;
+  wire [4:0] check_grants = {{4'd0, probe_u_bank0_u_ready_line_ready_q}} + {{4'd0, check_history[0]}}
+                            + {{4'd0, check_history[1]}} + {{4'd0, check_history[2] & ~check_arrival}};
+  wire [4:0] check_flight = line_op(check_skid != 2'd0, probe_u_bank0_u_skid_head_q)
+                            + line_op(check_skid == 2'd2, probe_u_bank0_u_skid_tail_q)
+                            + line_op(probe_u_bank0_u_tag_pipe_stage0_valid_q, probe_u_bank0_u_tag_pipe_stage0_op_q)
+                            + line_op(probe_u_bank0_u_tag_pipe_stage1_valid_q, probe_u_bank0_u_tag_pipe_stage1_op_q)
+                            + line_op(probe_u_bank0_u_tag_pipe_stage2_valid_q, probe_u_bank0_u_tag_pipe_stage2_op_q)
+                            + {{4'd0, check_kind3}} + {{4'd0, probe_u_bank0_u_outbound_push}}
+                            + {{1'd0, probe_u_bank0_u_outbound_count_q}} + {{4'd0, probe_u_bank0_u_ready_line_pop_q}};
+  wire [4:0] check_reserved = {{1'd0, probe_u_bank0_u_ready_reserved_q}} + 5'd{offset};
+
+  // the port rule's history follows line_ready from one edge after the release of reset
+  wire check_history_kept = probe_u_bank0_u_reset_sync_sync_stage2_q
+                            ? ((rule_line_ready_q == check_history[1:0]) & (rule_ready_q == check_ready_history))
+                            : ~(probe_u_bank0_u_reset_sync_sync_stage1_q & (rule_line_ready_q[0] | rule_ready_q[0]));
+
+  wire check_reserve_bad = (probe_u_bank0_u_outbound_push & (probe_u_bank0_u_outbound_count_q == 4'd8))
+               | (check_reserved != check_grants + check_flight) | (check_reserved > 5'd8)
+               | (check_arrival & ~check_history[2]) | (check_skid == 2'd3)
+               | (probe_u_bank0_u_skid_count_copy_q != check_skid)
+               | (check_stage3_line != (probe_u_bank0_u_tag_pipe_ans_data_q | probe_u_bank0_u_tag_pipe_ans_victim_q))
+               | (check_stage3_line & ~check_kind3) | ~check_history_kept | ~check_skid_kept | ~check_sweep_quiet;"""
+CHECK_OUTBOUND_RESERVED = RESERVE_COUNT.format(offset=0) + "\n  assign bad = check_reserve_bad;"
+
+# A cluster port's two banks send a line only after its answer, and hold at most 9 such lines
+# (rule-announced-bank0). The count is cleared with the top's rst_n, which releases on the edge
+# of the banks' own synchronizers.
+RULE_ANNOUNCED = """  reg [4:0] rule_pending_q [2];
+  wire [1:0] rule_leave = rule_bank_out_valid & bank_out_ready & bank_out_last;
+  wire [1:0] rule_announce = rule_bank_ans_valid & (bank_ans_data | bank_ans_victim);
+  wire rst_n_pending = rst_n & (boot_q == 2'd2);
+  always @(posedge clk_core or negedge rst_n_pending) begin
+    if (!rst_n_pending) begin
+      rule_pending_q[0] <= 5'd0;
+      rule_pending_q[1] <= 5'd0;
+    end else begin
+      rule_pending_q[0] <= rule_pending_q[0] + {4'd0, rule_announce[0]} - {4'd0, rule_leave[0]};
+      rule_pending_q[1] <= rule_pending_q[1] + {4'd0, rule_announce[1]} - {4'd0, rule_leave[1]};
+    end
+  end
+  assign rule_bank_out_valid = bank_out_valid & {rule_pending_q[1] != 5'd0, rule_pending_q[0] != 5'd0};"""
+RULE_ANNOUNCED_FULL = """  assign rule_bank_ans_valid = bank_ans_valid & ~((bank_ans_data | bank_ans_victim)
+                                                  & {rule_pending_q[1] >= 5'd9, rule_pending_q[0] >= 5'd9});"""
+
+# The cluster port with every register compared. A line copy's entry is compared only while it
+# holds a line that was announced and has not left, and each copy's pointers must span exactly
+# the lines that the rule counts.
+def copy_entry(pair):
+    return f"u_port0_g_copy_{pair}__u_copy"
+
+
+COPY_LIVE = """  function automatic [15:0] live_entries(input [3:0] read_pointer, input [4:0] count);
+    integer entry;
+    for (entry = 0; entry < 16; entry = entry + 1) begin
+      live_entries[entry] = ((entry[3:0] - read_pointer) & 4'hf) < count;
+    end
+  endfunction
+
+  function automatic [191:0] live_ids(input [15:0] live);
+    integer entry;
+    for (entry = 0; entry < 16; entry = entry + 1) begin
+      live_ids[12 * entry +: 12] = {12{live[entry]}};
+    end
+  endfunction"""
+PORT_MASKS = {"bank_out_ready": "rule_bank_out_valid & bank_out_ready_cut"}
+for pair in (0, 1):
+    live = f"live_entries(probe_{copy_entry(pair)}_read_pointer_q, rule_pending_q[{pair}])"
+    PORT_MASKS[f"probe_{copy_entry(pair)}_local_q"] = f"{live} & probe_{copy_entry(pair)}_local_q_cut"
+    PORT_MASKS[f"probe_{copy_entry(pair)}_id_q"] = f"live_ids({live}) & probe_{copy_entry(pair)}_id_q_cut"
+PORT_INVARIANTS = {f"copy_kept_{pair}": f"(rule_pending_q[{pair}] <= 5'd9) & ((probe_{copy_entry(pair)}_write_pointer_q"
+                                        f" - probe_{copy_entry(pair)}_read_pointer_q) == rule_pending_q[{pair}][3:0])"
+                   for pair in (0, 1)}
+
+# Property of a bank: a line leaves only after an answer with ans_data or ans_victim announced
+# it, and no answer announces a line while 9 are announced and not yet gone. The count equals the
+# lines at stage 4, in the queue, and in the beat register on their last beat.
+CHECK_ANNOUNCED = RESERVE_COUNT.format(offset=0) + """
+
+  // count the lines announced and not yet gone
+  reg [4:0] check_pending_q;
+  wire rst_n_pending = rst_core_n & (boot_q == 2'd2);
+  always @(posedge clk_core or negedge rst_n_pending) begin
+    if (!rst_n_pending) begin
+      check_pending_q <= 5'd0;
+    end else begin
+      check_pending_q <= check_pending_q + {4'd0, bank_ans_valid & (bank_ans_data | bank_ans_victim)}
+                         - {4'd0, bank_out_valid & bank_out_ready & bank_out_last};
+    end
+  end
+
+  wire [4:0] check_lines = {4'd0, probe_u_bank0_u_outbound_push} + {1'd0, probe_u_bank0_u_outbound_count_q}
+                           + {4'd0, bank_out_valid & bank_out_last};
+  assign bad = check_reserve_bad | (check_pending_q != check_lines) | (check_pending_q > 5'd9)
+               | (bank_ans_valid & (bank_ans_data | bank_ans_victim) & (check_pending_q >= 5'd9))
+               | (bank_out_valid & ~bank_out_last & (probe_u_bank0_u_outbound_count_q == 4'd0))
+               | (bank_out_valid & (check_pending_q == 5'd0));"""
+
 # The outbound queue never takes a push while it holds OUT_DEPTH lines. The count follows the
 # queue's own, from the pushes that the rule lets through and the pops.
 RULE_OUTBOUND_FULL = """  reg [3:0] rule_count_q;
@@ -713,6 +925,20 @@ RULE_OUTBOUND_FULL = """  reg [3:0] rule_count_q;
     end
   end
   assign rule_u_bank3_line_meta = {rule_push, u_bank3_line_meta[4:0]};"""
+
+# The outbound queue compared entry by entry. Entry 5 is left out in the half cycle in which it is
+# being written, because survivor 30 writes it at the falling edge, half a cycle before the
+# reference. The pointers and counts also hold in the mutated copy alone.
+OUTBOUND = "u_bank3.u_outbound"
+OUTBOUND_PROBES = ([f"{OUTBOUND}.{name}" for name in ("write_pointer_q", "read_pointer_q", "count_q", "beat_q")]
+                   + [f"{OUTBOUND}.g_entry[{entry}].{name}" for entry in range(8)
+                      for name in ("data_q", "txn_q", "victim_q", "err_q")])
+ENTRY_5_WRITTEN = "(~clk_core & rule_push & (probe_u_bank3_u_outbound_write_pointer_q == 3'd5))"
+OUTBOUND_MASKS = {f"probe_u_bank3_u_outbound_g_entry_5__{name}": f"{{{width}{{~{ENTRY_5_WRITTEN}}}}} & probe_u_bank3_u_outbound_g_entry_5__{name}_cut"
+                  for name, width in (("data_q", 256), ("txn_q", 4), ("victim_q", 1), ("err_q", 1))}
+OUTBOUND_INVARIANTS = {"queue_kept": "(probe_u_bank3_u_outbound_count_q == rule_count_q) & (rule_count_q <= 4'd8)"
+                                     " & (probe_u_bank3_u_outbound_write_pointer_q - probe_u_bank3_u_outbound_read_pointer_q"
+                                     " == rule_count_q[2:0])"}
 
 # The kit's SRAM models, each with its address and data free where the macro does not take them.
 KIT_SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
@@ -742,13 +968,30 @@ CUTS = {
     "outbound": {"instances": ["u_bank3.u_outbound"]},
     "outbound-rule": {"instances": ["u_bank3.u_outbound"], "rules": {"u_bank3_line_meta": RULE_OUTBOUND_FULL},
                       "rules_text": ["no push while the queue holds 8 lines (rule-outbound-bank0)"]},
+    "outbound-entries": {"instances": [], "prefixes": ["u_bank3.u_outbound."], "rules": {"u_bank3_line_meta": RULE_OUTBOUND_FULL},
+                         "probes": OUTBOUND_PROBES, "masks": OUTBOUND_MASKS, "invariants": OUTBOUND_INVARIANTS,
+                         "induction": 6,
+                         "shared": {"harness_state": (7, "{clk_core, boot_q, rule_count_q}")},
+                         "rules_text": ["no push while the queue holds 8 lines (rule-outbound-bank0)"]},
     "bank0-ports": {"instances": [], "prefixes": ["u_bank0."], "rules": {"bank_op_valid": RULE_PORTS},
-                    "probes": ["u_bank0.u_outbound.push", "u_bank0.u_outbound.count_q"],
+                    "probes": ["u_bank0.u_outbound.push", "u_bank0.u_outbound.count_q"] + RESERVE_PROBES,
                     "rules_text": ["the bank port rules on the ops (rule-ports-order)"]},
     "bank": {"instances": ["u_bank3"]},
     "port0": {"instances": ["u_port0"]},
     "port0-rule": {"instances": ["u_port0"], "rules": {"rx_err": RULE_RX_ERR},
                    "rules_text": ["rx_err of every beat from the centre equals that of the line's first beat"]},
+    "port0-registers": {"instances": [], "prefixes": ["u_port0."], "probe_registers": True,
+                        "rules": {"bank_out_valid": RULE_ANNOUNCED + "\n" + COPY_LIVE,
+                                  "bank_ans_valid": RULE_ANNOUNCED_FULL},
+                        "masks": PORT_MASKS, "invariants": PORT_INVARIANTS, "induction": 6,
+                        "shared": {"harness_state": (13, "{clk_core, boot_q, rule_pending_q[1], rule_pending_q[0]}")},
+                        "rules_text": ["a bank sends a line only after the answer that announces it, and holds "
+                                       "at most 9 such lines (rule-announced-bank0)",
+                                       "out_ready compared only with out_valid (reader-out-ready)"]},
+    "reader-out-ready": {"instances": [], "prefixes": ["u_bank0.u_outbound."],
+                         "probes": [name.replace("u_bank3", "u_bank0") for name in OUTBOUND_PROBES],
+                         "shared": {"harness_state": (3, "{clk_core, boot_q}")}, "induction": 6,
+                         "gate_rules": {"bank_out_ready": GARBAGE_OUT_READY}, "extra_inputs": {"bank_out_ready_other": 1}},
     "port1": {"instances": ["u_port1"]},
     "copy0": {"instances": ["u_port0.g_copy[0].u_copy"]},
     "copy1": {"instances": ["u_port1.g_copy[0].u_copy"]},
@@ -787,7 +1030,7 @@ MUTANT_CUTS = {
     "l2c_crossbar_centre": ["centre-masked"],
     "l2c_order_point": ["order-reset", "order-reset-masked"],
     "l2c_cluster_port": ["port0"],
-    "l2c_line_copy": ["copy0", "port0"],
+    "l2c_line_copy": ["copy0", "port0", "port0-registers"],
 }
 RELEASE_CUTS = {
     "l2c_crossbar_centre": ["centre-masked"],
@@ -801,6 +1044,8 @@ RULE_SOURCES = {
     "queue-order-masked": ["reader-bank0"],
     "order-reset-masked": ["reset-b-bank0", "reader-bank0"],
     "outbound-rule": ["rule-outbound-bank0"],
+    "outbound-entries": ["rule-outbound-bank0"],
+    "port0-registers": ["rule-announced-bank0", "reader-out-ready"],
     "bank0-ports": ["rule-ports-order"],
     "reader-bank0": ["rule-ports-order"] + [f"sram-{size}" for size in SRAM_SIZES],
 }
@@ -819,11 +1064,16 @@ def source_job(label, files):
         return make_job(label, "order", files, files, "constant 0", "the bank port rules", check=CHECK_PORTS)
     if label == "rule-outbound-bank0":
         return make_job(label, "bank0-ports", files, files, "constant 0", "no push into a full outbound queue",
-                        check=CHECK_OUTBOUND_FULL)
+                        check=CHECK_OUTBOUND_RESERVED, induction=6)
+    if label == "rule-announced-bank0":
+        return make_job(label, "bank0-ports", files, files, "constant 0", "no line before its answer",
+                        check=CHECK_ANNOUNCED, induction=6)
     if label.startswith("sram-"):
         size = label[len("sram-"):]
         return make_job(label, label, sram_files(size), sram_files(size), "the kit's model",
                         "free address and data where the macro does not take them", limit=1500)
+    if label == "reader-out-ready":
+        return make_job(label, label, files, files, "its inputs", "a free out_ready while out_valid is low")
     if label.startswith("reader-"):
         return make_job(label, label, files, files, "its inputs", "free data where no valid marks it")
     raise KeyError(label)
@@ -859,6 +1109,7 @@ def jobs_of(settings):
             add("s30-outbound", "outbound", files, name, scope=scope, **subject)
             add("s30-bank", "bank", files, name, scope=scope, **subject)
             add("s30-outbound-rule", "outbound-rule", files, name, scope=scope, **subject)
+            add("s30-outbound-entries", "outbound-entries", files, name, scope=scope, **subject)
         if number == 32:
             add("s32-order", "order", files, name, scope=scope, **subject)
             stand_in = mutated_tree(ROOT, scratch / "s32-entry0", [(path, survivor_32_entry0)])
@@ -866,8 +1117,8 @@ def jobs_of(settings):
             add("s32-entry0-order", "order-reset-masked", stand_in, "survivor 32 on entry 0", scope=scope,
                 subject="survivor 32 on entry 0")
 
-    for label, cuts in (("m50", ["port0"]), ("m54", ["port0"]), ("m79", ["centre-masked"]), ("m106", ["copy0", "port0"]),
-                        ("m107", ["copy0", "port0"]), ("m109", ["copy0", "port0"]), ("m118", ["order", "order-reset", "order-reset-masked"]),
+    for label, cuts in (("m50", ["port0"]), ("m54", ["port0"]), ("m79", ["centre-masked"]), ("m106", ["copy0", "port0", "port0-registers"]),
+                        ("m107", ["copy0", "port0", "port0-registers"]), ("m109", ["copy0", "port0", "port0-registers"]), ("m118", ["order", "order-reset", "order-reset-masked"]),
                         ("m119", ["order", "order-reset", "order-reset-masked"])):
         edit = lever_edit(label)
         if settings.draw:
@@ -877,8 +1128,10 @@ def jobs_of(settings):
         for cut in cuts:
             add(f"{label}-{cut}", cut, files, f"lever mutant {label}", subject=label)
 
-    for label in (RULE_SOURCES["centre-masked"] + RULE_SOURCES["queue-order-masked"] + RULE_SOURCES["reader-bank0"]
-                  + ["rule-outbound-bank0", "rule-ports-order"]):
+    # Run each rule source once, though several cuts name it.
+    for label in dict.fromkeys(RULE_SOURCES["centre-masked"] + RULE_SOURCES["queue-order-masked"]
+                               + RULE_SOURCES["reader-bank0"]
+                               + ["rule-outbound-bank0", "rule-announced-bank0", "reader-out-ready", "rule-ports-order"]):
         jobs.append(dict(source_job(label, tree), subject=label))
     add("reset-a-centre", "centre-masked", tree, "release 1.4", gold=release, gold_name="release 1.3", subject="reset a")
     jobs.append(dict(source_job("reset-b-bank0", tree), subject="reset b"))
@@ -901,6 +1154,35 @@ def jobs_of(settings):
                                   "the outbound queue never holds 7 lines",
                                   check="  assign bad = probe_u_bank0_u_outbound_count_q == 4'd7;"),
                          subject="trial-outbound-full"))
+        early_free = mutated_tree(ROOT, scratch / "trial-early-free", [("rtl/bank/l2c_bank_tag_pipe.sv", lambda text: proof.replace_once(
+            text, "assign line_resolved_free = line_kind_q & ~ans_data_q & ~ans_victim_q;",
+            "assign line_resolved_free = line_kind_q & ~ans_data_q;"))])
+        jobs.append(dict(make_job("trial-outbound-reserved", "bank0-ports", early_free, early_free, "constant 0",
+                                  "the reservation count, with a victim line's entry released at its compare",
+                                  check=CHECK_OUTBOUND_RESERVED, induction=6), subject="trial-outbound-reserved"))
+        unannounced = mutated_tree(ROOT, scratch / "trial-unannounced", [("rtl/bank/l2c_bank_tag_pipe.sv", lambda text: proof.replace_once(
+            text, "assign ans_data = ans_data_q;", "assign ans_data = ans_data_q & ~ans_txn_q[0];"))])
+        jobs.append(dict(make_job("trial-announced", "bank0-ports", unannounced, unannounced, "constant 0",
+                                  "a line before its answer, with ans_data low for odd transactions", check=CHECK_ANNOUNCED,
+                                  induction=6), subject="trial-announced"))
+        survivor = mutated_tree(ROOT, scratch / "s30", [(SURVIVORS[30][0], SURVIVORS[30][1])])
+        unmasked = dict(CUTS["outbound-entries"], masks={})
+        jobs.append(dict(label="trial-outbound-entries", cut=dict(unmasked, name="outbound-entries"), gold=tree,
+                         gate=survivor, gold_name="release 1.4", gate_name="survivor 30, entry 5 compared in "
+                         "every half cycle", scope=SURVIVORS[30][2], subject="trial-outbound-entries"))
+        jobs.append(dict(make_job("trial-outbound-count", "bank0-ports", tree, tree, "constant 0",
+                                  "the reservation count, one too high",
+                                  check=RESERVE_COUNT.format(offset=1) + "\n  assign bad = check_reserve_bad;",
+                                  induction=6), subject="trial-outbound-count"))
+        loose = dict(CUTS["reader-out-ready"], gate_rules={"bank_out_ready": "  assign rule_bank_out_ready = bank_out_ready_other;"})
+        jobs.append(dict(label="trial-reader-out-ready", cut=dict(loose, name="reader-out-ready"), gold=tree, gate=tree,
+                         gold_name="its inputs", gate_name="a free out_ready in every cycle",
+                         subject="trial-reader-out-ready"))
+        every_entry = dict(CUTS["port0-registers"], masks={"bank_out_ready": PORT_MASKS["bank_out_ready"]})
+        m106 = mutated_tree(ROOT, scratch / "m106", [lever_edit("m106")])
+        jobs.append(dict(label="trial-port0-registers", cut=dict(every_entry, name="port0-registers"), gold=tree,
+                         gate=m106, gold_name="release 1.4", gate_name="lever mutant m106, every copy entry compared",
+                         subject="trial-port0-registers"))
         always = dict(CUTS["reader-port0"], gate_rules={"rx_data": "  assign rule_rx_data = rx_data_other;"})
         jobs.append(dict(label="trial-reader-port0", cut=dict(always, name="reader-port0"), gold=tree, gate=tree,
                          gold_name="its inputs", gate_name="free data in every cycle", subject="trial-reader-port0"))
