@@ -70,9 +70,9 @@ command (``SIM_SERIAL`` of ``tools/tools.mk``), one thread a run.
      - 7 min 46 s, one run at a time
    * - gate-level top bench, Verilator (three ``run_bench.py`` calls with
        ``--run``, sharing one build)
-     - 11 passed; ``random`` with seed 3 stopped after 25 s, not run; every
-       run's clock 6.6660 ns
-     - build 70 min, runs 53 min, four at a time
+     - 12 passed, 0 failed; every run's clock 6.6660 ns (``random`` with
+       seed 3 run alone afterwards on the same build)
+     - build 70 min, runs 53 min, four at a time; seed 3 alone 1,925 s
    * - ``make four-state-bank``
      - 28 passed, 0 failed
      - 2 s
@@ -212,12 +212,15 @@ extracted parasitics given ended with FAIL (exit 1), with
 Not run
 -------
 
-* The top's gate-level bench in Verilator did not finish. Its build took
-  70 minutes, and its runs took two to four times the bank's on a loaded
+* The top's gate-level bench in Verilator took most of the time. Its build
+  took 70 minutes, and its runs took two to four times the bank's on a loaded
   machine (the random runs 2,517 and 2,537 s, ``collide`` 2,042 s,
-  10,700 s for the eleven). The third random run could not finish by the
-  end of the session and was stopped, so the top's Verilator count is 11 of
-  12.
+  10,700 s for the eleven). The third random run was stopped in the first
+  call and then run alone on the same build, with one thread, and passed in
+  1,925 s (``BENCH PASS``, clock 6.6660 ns). These runs used the bench of
+  ``4bcb8aa``, before the cases ``reads_after_updates`` and
+  ``peer_e_fill_entries`` were added. Sign-off's own gate-level check runs
+  the current bench.
 * The gate-level benches in Verilator on the old models. Only the small test
   named above shows that Verilator kept 1 ns / 1 ps there.
 * Sign-off, and with it sign-off's own gate-level check, which builds its own

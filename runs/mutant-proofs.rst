@@ -585,6 +585,35 @@ open subject.
   (m106, m107) and on ``c0_rd_id`` (m109).
 
 
+Run of ``make mutant-proofs`` at release 1.5
+--------------------------------------------
+
+``make mutant-proofs PROOFS_THREADS=3`` was run on the working checkout at
+``d914ee6`` (release 1.5, before the second round) beside the release runs,
+and was stopped after 68 minutes to free its threads, in the job s32-order.
+Its jobs up to there gave::
+
+    s3-queue               differs at step 5 (cycle 2): head_write in 29 s
+    s3-queue-order         differs at step 9 (cycle 4): bank_op_kind in 296 s
+    s3-queue-order-masked  differs at step 7 (cycle 3): bank_op_kind in 189 s
+    s5-outbound            proved equal (scorr and PDR) in 45 s
+    s7-port                differs at step 7 (cycle 3): c0_rd_err in 67 s
+    s7-port-rule           proved equal (scorr and PDR) in 50 s
+    s8-copy                differs at step 23 (cycle 11): u_port1_copy_id in 28 s
+    s8-port                differs (scorr fail, prove stopped), no trace in 981 s
+    s30-outbound           differs at step 31 (cycle 15): bank_out_data in 87 s
+    s30-bank               undecided (prove timeout, scorr timeout) in 925 s
+    s30-outbound-rule      proved equal (scorr and PDR) in 51 s
+    s32-order              undecided (prove timeout, scorr timeout) in 923 s
+
+Two results differ from the table above. Survivor 7 is proved equal at
+port0-rule in 50 s, so it now rests only on its rule, whose sources are not
+proved. Survivor 3 differs at queue-order-masked with the final mask, at
+``bank_op_kind`` in cycle 3. Its counterexample was not followed up, and no
+trace at the top's ports shows survivor 3 (run record *mutant-traces*). The jobs
+after s32-order, the rule sources and the trials were not run in this run.
+
+
 Lever check
 -----------
 
