@@ -636,7 +636,7 @@ follows the specification's statement of each output.
 Open items and weaknesses
 -------------------------
 
-The items below stand at release 1.4. Open items are listed with their
+The items below stand at release 1.5. Open items are listed with their
 figures in ``signoff/pending``.
 
 .. list-table::
@@ -648,24 +648,30 @@ figures in ``signoff/pending``.
      - state
    * - top mutant bar
      - open
-     - 24 of 30 caught at release 1.4, 26 needed, with 2 proved equivalent.
-       Survivor 8 is a line copy's gate enable, whose lever proves equal at
-       its module's ports, and survivor 30 a clock gate's clock inverted. The
-       check's own proofs stop at a 20 s CPU limit. At release 1.1, a
-       sequential comparison from reset proved two of its survivors equal and
-       left three undecided (run record *top-mutants*).
-   * - lever proofs at the modules' ports
+     - 25 of 30 caught at release 1.5, 26 needed, with 2 proved equivalent.
+       The check's own proofs stop at a 20 s CPU limit. Survivor 32 is caught
+       by ``peer_e_fill_entries``. No trace of the other five reaches a port
+       of the top in 16 runs. Survivor 5 is proved equal at its bank's
+       outbound queue, survivor 30 there too after release 1.5 under the rule
+       that a bank never pushes into a full queue, proved at the bank, and
+       survivor 7 at its cluster port under a rule on the error flag of a
+       line's beats that is not proved at its sources. Survivors 3 and 8
+       differ at every cut tried (run records *mutant-traces* and
+       *mutant-proofs*).
+   * - lever proofs at cuts
      - open
-     - ``make lever-mutants`` proves each changed module equal to its release
-       1.3 form at its own ports, with every input free. Ten of twelve prove
-       equal. The crossbar's gates now open in reset, so that a reset that
-       starts low reaches their flops in simulation, and its data registers
-       without a reset then load during reset, at every reset of the top.
-       Their readers take them only with their valids, which nothing has
-       proved. The ordering point's copies part after bank answers arrive
-       during reset, which the banks' reset answer registers do not give. 8 of
-       60 mutants differ at their module's ports. The port logs of all twelve
-       runs equal release 1.3's.
+     - ``make lever-mutants`` judges at cuts of the top whatever differs at
+       its own module's ports. At release 1.5, 32 of 60 mutants are caught
+       by a bench run and 21 proved equal, m79 at the crossbar centre with
+       its readers. The centre's release 1.3 difference, whose data registers
+       load during reset, is proved harmless at that cut, and the banks are
+       proved to answer nothing in reset. The ordering point against its
+       release 1.3 form under that rule is undecided at the cut that compares
+       ``op_state`` only for a ``FILL``, and so are m118 and m119. m50 and
+       m54 need a rule of the ordering point that no job states. m106, m107
+       and m109 are proved equal after the release, under the rule that a
+       bank sends a line only after its answer (run record
+       *mutant-proofs*).
    * - SRAM power in sign-off
      - weakness
      - Sign-off prices each SRAM from its enables' duties, weighed as if
