@@ -670,8 +670,8 @@ figures in ``signoff/pending``.
        ``op_state`` only for a ``FILL``, and so are m118 and m119. m50 and
        m54 need a rule of the ordering point that no job states. m106, m107
        and m109 are proved equal after the release, under the rule that a
-       bank sends a line only after its answer (run record
-       *mutant-proofs*).
+       bank sends a line only after its answer, and the check on ``c9410f2``
+       leaves 4 mutants open (run record *mutant-proofs*).
    * - SRAM power in sign-off
      - weakness
      - Sign-off prices each SRAM from its enables' duties, weighed as if

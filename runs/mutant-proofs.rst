@@ -690,6 +690,27 @@ that the check now adds for the line copy (m106, m107 and m109 at
 port0-registers, and their rule sources) through ``prove_cuts.py``, with the
 same edits and the same job runner.
 
+At release 1.5 (run release-1.5, a clean clone of ``d914ee6``, before the
+second round), the check gave the first run's result again in 3,673 s: 32
+caught, 21 proved equal, 7 open. After the second round, ``make lever-mutants
+LEVERS_THREADS=4`` on the working checkout at ``c9410f2`` (run lever-c9410f2,
+4,726 s at low priority beside CI and the release runs) gave::
+
+    FAIL 32 caught, 24 proved equal, 4 open, of 60 mutants drawn from 140
+    m106  cut port0-registers: proved equal (k-induction, 6 steps), with the rules of
+          rule-announced-bank0, reader-out-ready
+    m107  (as m106)
+    m109  (as m106)
+    FAIL lever l2c_order_point: ... cut order-reset-masked: undecided (prove timeout, scorr timeout)
+    FAIL m50: ... cut port0: differs at step 9 (cycle 4): bank_out_ready
+    FAIL m54: ... cut port0: differs at step 7 (cycle 3): bank_out_ready
+    FAIL m118: ... cut order-reset-masked: undecided (prove timeout, scorr timeout)
+    FAIL m119: ... cut order-reset-masked: undecided (prove timeout, scorr timeout)
+
+Every rule source of these cuts was proved in the same run (reader-port0,
+reader-port1, reader-victim, reset-b-bank0, reader-bank0, rule-ports-order,
+rule-announced-bank0, reader-out-ready and the three SRAM jobs).
+
 
 Checks of the checks
 --------------------

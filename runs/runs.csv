@@ -87,3 +87,4 @@ signoff,power-levers,e310071,0.334,0.000,0.024,,0,,,129.25,"clock gates on 3,492
 signoff,power-levers-2,2fa7037,0.210,0.000,0.074,,0,1311670,,129.28,"as power-levers with the gated arrays packed; bank unchanged (18.37 mW, PASS); flat setup +0.175 ns, fast hold +0.021 ns, insertion 3.947 ns, skew 0.710 ns; release 1.3 comparison 12 of 12 on RTL and routed netlists"
 signoff,release-1.4,f827ad6,0.210,0.000,0.074,,0,1311670,,129.28,"clean clone; bank PASS (18.37 mW), top FAIL on mutants only (24 of 30); DEF files equal to power-levers-2; flat setup +0.175 ns, fast hold +0.021 ns, insertion 3.947 ns, skew 0.710 ns; IR 0.449%"
 signoff,release-1.5,d914ee6,0.210,0.000,0.074,,0,1311670,,129.28,"clean clone; DEF files equal to release-1.4; bank PASS (18.37 mW, mutants 26 of 30), top FAIL on mutants only (25 of 30, survivor 32 caught); flat setup +0.175 ns, fast hold +0.021 ns, insertion 3.947 ns and skew 0.710 ns slow, 1.686 ns and 0.301 ns fast; IR 0.449%"
+check,lever-c9410f2,c9410f2,,,,,,,,,"make lever-mutants after release 1.5: 32 caught, 24 proved equal, 4 open (m50, m54, m118, m119) and the ordering point undecided at its masked cut; 4,726 s"
