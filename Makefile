@@ -16,6 +16,7 @@ include scripts/release.mk
 include scripts/levers.mk
 include scripts/traces.mk
 include scripts/proofs.mk
+include scripts/spares.mk
 include flow/common/handoff.mk
 
 BANK = $(MAKE) -f flow/common/flow.mk LEVEL=l2c_bank

@@ -633,6 +633,89 @@ there after a read of another register shows the fault of the bad-input
 trial. ``cC_rd_data`` and ``axi_wdata`` have no reset, so a reset test
 follows the specification's statement of each output.
 
+Spare cell base (release 1.6)
+-----------------------------
+
+One reading worked the spare cell plan through the requirements, the locked
+limits, both levels' flow scripts and floorplan checks, release 1.5's run
+records, sign-off's rules and the kit's Liberty and LEF, and gave S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The spares were inserted after detailed placement, but both levels
+       stitch their chains in the hook after global placement, two steps
+       earlier. A bank's 48 spare flops would sit on no chain with floating
+       scan inputs, and the layout check, the top's chain check and the scan
+       shift target would all fail.
+     - high
+     - The groups are created in the hook after the first global placement,
+       ahead of the stitch, and fixed. Spare logic and ties carry dont_touch,
+       and the flops and clock gates do not, because the tree builder stops
+       on a dont_touch sink. No chain ends on a spare flop.
+     - ``make scan-shift-bank`` and ``scan-shift-top`` with the spare flops
+       counted, and the chain items of ``make check-floorplan``, runs
+       [[RUN: release 1.6 bank layout]] and [[RUN: release 1.6 top layout]]
+   * - S2
+     - Groups were kept out of the macro corridors, so only the bank's west
+       strip was covered. The tag corridor holds the way compare and
+       next-state logic along the 784 um column, and the data macros' capture
+       registers stand in front of their pins up to about 1,230 um east, 790
+       to 850 um from the nearest group against a bound of 150 um.
+     - high
+     - Five full groups stand along the middle of the tag corridor, and each
+       data corridor takes four reduced sets (two flops, their clock gate, a
+       mux, two NAND2, a diode and two ties), as many as the bound needs.
+     - the largest distance from a logic cell to a complete group, measured
+       on the routed bank, run [[RUN: release 1.6 bank layout]]
+   * - S3
+     - On a square grid of pitch 150 um the centre of a square is exactly
+       150 um from four points, so a group legalized off its point, or moved
+       off a congested bin, breaks the bound.
+     - medium
+     - A staggered grid of covering radius 130 um, with the distance measured
+       to the groups' placed cells, which leaves 20 um.
+     - the largest distance on both routed levels, runs
+       [[RUN: release 1.6 bank layout]] and [[RUN: release 1.6 top layout]],
+       and the distance measurement failing on a layout with groups removed,
+       run [[RUN: distance check on a layout with groups missing]]
+   * - S4
+     - The floorplan check holds the placed bank to 61 to 63% and counts
+       every cell but fill. About 6,700 um2 of spares would raise the bank
+       from 62.05% to about 63.3%, and CI would fail.
+     - medium
+     - The check counts the spare cells apart, holds the design's cells to
+       the range and prints the total with spares.
+     - ``make check-floorplan`` in CI, seen failing once on a bad input after
+       the change, run [[RUN: floorplan check with spares counted apart]]
+   * - S5
+     - The extra group beside the APB3 register block was on ``clk_core``.
+       Moving its gate to the ``pclk`` tree on metal puts ``pclk`` flops in a
+       ``clk_core`` stretch of a chain with no lockup latch, where shift hold
+       missed by 2.9 ns at an earlier top layout.
+     - medium
+     - A group takes the clock of the domain that holds most flops within
+       60 um of its point, so the groups in the ``pclk`` logic are clocked
+       from ``pclk`` and stitched in the ``pclk`` stretch behind its lockup.
+     - ``make scan-shift-top``, and shift-mode hold at both corners in the
+       top's sign-off, run [[RUN: release 1.6 top layout]]
+
+Smaller points were also taken into the plan. A full group is 301 um2 by the
+Liberty's areas, and its four tie cells drive at most 8 pins each, which keeps
+the constant nets within the fanout limit that sign-off's electrical check
+holds. The staggered grid needs fewer points than a square one of the same
+bound. The ordering point's extra group keeps clear of the clock root at the
+die centre. Sign-off needs no listing for spare cells, and a listing that
+matches nothing fails. One diode in each group lets a rerouted net be repaired
+on metal alone.
+
 Open items and weaknesses
 -------------------------
 

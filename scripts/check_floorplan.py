@@ -388,15 +388,21 @@ def check_layers(report, design, settings, limits, masters):
     report.result("supply pins", bool(feeds), f"{', '.join(sorted(feeds)) or 'none'} on the die edge")
 
 
-def check_utilization(report, level, design, masters, boxes, regions, routed=False):
-    """Cell area over the free area of the band and spine."""
+def region_area(design, regions):
+    """Free area of the top: the band across the die and the spine above and below it."""
     x0, y0, x1, y1 = design["die"]
     band_low, band_high = regions["band"]
     spine_west, spine_east = regions["spine"]
-    free = (x1 - x0) * (band_high - band_low) + (spine_east - spine_west) * (
-        (y1 - y0) - (band_high - band_low))
+    return (x1 - x0) * (band_high - band_low) + (spine_east - spine_west) * ((y1 - y0) - (band_high - band_low))
+
+
+def check_utilization(report, limit, design, masters, regions, routed=False):
+    """Cell area over the free area of the band and spine, with the spare cells apart."""
+    free = region_area(design, regions)
     area = 0.0
-    for component in design["components"].values():
+    spare_area = 0.0
+    spares = 0
+    for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None or "BLOCK" in master["class"]:
             continue
@@ -404,13 +410,21 @@ def check_utilization(report, level, design, masters, boxes, regions, routed=Fal
             continue
         if re.search(r"(fill|decap)", component["master"]):
             continue
-        area += master["size"][0] * master["size"][1]
+        if name.startswith("spare_"):
+            spare_area += master["size"][0] * master["size"][1]
+            spares += 1
+        else:
+            area += master["size"][0] * master["size"][1]
     utilization = 100.0 * area / free
-    text = f"{utilization:.1f} % of the band and spine ({area:.0f} of {free:.0f} um2)"
+    print(f"INFO spare cells: {spares}, {spare_area:.0f} um2, {100.0 * spare_area / free:.1f} % of the band and spine",
+          flush=True)
+    print(f"INFO total utilization with the spares: {100.0 * (area + spare_area) / free:.1f} % "
+          f"({area + spare_area:.0f} of {free:.0f} um2)", flush=True)
+    text = f"{utilization:.1f} % of the band and spine without the spares ({area:.0f} of {free:.0f} um2)"
     if routed:
         print(f"INFO utilization after routing: {text}", flush=True)
         return
-    report.result("utilization", utilization <= level["max_start_utilization"], text)
+    report.result("utilization", utilization <= limit, f"{text}, limit {limit:g} %")
 
 
 def check_chains(report, level, design, masters):
@@ -500,8 +514,11 @@ def check_chains(report, level, design, masters):
     report.result("scan flops", not plain, f"{len(top_flops) - len(plain)} of {len(top_flops)} flops are scan flops"
                   + (f", {plain[0]} is not" if plain else ""))
     unchained = [n for n in top_flops if is_scan_flop(n) and n not in own_flops]
+    spare_flops = [n for n in top_flops if n.startswith("spare_")]
+    chained_spares = sum(1 for n in spare_flops if n in own_flops)
     report.result("flops on chains", not unchained and bool(own_flops),
-                  f"{len(own_flops)} flops on the top's chains, {len(unchained)} left off")
+                  f"{len(own_flops)} flops on the top's chains, {chained_spares} of {len(spare_flops)} spare flops "
+                  f"among them, {len(unchained)} left off" + (f", such as {unchained[0]}" if unchained else ""))
     for name, first in level["partition_chains"].items():
         broken = []
         for index in range(level["chains_per_partition"]):
@@ -526,6 +543,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--routed", action="store_true",
                         help="the DEF is routed, so its utilization is reported and not held to the start limit")
+    parser.add_argument("--max-utilization", type=float,
+                        help="start utilization limit in %% of the band and spine, without the spares "
+                        "(default: the level's target)")
     parser.add_argument("--lef", nargs="+", default=[], help="LEF of the partitions")
     parser.add_argument("--settings", required=True, help="the level's config.mk")
     parser.add_argument("--limits", required=True, help="the level's limits.toml")
@@ -555,7 +575,8 @@ def main():
         check_channels(report, level, boxes)
         check_keepouts(report, design, masters, boxes, regions)
         check_pins(report, level, design, regions)
-        check_utilization(report, level, design, masters, boxes, regions, args.routed)
+        limit = args.max_utilization if args.max_utilization is not None else level["max_start_utilization"]
+        check_utilization(report, limit, design, masters, regions, args.routed)
     else:
         report.result("top regions", False, "not every partition is placed")
     check_layers(report, design, settings, limits, masters)

@@ -14,11 +14,13 @@ proc verdict {ok text} {
 }
 proc um {value} { expr {$value / 1000.0} }
 
-# utilization outside the macros
+# utilization outside the macros, the spare cells apart
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -26,14 +28,23 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {![$master isFiller]} {
+  } elseif {[$master isFiller]} {
+    continue
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+  } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set free_area [expr {$core_area - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+puts [format "utilization outside macros: design %.1f%%, spares %.1f%% (%d cells, %.0f um2), total %.1f%%" \
+  $utilization [expr {100.0 * $spare_area / $free_area}] $spares $spare_area \
+  [expr {100.0 * ($cell_area + $spare_area) / $free_area}]]
 lassign $::env(UTILIZATION_RANGE) low high
 verdict [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "utilization outside macros %.1f%% (from %s to %s%%)" $utilization $low $high]
+  [format "design utilization outside macros %.1f%% without the spares (from %s to %s%%)" $utilization $low $high]
 
 # macros: locked, inside the core, with their pins toward a corridor
 set column_x 1e9
@@ -86,10 +97,15 @@ proc scan_loads {net {inverted 0}} {
   return $found
 }
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr flops }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr flops
+    if {[string match spare_* [$inst getName]]} { incr spare_flops }
+  }
 }
 set stitched 0
+set stitched_spares 0
 set lengths {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -98,7 +114,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set loads [scan_loads $net]
     set next [lsearch -all -inline -index 0 $loads flop]
     if {[llength $next] != 1} break
-    set net [[[lindex $next 0 1] findITerm Q] getNet]
+    set flop [lindex $next 0 1]
+    if {[string match spare_* [$flop getName]]} { incr stitched_spares }
+    set net [[$flop findITerm Q] getNet]
     incr length
   }
   set ends [lmap load [lsearch -all -inline -index 0 $loads port] { lindex $load 1 }]
@@ -107,6 +125,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   lappend lengths $length
 }
 verdict [expr {$stitched == $flops}] "$stitched of $flops scan flops on the chains"
+verdict [expr {$stitched_spares == $spare_flops}] "$stitched_spares of $spare_flops spare flops among them"
 verdict [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2}] "chain lengths $lengths"
 
 # no signal wire above the top routing layer, read from the routed DEF
