@@ -129,6 +129,20 @@ foreach unit $sequence {
   incr count [llength $unit]
 }
 
+# End no chain on a spare flop, which has no reset and would leave scan_out unknown in
+# functional mode: move trailing spares ahead of the chain's last design flop.
+dict for {chain members} $chain_flops {
+  set spares {}
+  while {[llength $members] > 1 && [string match spare_* [[lindex $members end] getName]]} {
+    set spares [linsert $spares 0 [lindex $members end]]
+    set members [lrange $members 0 end-1]
+  }
+  if {[llength $spares]} {
+    set members [linsert $members end-1 {*}$spares]
+    dict set chain_flops $chain $members
+  }
+}
+
 # connect scan_in, the flops and scan_out of each chain
 proc q_net {inst} {
   set q [$inst findITerm Q]

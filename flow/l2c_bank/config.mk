@@ -69,10 +69,21 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/pins.tcl
 
 # scan
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/spares_and_scan.tcl
 export SCAN_CHAINS = 8
 # Flops without Q_N take the smaller scan flop without it.
 export SCAN_FLOP_Q = sg13g2_sdfrbpq_1
+
+# spare cells
+# Groups stand on a staggered grid of covering radius 130 um in the strip, full groups along the
+# tag corridor and reduced sets along each data corridor, and one beside the tag pipeline. They
+# keep 25 um from the macros, so that no group stands in a halo or a narrow margin.
+export SPARE_RADIUS = 130
+export SPARE_MACRO_CLEARANCE = 25
+export SPARE_CORRIDOR_MAX = 100
+export SPARE_FULL_CORRIDOR = 60
+export SPARE_MAX_MOVE = 20
+export SPARE_EXTRA_UNITS = u_tag_pipe
 
 # placement
 export PLACE_DENSITY = 0.70

@@ -10,6 +10,11 @@ set db [ord::get_db]
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {![string match "*lgcp*" [[$inst getMaster] getName]]} continue
+
+  # Spare gates stay under the tree builder's leaves with the registers around them. Hung on the
+  # delay chains, the 132 spare feeds loaded them and put the crossbar's registers 0.77 ns after
+  # the mean arrival (flat skew 1.099 ns against 0.8, run top-s2).
+  if {[string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   set inverted 0
   while {$net ne "NULL"} {
@@ -23,7 +28,8 @@ foreach inst [$block getInsts] {
     }
     set net [[$driver findITerm A] getNet]
   }
-  if {$net eq "NULL"} continue
+  # Gates on a port's net (the spare gates of pclk) are left to the tree builder.
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
   dict lappend groups [list [$net getName] $inverted] $inst
 }
 

@@ -78,12 +78,24 @@ export IO_PLACER_H = Metal3 Metal5
 # scan
 # The top's own chains are 32 to 39; chains 0 to 31 pass through the banks.
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/spares_and_scan.tcl
 export SCAN_CHAINS = 8
 export SCAN_FIRST_CHAIN = 32
 # Flops without Q_N take the scan flop without it, which is 5.4 um2 smaller, because flops are
 # over half of the top's cell area.
 export SCAN_FLOP_Q = sg13g2_sdfrbpq_1
+
+# spare cells
+# Groups stand on a staggered grid of covering radius 130 um over the band and the spine, and
+# one beside each of the APB3 registers and the ordering point. They keep 25 um from the banks
+# and 20 um more than a group's size from the clock root at the die centre.
+export SPARE_RADIUS = 130
+export SPARE_MACRO_CLEARANCE = 25
+export SPARE_CORRIDOR_MAX = 100
+export SPARE_FULL_CORRIDOR = 60
+export SPARE_MAX_MOVE = 20
+export SPARE_ROOT_CLEARANCE = 20
+export SPARE_EXTRA_UNITS = u_regs u_order
 
 # placement
 # The unit regions are made before the first placement, so that the pins follow them, and
@@ -116,7 +128,9 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
 export CLOCK_TRUNK_SPACING = 300
 export CLOCK_DELAY_STAGE = 0.12
-export CLOCK_SUBTREE_DELAY = 0.5
+# The subtree below a tap holds the spare gates and their flops too, and at 0.5 the taps' free
+# registers came 0.38 ns after the banks' (flat skew 0.867 ns against 0.8, run top-s3).
+export CLOCK_SUBTREE_DELAY = 0.6
 export BANK_CLOCK_LATENCY = 1.8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl

@@ -12,6 +12,17 @@ foreach inst [$block getInsts] {
 
 buffer_ports
 
+# Give the scan outputs a buffer of size 4. Each runs from a bank's chain end to the south pins,
+# up to 1.3 mm, and a buffer of size 1 took 0.66 ns of scan_out[31] (run top-s4).
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]] || [$port getNet] eq "NULL"} continue
+  foreach term [[$port getNet] getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_buf_1 [[[$term getInst] getMaster] getName]]} {
+      replace_cell [$term getInst] sg13g2_buf_4
+    }
+  }
+}
+
 # join each new buffer to the most common region on its logic side
 set joined 0
 set free 0
