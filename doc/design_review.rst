@@ -662,7 +662,7 @@ records, sign-off's rules and the kit's Liberty and LEF, and gave S1 to S5.
        on a dont_touch sink. No chain ends on a spare flop.
      - ``make scan-shift-bank`` and ``scan-shift-top`` with the spare flops
        counted, and the chain items of ``make check-floorplan``, runs
-       [[RUN: release 1.6 bank layout]] and [[RUN: release 1.6 top layout]]
+       bank-s6 (record *spares-layout*) and release-1.6 and top-s14 (record *spares-layout*) and release-1.6
    * - S2
      - Groups were kept out of the macro corridors, so only the bank's west
        strip was covered. The tag corridor holds the way compare and
@@ -674,7 +674,7 @@ records, sign-off's rules and the kit's Liberty and LEF, and gave S1 to S5.
        data corridor takes four reduced sets (two flops, their clock gate, a
        mux, two NAND2, a diode and two ties), as many as the bound needs.
      - the largest distance from a logic cell to a complete group, measured
-       on the routed bank, run [[RUN: release 1.6 bank layout]]
+       on the routed bank, run bank-s6 (record *spares-layout*) and release-1.6
    * - S3
      - On a square grid of pitch 150 um the centre of a square is exactly
        150 um from four points, so a group legalized off its point, or moved
@@ -683,9 +683,9 @@ records, sign-off's rules and the kit's Liberty and LEF, and gave S1 to S5.
      - A staggered grid of covering radius 130 um, with the distance measured
        to the groups' placed cells, which leaves 20 um.
      - the largest distance on both routed levels, runs
-       [[RUN: release 1.6 bank layout]] and [[RUN: release 1.6 top layout]],
+       bank-s6 (record *spares-layout*) and release-1.6 and top-s14 (record *spares-layout*) and release-1.6,
        and the distance measurement failing on a layout with groups removed,
-       run [[RUN: distance check on a layout with groups missing]]
+       run spare-report-trial
    * - S4
      - The floorplan check holds the placed bank to 61 to 63% and counts
        every cell but fill. About 6,700 um2 of spares would raise the bank
@@ -694,7 +694,7 @@ records, sign-off's rules and the kit's Liberty and LEF, and gave S1 to S5.
      - The check counts the spare cells apart, holds the design's cells to
        the range and prints the total with spares.
      - ``make check-floorplan`` in CI, seen failing once on a bad input after
-       the change, run [[RUN: floorplan check with spares counted apart]]
+       the change, run spare-report-trial
    * - S5
      - The extra group beside the APB3 register block was on ``clk_core``.
        Moving its gate to the ``pclk`` tree on metal puts ``pclk`` flops in a
@@ -705,7 +705,7 @@ records, sign-off's rules and the kit's Liberty and LEF, and gave S1 to S5.
        60 um of its point, so the groups in the ``pclk`` logic are clocked
        from ``pclk`` and stitched in the ``pclk`` stretch behind its lockup.
      - ``make scan-shift-top``, and shift-mode hold at both corners in the
-       top's sign-off, run [[RUN: release 1.6 top layout]]
+       top's sign-off, run top-s14 (record *spares-layout*) and release-1.6
 
 Smaller points were also taken into the plan. A full group is 301 um2 by the
 Liberty's areas, and its four tie cells drive at most 8 pins each, which keeps

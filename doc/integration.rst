@@ -456,12 +456,15 @@ two NAND2, the diode and two ties. Every logic cell of either level has a
 complete group within 150 um. The groups, their cells and their placement are
 described in the Tapaculo-L2C specification, section Spare cells (release 1.6).
 
-Every spare input sits on a tie net of its own group (``spare_<id>_lo0`` to
-``lo2`` and ``hi0``, each driving at most 8 pins), except the scan enables, the
-gate's clock and the flops' scan inputs. The gate's enable ``GATE`` is tied
-low, so the two flops hold in the functional mode and shift on their domain's
-chain in the shift mode. Their ``RESET_B`` is tied high. Spare outputs are unconnected,
-and the diode's pin is on no net.
+Every spare input sits on a tie net of its own group (``spare_<id>_lo0_net``
+to ``lo2_net`` and ``hi0_net``, each driving at most 8 pins), except the scan
+enables, the gate's clock and the flops' scan inputs. The gate's enable
+``GATE`` is tied high, so the two flops clock in every cycle and hold their
+tied-low ``D`` in the functional mode, and shift on their domain's chain in the
+shift mode. Their ``RESET_B`` is tied high. Spare outputs are unconnected, and
+the diode's pin is on no net. The spare inventory (``make spare-inventory``,
+``build/views/spares``) lists every spare cell with its place, tie nets and
+clock domain.
 
 To make a change, you rewire one group near the logic that it touches, of the
 same clock domain:
@@ -472,10 +475,9 @@ same clock domain:
 #. Move each flop's ``D`` to the next-state net, give its ``Q`` the register's
    loads besides the chain, and move its ``RESET_B`` from ``hi0`` to a leaf of
    the domain's synchronized reset tree that drives fewer than 8 pins.
-#. Tie the gate's ``GATE`` high from ``hi0``, which has room once a
-   ``RESET_B`` has left it, for a register loaded in every cycle. For a
-   register with a load enable, drive ``GATE`` with the enable, which must meet
-   the gate's setup.
+#. Leave the gate's ``GATE`` on ``hi0`` for a register loaded in every cycle.
+   For a register with a load enable, cut ``GATE`` from ``hi0`` and drive it
+   with the enable, which must meet the gate's setup.
 #. Route only the changed nets, with every other wire and the base layers
    held. Apply the connection changes to a copy of release 1.6's routed and
    filled DEF. In a scratch session of the router started from that DEF, make

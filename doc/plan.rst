@@ -1526,22 +1526,27 @@ Ties, clock and scan
 Every spare input is tied by one of its own group's tie cells, never by a net
 that logic or another group shares, so that a change cuts one branch and
 routes the freed pin. The exceptions are the flops' and the gate's ``SCE`` on
-``scan_en``, the gate's ``CLK`` on its domain's clock and the flops' ``SCD`` on
-the scan chain. A tie net is named as its tie cell (``spare_g007_lo0``) and
-drives at most 8 pins, so that sign-off's electrical check, which holds IHP's
-fanout limit of 8, needs no exception for constant nets. A full group ties 27
-pins, which takes four ties. ``hi0`` holds both flops' ``RESET_B`` and six
-logic inputs, and ``lo0`` to ``lo2`` hold the flops' ``D``, the gate's
-``GATE`` and the other logic inputs. A reduced set ties 12 pins on ``lo0`` and
-``hi0``. The netlist shows which logic input sits on which tie.
+``scan_en``, the gate's ``CLK`` on its domain's clock, the flops' ``SCD`` on
+the scan chain and the diode. A tie net is named after its tie cell
+(``spare_g007_lo0_net``) and drives at most 8 pins, so that sign-off's
+electrical check, which holds IHP's fanout limit of 8, needs no exception for
+constant nets. A full group ties 27 pins, which takes four ties. ``hi0`` holds
+both flops' ``RESET_B``, the gate's ``GATE`` and five logic inputs, and ``lo0``
+to ``lo2`` hold the flops' ``D`` and the other logic inputs. A reduced set ties
+12 pins on ``lo0`` and ``hi0``. The netlist shows which logic input sits on
+which tie.
 
-The two flops are clocked through the group's clock gate. Its functional enable
-``GATE`` is tied low, its test enable ``SCE`` is the level's ``scan_en``, and
-its output net ``spare_<id>_gclk`` drives both flops' ``CLK``. In ``func`` the
-gate's output stays low and the flops never toggle. In ``shift`` the flops
-shift on the chains of their domain like any other register. The clock tree
-takes the spare gates as it takes the design's, so a change rewires only the
-gate's enable and the flops' data pins.
+The two flops are clocked through the group's clock gate. Its test enable
+``SCE`` is the level's ``scan_en``, and its output net ``spare_<id>_gclk``
+drives both flops' ``CLK``. Its functional enable ``GATE`` is tied high, not
+low as first planned. Sign-off's timer stops the clock at a gate whose enable
+is held low even where the test enable is high, which left every spare flop
+unclocked in both modes and the scan inputs behind them unconstrained (run
+bank-s4). With the enable high, the flops clock in every cycle and hold their
+tied-low ``D``, and they shift on the chains of their domain like any other
+register. This costs the clock pins of the spare gates and flops, which the
+power figures include. The clock tree balances the spare gates as sinks of its
+leaves, so a change rewires only the gate's enable and the flops' pins.
 
 A group takes the clock of the domain that holds most flops within 60 um of
 its point, or ``clk_core`` where there are none. Groups in the ``pclk`` logic
@@ -1552,9 +1557,9 @@ clock rewiring. Every other group is on ``clk_core``.
 
 Each spare flop's ``RESET_B`` is tied inactive on ``hi0`` by a branch of its
 own, so that a change can move it to its domain's synchronized reset on metal.
-Until then a spare flop is never reset, nor clocked in ``func``, and its output
-is unknown. No chain ends on a spare flop, because that output would reach
-``scan_out`` in ``func``. The stitch moves any spare flops at a chain's end
+Until then a spare flop is never reset, and its output is unknown until its
+first clock edge loads the tied-low ``D``. No chain ends on a spare flop, so
+that ``scan_out`` is known from reset. The stitch moves any spare flops at a chain's end
 ahead of the chain's last design flop.
 
 Each group carries one antenna diode with its pin on no net, because a diode
@@ -1606,10 +1611,17 @@ staggered grid:
        so 784.48 / 220 gives 4 reduced sets in each corridor, 16 in a bank,
        each with its own diode
 
-A grid point that falls in a keep-out moves to the nearest free spot within
-65 um, or is dropped, and a spot of logic that no point then covers gets a point
-of its own. The built counts are therefore at or above the lower bounds in the
-table. The keep-outs are:
+A grid point that falls in a keep-out is dropped, and each remaining point
+takes its group at once, so that coverage counts from where the group landed
+(a group that moved m um from its point covers 130 - m um). The spots of the
+rows where logic can stand are then sampled every 15 um, and those that no
+group covers, mostly along the edges of the band, the spine and the strip, get
+further groups, each at the free point that covers most of them. Such a group
+counts a spot within 115 um only, one sample pitch less than the radius, so
+that the logic between the spots is covered too. A group that finds no free
+sites within 20 um of its point, such as one among the pin registers at a data
+corridor's mouth, tries points up to 43 um away. The built counts are
+therefore above the lower bounds in the table. The keep-outs are:
 
 * 25 um around every macro and, at the top, every bank, which holds the macro
   halos and the channel beside the 256x32
@@ -1624,10 +1636,11 @@ registers, clock gates and ties) after global placement, moved out of the
 root's keep-out where needed, because register and control fixes are the
 commonest ECOs.
 
-The area budget is about 2% of a level's placed cell area. The top keeps to
-it. With its 16 reduced sets the bank comes to 2.6% or more, which its
-floorplan check allows, because the check holds the design's cells to 61 to
-63% and counts the spare cells apart.
+The plan's budget was about 2% of a level's placed cell area. The edges of the
+band and the spine took 64 more groups than the area alone needs, so the top
+comes to 3.4% (39,757 um2 of 1.17 mm2) and the bank to 3.8% (12,403 um2 of
+0.327 mm2). The bank's floorplan check allows this, because it holds the
+design's cells to 61 to 63% and counts the spare cells apart.
 
 .. list-table:: Spare budget at the lower bounds
    :header-rows: 1
@@ -1658,18 +1671,14 @@ floorplan check allows, because the check holds the design's cells to 61 to
      - 63.7%
      - 52.8%
 
-Release 1.6 places [[FIG: bank grid groups]] grid groups in the bank and
-[[FIG: top grid groups]] at the top, [[FIG: top groups on pclk]] of them on
-``pclk``. The bank holds [[FIG: bank spare cells]] spare cells in
-[[FIG: bank spare area]] um2, and the top [[FIG: top spare cells]] in
-[[FIG: top spare area]] um2. The bank starts at
-[[FIG: bank start utilization, design cells]] for the design's cells and
-[[FIG: bank start utilization, with spares]] with spares, and the top at
-[[FIG: top start utilization, design cells]] and
-[[FIG: top start utilization, with spares]]. On the routed layouts the largest
-distance from a logic cell to a complete group is
-[[FIG: bank largest distance]] in the bank and
-[[FIG: top largest distance]] at the top, against 150 um.
+Release 1.6 places 24 grid groups in the bank and 130 at the top, 2 of them on
+``pclk`` (``spare_g000`` and ``spare_g067`` in the south spine). The bank holds
+714 spare cells in 12,403 um2, and the top 2,508 in 39,757 um2. The placed bank
+starts at 62.1% for the design's cells and 64.4% with spares, and the placed
+top at 52.2% and 54.0% of the band and spine. On the routed layouts the largest
+distance from a logic cell to a complete group is 145.5 um in the bank and
+149.7 um at the top (``input9274``, an input buffer at the east die edge),
+against 150 um (runs bank-s6 and top-s14, run record *spares-layout*).
 
 The stage in the flow
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1680,9 +1689,11 @@ and then stitches the scan chains, so that every spare flop is on a chain. The
 stage places each group on the free sites nearest its point and sets its cells
 FIXED, so that detailed placement, the clock tree and repair leave them where
 they are. Only the spare logic and the ties carry dont_touch. The clock tree
-then balances the spare gates like the design's. At the top each spare gate is
-fed through a buffer of its own, as every clock gate there is, which adds one
-feed buffer for each group. Fill is placed after routing, as before. The
+then balances the spare gates as sinks of its leaves. At the top the design's
+gates are fed from the taps' delay chains through buffers of their own, but the
+spare gates are not. Hung on the chains, the 132 spare feeds loaded them and
+put the crossbar's registers 0.77 ns after the mean arrival (flat skew 1.099 ns
+against 0.8, run top-s2). Fill is placed after routing, as before. The
 stage's log gives the groups of each kind, the groups clocked from each domain
 and the largest move of a group from its point.
 
@@ -1711,6 +1722,11 @@ and the largest move of a group from its point.
      - 60
      - a corridor this tall or taller takes full groups, a lower one reduced
        sets, um
+   * - ``SPARE_MAX_MOVE``
+     - 20
+     - 20
+     - the farthest a group may be placed from its point before it tries
+       other points, um
    * - ``SPARE_ROOT_CLEARANCE``
      -
      - 20
@@ -1737,9 +1753,9 @@ where it is. You build it from one group where you can:
    its new net. The tie cell and its other pins stay. A net that gains a pin
    must stay within IHP's fanout limit of 8, so tap a net that has a free place
    or take it through the group's buffer.
-#. Give the clock gate its enable. A register loaded in every cycle takes
-   ``GATE`` from ``hi0``, which has room once a flop's ``RESET_B`` has left it.
-   A register with a load enable takes the enable's function on ``GATE``,
+#. Give the clock gate its enable. A register loaded in every cycle keeps
+   ``GATE`` on ``hi0``. A register with a load enable takes the enable's
+   function on ``GATE``,
    which must meet the gate's setup, earlier than a register's by the gate and
    the branch behind it. ``SCE`` stays on ``scan_en`` and ``CLK`` on the tree.
 #. Move the flops' pins. ``D`` leaves its ``lo`` tie for the next-state net.
