@@ -719,7 +719,7 @@ on metal alone.
 Open items and weaknesses
 -------------------------
 
-The items below stand at release 1.5. Open items are listed with their
+The items below stand at release 1.6. Open items are listed with their
 figures in ``signoff/pending``.
 
 .. list-table::
@@ -729,6 +729,30 @@ figures in ``signoff/pending``.
    * - item
      - kind
      - state
+   * - flat clock skew
+     - open (release 1.6)
+     - 0.803 ns at the slow corner against 0.8 ns, with setup, hold and
+       insertion met. The spare flops clock in every cycle behind their gate
+       and come up to 0.2 ns after their tap's free registers, as the latest
+       sinks, and the banks' SRAM clock pins are the earliest. Three attempts
+       (a delay stage ahead of the banks' clock, spare gates lifted up the
+       tree with and without it) each gave a worse skew or setup (run record
+       *spares-layout*).
+   * - spare gate enable tied high
+     - weakness (release 1.6)
+     - The plan tied the spare gates' functional enable low. Sign-off's timer
+       then leaves the spare flops unclocked in both modes, even where the
+       test enable is high, and the scan inputs behind them unconstrained. The
+       enable is tied high, so the spare flops clock in every cycle and hold
+       their tied-low data, which costs about 1.06 mW a bank at the
+       sustained workload and makes them clock sinks in the functional mode.
+   * - spare budget and reach
+     - weakness (release 1.6)
+     - The edges of the band, the spine and the bank's strip need 64 groups
+       more than the area alone, so the spares take 3.4% of the top's placed
+       cell area and 3.8% of the bank's, against the plan's 2%. The top's
+       worst logic cell, an input buffer at the east die edge, is 149.7 um
+       from its nearest complete group, 0.3 um inside the bound.
    * - top mutant bar
      - open
      - 25 of 30 caught at release 1.5, 26 needed, with 2 proved equivalent.

@@ -88,3 +88,19 @@ signoff,power-levers-2,2fa7037,0.210,0.000,0.074,,0,1311670,,129.28,"as power-le
 signoff,release-1.4,f827ad6,0.210,0.000,0.074,,0,1311670,,129.28,"clean clone; bank PASS (18.37 mW), top FAIL on mutants only (24 of 30); DEF files equal to power-levers-2; flat setup +0.175 ns, fast hold +0.021 ns, insertion 3.947 ns, skew 0.710 ns; IR 0.449%"
 signoff,release-1.5,d914ee6,0.210,0.000,0.074,,0,1311670,,129.28,"clean clone; DEF files equal to release-1.4; bank PASS (18.37 mW, mutants 26 of 30), top FAIL on mutants only (25 of 30, survivor 32 caught); flat setup +0.175 ns, fast hold +0.021 ns, insertion 3.947 ns and skew 0.710 ns slow, 1.686 ns and 0.301 ns fast; IR 0.449%"
 check,lever-c9410f2,c9410f2,,,,,,,,,"make lever-mutants after release 1.5: 32 caught, 24 proved equal, 4 open (m50, m54, m118, m119) and the ordering point undecided at its masked cut; 4,726 s"
+layout,bank-s1,5a21b93,0.540,,-0.0015,,0,,,,"first spare groups (43, 657 cells), clock gate enable low; sign-off hold miss into an SRAM A_DIN; uncommitted flow"
+layout,bank-s2,5a21b93,,,,,0,,,,"groups placed with their points, greedy cover of edges (46 groups, 714 cells); slack passes; sign-off's netlist reader stops on a cell and net of one name; uncommitted flow"
+layout,bank-s4,5a21b93,,,,105,0,,,,"tie nets renamed; 28 sign-off checks pass, constrained fails on 45 scan inputs behind unclocked spare flops; uncommitted flow"
+layout,bank-s6,f3f21b9,0.153,0.000,0.033,105,0,356299,15520,19.43,"clock gate enable high; bank SIGNOFF PASS but record; worst distance to a complete group 145.5 um; design 62.1% placed, 64.4% with spares"
+layout,top-s2,5a21b93,,,-0.060,20977,0,,,,"spare gates fed from the taps' chains like the design's; flat skew 1.099 ns, insertion 4.358 ns; uncommitted flow"
+layout,top-s3,5a21b93,-0.238,,,,0,,,,"spare gates under the tree builder's leaves; flat skew 0.867 ns; setup miss on scan_out[25]; uncommitted flow"
+layout,top-s4,5a21b93,-0.229,-0.229,-0.013,,0,,,,"CLOCK_SUBTREE_DELAY 0.6; flat skew 0.675 ns; sign-off scan_out[31] -0.040 ns, hold -0.006 ns; uncommitted flow"
+layout,top-s6,5a21b93,0.058,0.000,-0.017,,0,,,,"scan outputs tighter and size-4 buffers, input hold margin, gate enable high; flat skew 0.787 ns; sign-off slack passes; flat output hold misses; uncommitted flow"
+layout,top-s7,5a21b93,0.076,0.000,-0.033,,0,,,,"outputs' minimum delay +0.05 ns (wrong sign); uncommitted flow"
+layout,top-s8,5a21b93,-0.178,-0.269,-0.016,,0,,,,"outputs' minimum delay +0.12 ns (wrong sign); flat skew 0.873 ns; uncommitted flow"
+layout,top-s9,5a21b93,0.076,0.000,0.035,,0,,,,"outputs' minimum delay -0.1 ns; flat skew 0.803 ns; uncommitted flow"
+layout,top-s10,5a21b93,-0.022,-0.037,0.035,,0,,,,"one delay stage ahead of each bank clock pin; flat skew 0.832 ns; not kept"
+layout,top-s11,5a21b93,0.076,0.000,0.035,,0,,,,"spare gates lifted a level; flat skew 0.888 ns, 120 spare flops on the falling edge; not kept"
+layout,top-s12,5a21b93,-0.043,-0.043,0.016,,0,,,,"27 spare gates lifted within buffers, with the bank stage; flat skew 0.837 ns; not kept"
+layout,top-s13,5a21b93,-0.094,-0.094,0.035,,0,,,,"as top-s12 without the bank stage; flat skew 0.825 ns; not kept"
+layout,top-s14,f3f21b9,0.076,0.000,0.035,,0,1343593,78033,,"top-s9's settings, committed; flat setup and fast hold as listed, flat skew 0.803 ns (open); 132 groups, 2,508 cells; worst distance 149.7 um"
