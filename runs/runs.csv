@@ -104,3 +104,5 @@ layout,top-s11,5a21b93,0.076,0.000,0.035,,0,,,,"spare gates lifted a level; flat
 layout,top-s12,5a21b93,-0.043,-0.043,0.016,,0,,,,"27 spare gates lifted within buffers, with the bank stage; flat skew 0.837 ns; not kept"
 layout,top-s13,5a21b93,-0.094,-0.094,0.035,,0,,,,"as top-s12 without the bank stage; flat skew 0.825 ns; not kept"
 layout,top-s14,f3f21b9,0.076,0.000,0.035,,0,1343593,78033,,"top-s9's settings, committed; flat setup and fast hold as listed, flat skew 0.803 ns (open); 132 groups, 2,508 cells; worst distance 149.7 um"
+signoff,release-1.6,ca3e5ef,0.113,0.000,0.077,16965,0,1347610,78033,137.86,"clean clone; DEF files equal to bank-s6 and top-s14; bank PASS (19.43 mW, mutants 26 of 30), top FAIL on mutants only (25 of 30); flat setup +0.076 ns, fast hold +0.035 ns, insertion 4.095 ns, skew 0.803 ns (open) slow, 1.777 and 0.368 ns fast; IR 0.426%; each bank at its own activity 138.6 mW; spares 46 and 132 groups, reach 145.5 and 149.7 um"
+check,ci-19,ca3e5ef,,,,,,,,,"fresh clone, empty HOME: .ci/run passed in 1603 s beside the release runs at low priority"

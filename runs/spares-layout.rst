@@ -70,7 +70,7 @@ top-s11   spare gates lifted one level up the tree                          skew
 top-s12   lifted only within the tree builder's buffers, keeping     s      etup -0.043 ns, skew 0.837 ns
           the clock's sense (27 gates)
 top-s13   as top-s12 without the bank stage                                 setup -0.094 ns, skew 0.825 ns
-top-s14   top-s9's settings                                                 see below
+top-s14   top-s9's settings, committed (``f3f21b9``)                        as top-s9; DEF equal in the release
 ========  ================================================================  =====================================
 
 The causes, as read from the paths and the sinks' arrivals:
@@ -102,8 +102,8 @@ Global route and congestion
 ---------------------------
 
 The top's global route ended with 20,977 tracks of overflow against 15,620 at
-release 1.5 (top-s2), its tightest bin at (388.8, 907.2) um on the band's south
-edge, and the detailed router cleared it with no violation, as in every
+release 1.5 in top-s2, and with 16,965 in top-s14, its tightest bin at
+(403.2, 907.2) um on the band's south edge (``doc/images/l2c_top_congestion.png``), and the detailed router cleared it with no violation, as in every
 attempt above. No group was moved off its point for congestion. The bank's
 global route overflowed by 105 and then 45 tracks before the detailed router
 cleared it.
