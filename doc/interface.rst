@@ -35,7 +35,8 @@ Clocks
        port is timed on ``clk_core`` and qualified by ``axi_phase``.
    * - ``pclk``
      - 50 MHz
-     - APB3 slave only. It is asynchronous to ``clk_core``.
+     - APB3 slave only. It is asynchronous to ``clk_core``. It can stop
+       between APB accesses, because the cache does not use it.
 
 In the scan shift mode both clock ports carry the same 25 MHz shift clock.
 
@@ -291,9 +292,10 @@ carry any value in other cycles.
 Credits
 ~~~~~~~
 
-Each cluster owns 8 request credits and 2 write-line credits, and it starts
-with none after reset. When ``rst_core_n`` has ended and every bank has swept
-its tags, the top returns the initial credits from the next cycle on:
+Each cluster owns 8 request credits, one pool for both pairs, and 2 write-line
+credits, and it starts with none after reset. When ``rst_core_n`` has ended
+and every bank has swept its tags, the top returns the initial credits from
+the next cycle on:
 ``cC_req_credit`` is 2'b11 for exactly 4 consecutive cycles and ``cC_wr_credit``
 is high in the first 2 of them. The initial credits start at most 100
 ``clk_core`` cycles after ``rst_core_n`` rises at the port.
@@ -429,9 +431,10 @@ sweeping its tags. Such an access changes nothing and reads 0.
 The map holds the five registers of the table below, and every other word
 address from 0x014 to 0xFFC is outside it. While the core is ready, a read
 outside the map completes like a register read, with ``apb_prdata`` 0 and
-``apb_pslverr`` low, whatever was read before. A write outside the map is
-ignored and completes with ``apb_pslverr`` low. No read changes a register,
-inside the map or outside it.
+``apb_pslverr`` low, whatever was read before. A write outside the map, to
+``ECC_ADDR`` or ``STATUS``, or to a read-only field is ignored and completes
+with ``apb_pslverr`` low. No read changes a register, inside the map or
+outside it.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -530,7 +533,15 @@ inside the map or outside it.
    * - 
      - [2]
      - RW
-     - Invert the parity of every tag written by a fill.
+     - Invert the parity of every tag written by a fill. A ``FILL`` takes
+       bit 2 when it writes its tag, in bank cycle 0, and bits [1:0] when it
+       writes its line, in bank cycle 2, so a fill during a write of
+       ``ECC_INJECT`` can take the old value for one and the new value for
+       the other.
+   * - 
+     - [31:3]
+     - RO
+     - Read 0.
    * - ``STATUS``
      - [0]
      - RO
@@ -540,6 +551,10 @@ inside the map or outside it.
      - RO
      - Number of write responses with an error, saturating at 255. Only
        ``rst_core_n`` clears it.
+   * - 
+     - [7:1], [31:16]
+     - RO
+     - Read 0.
 
 Because an access fails while the core is not ready, a successful read of
 ``STATUS`` always shows bit 0 set. You learn that the core is not yet ready from
@@ -566,12 +581,13 @@ error sets bit 0 and adds one to the count, an uncorrectable data error sets
 bit 1, and a tag parity error sets bit 2. The flags and the count follow every
 event, whatever the log holds.
 
-``ECC_ADDR`` and ``ECC_STATUS[5:4]`` form the log, which keeps the first event
-of the most serious class seen since you last cleared the flags. The classes,
-most serious first, are the uncorrectable data error, the tag parity error and
-the corrected data error. The class held is read from the flags as they stand
-after any clear in the same cycle. It is uncorrectable while bit 1 is set,
-otherwise tag parity while bit 2 is set, and otherwise none.
+``ECC_ADDR`` and ``ECC_STATUS[5:4]`` form the log, which keeps the first
+uncorrectable or tag parity event, by the table below, and otherwise the last
+corrected event. The classes, most serious first, are the uncorrectable data
+error, the tag parity error and the corrected data error. The class held is
+read from the flags as they stand after any clear in the same cycle. It is
+uncorrectable while bit 1 is set, otherwise tag parity while bit 2 is set, and
+otherwise none.
 
 .. list-table:: Loading of ECC_ADDR and ECC_STATUS[5:4]
    :header-rows: 1
@@ -712,9 +728,12 @@ in which two requests or events meet on one line, set or resource.
        write's data.
    * - Both clusters on one set, different lines
      - One transaction at a time on each set of a pair, so the second waits.
-       The order between the clusters is free.
+       The order between the clusters is free. After a read hit, the next
+       request on the set issues 7 cycles after the hit's issue at the
+       earliest.
    * - Both clusters on one pair in one cycle, with neither blocked
-     - They issue in turn, one a cycle. Which goes first is free.
+     - They issue in turn, one a cycle for two writes and 256/W cycles apart
+       when either is a read. Which goes first is free.
    * - One cluster, requests to both pairs
      - The order is free, and the credit bits show it. A wait on one pair
        never holds the other pair's head.
@@ -984,9 +1003,15 @@ Protocol). The bank also keeps these rules:
   Its first outbound beat, if it makes a line, can leave in its bank cycle 5
   at the earliest.
 * A lookup miss picks its victim from the enabled ways, the lowest-numbered
-  I way first and otherwise the pseudo-LRU choice. The lookup does not change the victim's
-  tag. A hit of ``LOOKUP_READ`` and every ``FILL`` update the pseudo-LRU
-  state. Snoops and ``LOOKUP_WRITE`` do not.
+  I way first and otherwise the pseudo-LRU choice. The lookup does not change
+  the victim's tag. A hit of ``LOOKUP_READ`` and every ``FILL`` update the
+  pseudo-LRU state. Snoops and ``LOOKUP_WRITE`` do not. The pseudo-LRU state
+  of a set is a 3-bit tree: one bit chooses ways 0 and 1 or ways 2 and 3, and
+  one bit in each half chooses its way. An update points both bits on its
+  way's path away from that way, and reset points the tree at way 0. When
+  the tree points at a disabled way, the other way of its half is taken, or,
+  with both ways of the half disabled, the tree's way in the other half, or
+  that half's other way if the tree's way is disabled too.
 * The answer of a ``FILL`` has ``ans_hit``, ``ans_kill``, ``ans_data`` and
   ``ans_victim`` low, ``ans_state`` equal to ``op_state`` and ``ans_way`` equal
   to ``op_way``.
