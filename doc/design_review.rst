@@ -15,7 +15,8 @@ The first reading gave R1 to R11 and M1 to M4, and a second reading gave four
 more cases (R12 to R15). The Murphi models of the messages and of the bank
 pipeline (Tapaculo-L2C specification, section Model check) gave four
 counterexamples (R12, R16 to R18), and writing them brought out a deadlock
-that lies at their boundary (R19). The specification carries every fix below.
+that lies at their boundary (R19). R20 was found after release 1.6, in a trace
+at the top's ports. The specification carries every fix below.
 
 Testbench cases are named as ``tb case name``, which is the name on the
 testbench's ``CASE`` line. Each case belongs to one run, selected by its
@@ -35,25 +36,31 @@ the four-state simulator's random start), and prints the seed in its log.
    * - ``sustained``
      - ``sustained``
    * - ``latency``
-     - ``read_hit_latency``, ``intervention_latency``, ``hold_unneeded_fetch``
+     - ``read_hit_latency``, ``intervention_latency``,
+       ``hold_unneeded_fetch``, ``fetch_kill_reuse``, ``peer_clean_copy``,
+       ``peer_e_fill_entries``
    * - ``collide``
      - ``same_line_cycle_apart``, ``same_set_cycle_apart``, ``victim_race``,
-       ``write_clean_victim``, ``fill_vs_state_change``, ``back_to_back_hits``,
-       ``intervention_then_hit``, ``skid_back_to_back``, ``outbound_burst``,
-       ``cross_intervention_full``, ``both_clusters_one_line``,
-       ``cross_pair_order``
+       ``write_clean_victim``, ``fill_vs_state_change``,
+       ``back_to_back_hits``, ``intervention_then_hit``,
+       ``skid_back_to_back``, ``skid_state_changes``, ``skid_storm``,
+       ``skid_snoop_train``, ``outbound_burst``, ``cross_intervention_full``,
+       ``both_clusters_one_line``, ``cross_pair_order``
    * - ``buffers``
      - ``fetch_full_peer_e``, ``eight_writes_head_held``,
-       ``write_miss_dirty_victim``, ``plru_victim``, ``victim_in_outbound``
+       ``write_miss_dirty_victim``, ``plru_victim``, ``plru_every_set``,
+       ``plru_write_behind_fill``, ``plru_read_behind_fill``,
+       ``plru_held_fill``, ``victim_in_outbound``
    * - ``ecc``
-     - ``ecc_inject``, ``ecc_two_banks``, ``ecc_log_clear``, ``memory_error``,
-       ``write_error_count``, and in release 1.2 (``eco/tb.patch``)
-       ``ecc_keep_uncorrectable``, ``ecc_keep_tag_parity``,
-       ``ecc_two_banks_classes``, ``ecc_parity_same_op``, ``ecc_reset_held``,
-       ``ecc_clear_stepped``, ``ecc_clear_stepped_tag``
+     - ``ecc_patterns``, ``ecc_inject``, ``ecc_intervention_entries``,
+       ``ecc_two_banks``, ``ecc_log_clear``, ``memory_error``,
+       ``write_error_count``, ``ecc_keep_uncorrectable``,
+       ``ecc_keep_tag_parity``, ``ecc_two_banks_classes``,
+       ``ecc_parity_same_op``, ``ecc_reset_held``, ``ecc_clear_stepped``,
+       ``ecc_clear_stepped_tag``
    * - ``regs``
      - ``register_map``, ``way_enable_change``, ``way_enable_traffic``,
-       ``pslverr_in_reset``
+       ``pslverr_in_reset``, ``reads_after_updates``
    * - ``reset_core``
      - ``reset_lengths``, ``core_reset_axi``, ``core_reset_mid_traffic``
    * - ``reset_apb``
@@ -231,6 +238,18 @@ the four-state simulator's random start), and prints the seed in its log.
      - A second output ``line_ready``. ``ready`` alone admits a ``FILL`` or
        ``SNOOP_INVAL``, and an op that can make a line needs both.
      - ``tb case cross_intervention_full``. Neither model contains this wait
+   * - R20
+     - After four writes fill set 40 of pair 0, a write hit on way 0 at cycle
+       t and a write miss of the set at t + 1 (W = 128) wrote back the line
+       just written. The ordering point releases a set in the cycle after it
+       sends the set's ``FILL``, so the miss read the pseudo-LRU bits while the
+       ``FILL``'s update was still in stage 3, or in stage 2 behind a
+       tag-write hold, and took way 0 where the tree gave way 2.
+     - serious
+     - The read of the pseudo-LRU bits takes the update of its set from the
+       stage-3 registers and that of a ``FILL`` of its set in stage 2.
+     - ``tb case plru_write_behind_fill``, ``plru_read_behind_fill`` and
+       ``plru_held_fill``, each failing on the bank without the forwarding
 
 .. list-table:: Minor findings
    :header-rows: 1

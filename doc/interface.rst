@@ -1043,5 +1043,7 @@ Protocol). The bank also keeps these rules:
 * After reset the bank writes I into all four ways of its 64 sets, holds
   ``ready`` low meanwhile and then raises ``init_done``.
 * The ordering point never sends an op on a set that has a ``FILL`` still to
-  be sent, or another op in flight, in either bank of its pair, so the bank
-  has no tag bypass.
+  be sent, or another op in flight other than a ``FILL`` already sent, in
+  either bank of its pair, so the bank has no tag bypass. The next op of the
+  set can follow that ``FILL`` two cycles behind it, and sees the ``FILL``'s
+  tag, line and pseudo-LRU update.

@@ -412,8 +412,13 @@ The state change of a snoop and the pseudo-LRU update are applied from
 stage-3 registers, one cycle later than in the first plan, so that no compare
 result reaches the tag port registers, the skid buffer or ``ready`` in the
 cycle of the compare. The pseudo-LRU state changes on a ``LOOKUP_READ`` hit and
-on every ``FILL``. The next op of the same set reads it two cycles later at the
-earliest, under the set rule.
+on every ``FILL``. The ordering point releases a set in the cycle after it
+sends the set's ``FILL``, so the next op of the set can read the bits while the
+``FILL`` is in stage 3, or in stage 2 when a tag-write hold kept the ``FILL`` a
+cycle in the skid buffer. The read of the pseudo-LRU bits therefore takes the
+update of its set from the stage-3 registers and that of a ``FILL`` of its set
+in stage 2. Both come from flops, so the path from the victim choice to the
+data macros' address does not grow.
 
 Stalls
 ~~~~~~
@@ -442,7 +447,8 @@ Stalls
      - After reset the bank writes I into all sets.
      - ``ready`` and ``line_ready`` stay low for the sweep.
 
-These are the only stalls in the bank, and there is no bypass.
+These are the only stalls in the bank. The pseudo-LRU read above is its only
+bypass.
 
 The bank has two registered flow-control outputs, and the top registers both,
 so an op can arrive two cycles after either falls. ``ready`` is high only while
@@ -1138,6 +1144,11 @@ The power revision's RTL of both levels (``rtl/``) is frozen at commit
 Power revision. Release 1.4 is laid out from it. The freeze was first declared
 at ``80ab2d6``, and moved to ``98c3554`` when sign-off's RTL check could not map
 the top's gated register arrays, which are now declared packed.
+
+The bank's pseudo-LRU repair (design review R20) changes
+``rtl/bank/l2c_bank_plru.sv`` and ``rtl/bank/l2c_bank_tag_pipe.sv`` after
+release 1.6, for a failing test. Release 1.7 lays out the bank from it, and the
+top again with the new bank's views.
 
 Power revision (release 1.4)
 ----------------------------

@@ -1661,6 +1661,32 @@ module l2c_tb;
     return 1;
   endfunction
 
+  // Pseudo-LRU tree of one set. Bit 0 points at the pair that is replaced next (1 = ways 2
+  // and 3), bit 1 at the way within ways 0 and 1, and bit 2 within ways 2 and 3.
+  function logic [2:0] plru_touch(logic [2:0] bits, int way);
+    logic [2:0] next;
+    next = bits;
+    next[0] = way < 2;
+    if (way < 2)
+      next[1] = way == 0;
+    else
+      next[2] = way == 2;
+    return next;
+  endfunction
+
+  function int plru_choice(logic [2:0] bits);
+    return bits[0] ? 2 + int'(bits[2]) : int'(bits[1]);
+  endfunction
+
+  // victim of a set whose ways 0 to 3 were filled in order from reset, after a FILL of one way
+  function int plru_victim_after(int touched);
+    logic [2:0] bits;
+    bits = 3'b000;
+    for (int way = 0; way < 4; way++)
+      bits = plru_touch(bits, way);
+    return plru_choice(plru_touch(bits, touched));
+  endfunction
+
   // Every set of every bank is filled with four dirty lines, ways 0 to 3 in order, and
   // four more writes then evict. With no read between them the pseudo-LRU tree picks
   // ways 0, 2, 1 and 3, which takes each of its three bits both ways, and the victim
@@ -1709,22 +1735,117 @@ module l2c_tb;
                      plru_evicted[round - 4], example));
   endfunction
 
+  // After the last round the sets of banks 0 and 2, one bank behind each cluster, are taken
+  // again in eight passes, pass p holding sets p, 8 + p and so on to 56 + p. Each of these
+  // sets is read in ways 3, 0 and 1, which sets all three bits of its tree, and then written
+  // twice with new lines, and each write must evict the way that the tree gives. The bits
+  // of a range of eight sets are clocked together whenever one of them is updated, so a
+  // pass takes one set of each range. Updates of the other seven could otherwise hide a
+  // bit that changes on those edges. The reads and the two writes are separate steps,
+  // because an op that follows its set's update within two cycles takes the tree from the
+  // pipeline and not from the stored bits.
+  localparam int PLRU_PASSES = 8;
+
+  int plru_touched[3] = '{3, 0, 1};
+  int plru_pass_tag = 0;
+  int plru_pass_victims[2];
+  int plru_pass_mark;
+
+  function logic [26:0] plru_pass_line(int second, int set, int bank);
+    return make_line(plru_pass_tag + 2 * (bank / 2) + second, set, bank % 2);
+  endfunction
+
+  // line that a way of a pass's set holds before its first or second write
+  function logic [26:0] plru_held(int way, int second, int set, int bank);
+    logic [26:0] line;
+    foreach (plru_evicted[k])
+      if (plru_evicted[k] == way)
+        line = plru_line(4 + k, set, bank);
+    if (second && way == plru_pass_victims[0])
+      line = plru_pass_line(0, set, bank);
+    return line;
+  endfunction
+
+  function void plru_check_pass(int pass, int second);
+    int found[logic [26:0]];
+    int count;
+    int wrong;
+    logic [26:0] expected;
+    string example;
+    count = u_memory.written_lines.size() - plru_pass_mark;
+    for (int k = plru_pass_mark; k < u_memory.written_lines.size(); k++)
+      found[u_memory.written_lines[k]] = found.exists(u_memory.written_lines[k])
+                                         ? found[u_memory.written_lines[k]] + 1 : 1;
+    if (count != 2 * 8)
+      fail($sformatf("plru pass %0d write %0d: %0d write-backs, expected %0d", pass, second, count, 2 * 8));
+    wrong = 0;
+    for (int bank = 0; bank < 4; bank += 2)
+      for (int range = 0; range < 8; range++) begin
+        expected = plru_held(plru_pass_victims[second], second, 8 * range + pass, bank);
+        if (!found.exists(expected) || found[expected] != 1) begin
+          if (wrong == 0)
+            example = $sformatf("bank %0d set %0d", bank, 8 * range + pass);
+          wrong++;
+        end
+      end
+    if (wrong > 0)
+      fail($sformatf("plru pass %0d write %0d: %0d sets did not evict way %0d, the first %s", pass, second,
+                     wrong, plru_pass_victims[second], example));
+  endfunction
+
   function bit case_plru_every_set(int step);
     int round;
+    int pass;
+    int phase;
+    logic [2:0] bits;
     if (step == 0) begin
       plru_tag = next_tag + 1;
       next_tag += 2 * PLRU_ROUNDS;
+      plru_pass_tag = next_tag + 1;
+      next_tag += 4;
     end
     round = step;
-    if (round > 0)
+    if (round > 0 && round <= PLRU_ROUNDS)
       plru_check_round(round - 1);
-    if (round == PLRU_ROUNDS)
+    if (round < PLRU_ROUNDS) begin
+      $display("  plru round %0d at cycle %0d", round, cycle);
+      plru_marks[round] = u_memory.written_lines.size();
+      for (int set = 0; set < 64; set++)
+        for (int bank = 0; bank < 4; bank++)
+          write(bank / 2, plru_line(round, set, bank));
+      return 1;
+    end
+
+    // passes of one set a range
+    pass = (step - PLRU_ROUNDS) / 3;
+    phase = (step - PLRU_ROUNDS) % 3;
+    if (phase == 2)
+      plru_check_pass(pass, 0);
+    else if (phase == 0 && pass > 0)
+      plru_check_pass(pass - 1, 1);
+    if (pass == PLRU_PASSES)
       return 0;
-    $display("  plru round %0d at cycle %0d", round, cycle);
-    plru_marks[round] = u_memory.written_lines.size();
-    for (int set = 0; set < 64; set++)
-      for (int bank = 0; bank < 4; bank++)
-        write(bank / 2, plru_line(round, set, bank));
+    case (phase)
+      0: begin
+        bits = 3'b000;
+        foreach (plru_touched[k])
+          bits = plru_touch(bits, plru_touched[k]);
+        plru_pass_victims[0] = plru_choice(bits);
+        plru_pass_victims[1] = plru_choice(plru_touch(bits, plru_pass_victims[0]));
+        $display("  plru pass %0d at cycle %0d: reads of ways %p, then writes that evict ways %0d and %0d",
+                 pass, cycle, plru_touched, plru_pass_victims[0], plru_pass_victims[1]);
+        foreach (plru_touched[k])
+          for (int range = 0; range < 8; range++)
+            for (int bank = 0; bank < 4; bank += 2)
+              read(bank / 2, plru_held(plru_touched[k], 0, 8 * range + pass, bank));
+      end
+      1, 2: begin
+        plru_pass_mark = u_memory.written_lines.size();
+        for (int range = 0; range < 8; range++)
+          for (int bank = 0; bank < 4; bank += 2)
+            write(bank / 2, plru_pass_line(phase - 1, 8 * range + pass, bank));
+      end
+    endcase
     return 1;
   endfunction
 
@@ -1764,6 +1885,95 @@ module l2c_tb;
       end
       3: read(0, lines[4]);
       default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  function void check_victim_written(string what, int mark, logic [26:0] expected, int way);
+    int count;
+    count = u_memory.written_lines.size() - mark;
+    if (count != 1)
+      fail($sformatf("%s: %0d write-backs, expected one of line %h (way %0d)", what, count, expected, way));
+    else if (u_memory.written_lines[mark] != expected)
+      fail($sformatf("%s: AW wrote back line %h, expected line %h (way %0d)", what,
+                     u_memory.written_lines[mark], expected, way));
+    else
+      $display("  %s: line %h of way %0d written back", what, expected, way);
+  endfunction
+
+  // Cluster 0 fills the four ways of set 40 in pair 0, writes way 0 again and sends a miss
+  // to the set in the next cycle. The miss issues as soon as the write's FILL leaves, and
+  // its victim must follow the tree as that FILL left it.
+  localparam int BEHIND_TAG = 32'h40000;
+  localparam int BEHIND_SET = 40;
+
+  logic [26:0] behind_lines[5];
+  int behind_mark;
+
+  function bit case_plru_behind_fill(bit read_miss, int step);
+    longint t;
+    int victim;
+    string miss;
+    victim = plru_victim_after(0);
+    miss = read_miss ? "read miss" : "write miss";
+    case (step)
+      0, 1, 2, 3: begin
+        behind_lines[step] = make_line(BEHIND_TAG + step, BEHIND_SET, 0);
+        write(0, behind_lines[step]);
+      end
+      4: begin
+        behind_lines[4] = make_line(BEHIND_TAG + 4, BEHIND_SET, 0);
+        behind_mark = u_memory.written_lines.size();
+        t = soon();
+        write(0, behind_lines[0], t);
+        void'(request(0, !read_miss, behind_lines[4], t + 1));
+        $display("  write of %h in cycle %0d, %s on %h in the next cycle", behind_lines[0], t, miss,
+                 behind_lines[4]);
+      end
+      5: check_victim_written(miss, behind_mark, behind_lines[victim], victim);
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  // The same, with a tag-write hold on the FILL. Cluster 1 reads a line that bank 0 holds
+  // in E, and when that SNOOP_READ is four ops ahead of the FILL, its state change takes
+  // the FILL's tag slot. The FILL then waits a cycle in the skid buffer, and the miss
+  // behind it reads the tree in the FILL's bank cycle 2. The rounds sweep the read's time
+  // across the FILL, and with this bench's timing the hold falls on the FILL in round 7.
+  localparam int HELD_ROUNDS = 15;
+
+  logic [26:0] held_lines[5];
+  logic [26:0] held_snooped;
+  int held_mark;
+
+  function bit case_plru_held_fill(int step);
+    longint t;
+    int round;
+    int set;
+    int victim;
+    round = step / 6;
+    set = 16 + round;
+    victim = plru_victim_after(0);
+    if (round == HELD_ROUNDS)
+      return 0;
+    case (step % 6)
+      0: begin
+        for (int k = 0; k < 5; k++)
+          held_lines[k] = fresh_line(set, 0);
+        held_snooped = fresh_line(48 + round, 0);
+        read(0, held_snooped);
+        write(0, held_lines[0]);
+      end
+      1, 2, 3: write(0, held_lines[step % 6]);
+      4: begin
+        held_mark = u_memory.written_lines.size();
+        t = soon();
+        write(0, held_lines[0], t);
+        write(0, held_lines[4], t + 1);
+        read(1, held_snooped, t + longint'(round));
+      end
+      5: check_victim_written($sformatf("round %0d", round), held_mark, held_lines[victim], victim);
     endcase
     return 1;
   endfunction
@@ -3482,6 +3692,9 @@ module l2c_tb;
       "write_miss_dirty_victim": return case_write_miss_dirty_victim(step);
       "plru_victim": return case_plru_victim(step);
       "plru_every_set": return case_plru_every_set(step);
+      "plru_write_behind_fill": return case_plru_behind_fill(0, step);
+      "plru_read_behind_fill": return case_plru_behind_fill(1, step);
+      "plru_held_fill": return case_plru_held_fill(step);
       "victim_in_outbound": return case_victim_in_outbound(step);
       "cross_pair_order": return case_cross_pair_order(step);
       "outbound_burst": return case_outbound_burst(step);
@@ -3530,7 +3743,8 @@ module l2c_tb;
                            "skid_storm", "skid_snoop_train", "outbound_burst",
                            "cross_intervention_full", "both_clusters_one_line", "cross_pair_order"};
       "buffers": names = '{"fetch_full_peer_e", "eight_writes_head_held", "write_miss_dirty_victim",
-                           "plru_victim", "plru_every_set", "victim_in_outbound"};
+                           "plru_victim", "plru_every_set", "plru_write_behind_fill",
+                           "plru_read_behind_fill", "plru_held_fill", "victim_in_outbound"};
       "ecc": names = '{"ecc_patterns", "ecc_inject", "ecc_intervention_entries", "ecc_two_banks",
                        "ecc_log_clear", "memory_error", "write_error_count", "ecc_keep_uncorrectable",
                        "ecc_keep_tag_parity", "ecc_two_banks_classes", "ecc_parity_same_op",

@@ -9,10 +9,15 @@ module l2c_bank_plru (
   input  logic [5:0] read_set,
   output logic [2:0] read_bits,
 
-  // update at the end of stage 2
+  // update from the stage 3 registers
   input  logic update_valid,
   input  logic [5:0] update_set,
-  input  logic [1:0] update_way
+  input  logic [1:0] update_way,
+
+  // FILL in stage 2, whose update follows in the next cycle
+  input  logic fill_valid,
+  input  logic [5:0] fill_set,
+  input  logic [1:0] fill_way
 );
 
   // Bit 0 points to the pair that is replaced next (1 = ways 2 and 3),
@@ -23,6 +28,19 @@ module l2c_bank_plru (
   logic [2:0] bits_q [64];
   // verilator lint_on MULTIDRIVEN
   logic [2:0] read_q;
+  logic [2:0] read_next;
+
+  function automatic logic [2:0] point_away(logic [2:0] bits, logic [1:0] way);
+    logic [2:0] next;
+    next = bits;
+    next[0] = ~way[1];
+    if (way[1]) begin
+      next[2] = ~way[0];
+    end else begin
+      next[1] = ~way[0];
+    end
+    return next;
+  endfunction
 
   // gate each eighth of the sets
   for (genvar index = 0; index < 8; index++) begin : g_range
@@ -52,11 +70,24 @@ module l2c_bank_plru (
     end
   end
 
+  // apply the updates still in the pipeline
+  // A FILL releases its set when it is sent, so the next op of the set can read
+  // the bits while the FILL is in stage 2 or 3, before its update is written.
+  always_comb begin
+    read_next = bits_q[read_set];
+    if (update_valid && update_set == read_set) begin
+      read_next = point_away(read_next, update_way);
+    end
+    if (fill_valid && fill_set == read_set) begin
+      read_next = point_away(read_next, fill_way);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= 3'd0;
     end else begin
-      read_q <= bits_q[read_set];
+      read_q <= read_next;
     end
   end
 

@@ -255,8 +255,8 @@ module l2c_bank_tag_pipe
     end
   end
 
-  // The update is applied from the stage 3 registers. The next op of the set
-  // reads the bits two cycles later at the earliest.
+  // The update is applied from the stage 3 registers. A FILL in stage 2 or 3
+  // is passed on to a read of its set, which can follow one cycle behind it.
   l2c_bank_plru u_plru (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -265,7 +265,10 @@ module l2c_bank_tag_pipe
     .read_bits    (plru_bits),
     .update_valid (plru_update_q),
     .update_set   (ans_line_q[5:0]),
-    .update_way   (ans_way_q)
+    .update_way   (ans_way_q),
+    .fill_valid   (is_fill),
+    .fill_set     (stage2_op_q.set),
+    .fill_way     (stage2_op_q.way)
   );
 
   // Compare the four ways. A way with a parity error counts as I.
