@@ -55,7 +55,16 @@ def git(*args, binary=False):
     return result.stdout if binary else result.stdout.decode()
 
 
-def reference_sources(commit, patch, folder):
+def apply_patch(folder, name, text, what):
+    (folder / name).write_bytes(text)
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-i", name],
+                            cwd=folder, capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0:
+        raise Failure(f"{what} does not apply: {result.stderr.strip() or 'see above'}")
+
+
+def reference_sources(commit, patch, extra, folder):
     """Check out the commit's rtl/ and design file into folder, patch them, and return the design."""
     try:
         full = git("rev-parse", "--verify", "--quiet", f"{commit}^{{commit}}").strip()
@@ -82,17 +91,24 @@ def reference_sources(commit, patch, folder):
             text = git("show", f"{full}:{patch}", binary=True)
         except Failure as error:
             raise Failure(f"patch {patch} of {commit} cannot be read: {error}")
-        (folder / "rtl.patch").write_bytes(text)
-        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-i",
-                                 "rtl.patch"], cwd=folder, capture_output=True, text=True)
-        print(result.stdout, end="")
-        if result.returncode != 0:
-            raise Failure(f"patch {patch} of {commit} does not apply: {result.stderr.strip() or 'see above'}")
-    log(f"reference: {commit} ({full[:12]}) in {folder}" + (f", {patch} applied" if patch else ", no patch"))
+        apply_patch(folder, "rtl.patch", text, f"patch {patch} of {commit}")
+
+    # then the working tree's patches, in the order given
+    for number, name in enumerate(extra, 1):
+        path = ROOT / name
+        if not path.is_file():
+            raise Failure(f"missing reference patch {path}")
+        apply_patch(folder, f"extra{number}.patch", path.read_bytes(), f"reference patch {name}")
+    log(f"reference: {commit} ({full[:12]}) in {folder}, " + patches_applied(patch, extra))
 
     design = json.loads((folder / "designs/l2c_top.json").read_text())
     design["files"] = [str(folder / name) for name in design["files"]]
     return design
+
+
+def patches_applied(patch, extra):
+    names = ([f"{patch} of the commit"] if patch else []) + [f"{name} of the working tree" for name in extra]
+    return "patched with " + " and ".join(names) if names else "not patched"
 
 
 # file lists and simulator commands
@@ -252,6 +268,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", default="7dcf91c", help="commit of the reference release")
     parser.add_argument("--patch", default="eco/rtl.patch", help="the commit's RTL patch; empty for none")
+    parser.add_argument("--reference-patch", action="append", default=[], metavar="PATCH",
+                        help="patch from the working tree, applied to the reference after the commit's own; "
+                             "can be repeated")
     parser.add_argument("--design", default="designs/l2c_top.json", help="current design, with the bench's runs")
     parser.add_argument("--out", default="build/release-compare")
     parser.add_argument("--netlist", nargs=2, metavar=("TOP", "BANK"),
@@ -296,7 +315,7 @@ def main():
 
     # sides, each with its sources and simulator
     try:
-        reference = reference_sources(args.reference, args.patch, out / "reference")
+        reference = reference_sources(args.reference, args.patch, args.reference_patch, out / "reference")
         reference["bench"] = current["bench"]
         if reference["files"] != [str(out / "reference" / name) for name in current["files"]]:
             log("note: the reference lists other RTL files than the current design")
@@ -389,7 +408,7 @@ def main():
     verdict = "PASS" if failed == 0 else "FAIL"
     what = "routed netlists against the reference RTL" if gate else "current RTL against the reference RTL"
     head = [f"{verdict} {what}, {passed} of {len(runs)} runs equal to their end",
-            f"reference {args.reference}" + (f" with {args.patch}" if args.patch else " without a patch"),
+            f"reference {args.reference}, {patches_applied(args.patch, args.reference_patch)}",
             f"simulator: {simulator}, {jobs} runs at a time, {time.time() - started:.0f} s in all"]
     changed = git("status", "--porcelain", "--", "rtl").splitlines()
     head.append(f"current: {git('rev-parse', '--short', 'HEAD').strip()}"

@@ -4,6 +4,12 @@ RELEASE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RELEASE_PYTHON ?= $(or $(PYTHON),python3)
 RELEASE_REF_COMMIT ?= 7dcf91c
 RELEASE_REF_PATCH ?= eco/rtl.patch
+
+# The current bank passes a FILL's pseudo-LRU update on to a miss of its set that follows it
+# closely, and release 1.3 did not, so its victims differ there. The reference takes the same
+# forwarding from the working tree. Set this empty to compare with release 1.3 as it was built.
+RELEASE_REF_EXTRA_PATCHES ?= tests/cases/plru_forward.patch
+
 RELEASE_OUT ?= $(RELEASE_ROOT)/build/release-compare
 
 # routed netlists to check, and the placed databases of the same layout
@@ -13,7 +19,8 @@ RELEASE_TOP_PLACED_DB ?= $(abspath $(dir $(RELEASE_TOP_NETLIST))../orfs/results/
 RELEASE_BANK_PLACED_DB ?= $(abspath $(dir $(RELEASE_BANK_NETLIST))../orfs/results/ihp-sg13g2/l2c_bank/base/3_place.odb)
 
 RELEASE_COMPARE = $(RELEASE_PYTHON) $(RELEASE_ROOT)/scripts/compare_release.py --out $(RELEASE_OUT) \
-  --reference "$(RELEASE_REF_COMMIT)" --patch "$(RELEASE_REF_PATCH)"
+  --reference "$(RELEASE_REF_COMMIT)" --patch "$(RELEASE_REF_PATCH)" \
+  $(foreach patch,$(RELEASE_REF_EXTRA_PATCHES),--reference-patch "$(patch)")
 RELEASE_PLACED = $(RELEASE_OUT)/netlist/placed-netlists
 
 .PHONY: compare-release compare-release-netlist
