@@ -142,6 +142,14 @@ export PROJECT_SDC = $(SDC_FILE)
 # 8,000 tracks of overflow and no router violation in run top-p26).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/bank_diodes.tcl
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
+# Repair once more on the extracted layout, with sign-off's capacitance at each corner, since
+# the estimates left two long top paths 0.13 and 0.14 ns short in flat timing (run top-r1).
+# route_repair.sdc adds the scan inputs' margin at this repair only. Given to every stage (run
+# top-r2), it changed the whole layout, and flat skew rose to 0.989 ns.
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/route_repair.tcl
+export ROUTE_REPAIR_SETUP_MARGIN = 0.05
+export ROUTE_REPAIR_HOLD_MARGIN = 0.02
+export ROUTE_REPAIR_SDC = $(TOP_FLOW)/route_repair.sdc
 
 # finishing
 # Fill cells only, because the decap cells break rule M1.b.
