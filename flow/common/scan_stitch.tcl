@@ -124,9 +124,16 @@ set chain_flops {}
 set chain 0
 set count 0
 foreach unit $sequence {
-  if {$count >= ($chain + 1) * $total / double($chains) && $chain < $chains - 1} { incr chain }
+  set share [expr {($chain + 1) * $total / double($chains)}]
+  set length [llength $unit]
+
+  # Start the next chain ahead of a linked unit that would take this one further past its
+  # share than it now falls short of it. Cut after the unit, the bank's chains came out at
+  # 466 to 469 flops (run bank-r1).
+  set overshoot [expr {$length > 1 && $count + $length - $share > $share - $count}]
+  if {($count >= $share || $overshoot) && $chain < $chains - 1} { incr chain }
   dict lappend chain_flops $chain {*}$unit
-  incr count [llength $unit]
+  incr count $length
 }
 
 # End no chain on a spare flop, which has no reset and would leave scan_out unknown in
