@@ -738,7 +738,7 @@ on metal alone.
 Open items and weaknesses
 -------------------------
 
-The items below stand at release 1.6. Open items are listed with their
+The items below stand at release 1.7. Open items are listed with their
 figures in ``signoff/pending``.
 
 .. list-table::
@@ -750,13 +750,14 @@ figures in ``signoff/pending``.
      - state
    * - flat clock skew
      - open (release 1.6)
-     - 0.803 ns at the slow corner against 0.8 ns, with setup, hold and
-       insertion met. The spare flops clock in every cycle behind their gate
-       and come up to 0.2 ns after their tap's free registers, as the latest
-       sinks, and the banks' SRAM clock pins are the earliest. Three attempts
-       (a delay stage ahead of the banks' clock, spare gates lifted up the
-       tree with and without it) each gave a worse skew or setup (run record
-       *spares-layout*).
+     - 0.893 ns at the slow corner against 0.8 ns at release 1.7 (0.803 ns at
+       release 1.6), with setup, hold and insertion met. The ordering point's
+       gated registers on the centre tap come last, because the tap's 11
+       delay stages, sized at the flow's 0.12 ns, take 1.546 ns routed. At
+       release 1.6 the spare flops were the latest sinks. Three attempts of
+       release 1.6 (a delay stage ahead of the banks' clock, spare gates
+       lifted up the tree with and without it) each gave a worse skew or
+       setup (run records *spares-layout* and *plru-repair-layout*).
    * - spare gate enable tied high
      - weakness (release 1.6)
      - The plan tied the spare gates' functional enable low. Sign-off's timer
@@ -770,8 +771,8 @@ figures in ``signoff/pending``.
      - The edges of the band, the spine and the bank's strip need 64 groups
        more than the area alone, so the spares take 3.4% of the top's placed
        cell area and 3.8% of the bank's, against the plan's 2%. The top's
-       worst logic cell, an input buffer at the east die edge, is 149.7 um
-       from its nearest complete group, 0.3 um inside the bound.
+       worst logic cell, a hold buffer at the east die edge, is 148.5 um from
+       its nearest complete group at release 1.7 (149.7 um at release 1.6).
    * - top mutant bar
      - open
      - 25 of 30 caught at release 1.5, 26 needed, with 2 proved equivalent.
@@ -824,10 +825,11 @@ figures in ``signoff/pending``.
        the capacitance factor, which the estimate does not take.
    * - hold margins
      - weakness
-     - The bank's hold is +0.021 ns and the flat fast hold +0.021 ns (run
-       release-1.4), against release 1.3's +0.016 and +0.015 ns. The top's
-       hold is +0.074 ns. The flat skew is 0.710 ns against its limit of
-       0.8 ns, because gated registers come up to half a delay stage late.
+     - At release 1.7 the bank's hold is +0.053 ns and the top's +0.043 ns in
+       sign-off, and the flat fast hold +0.038 ns in the functional mode and
+       +0.010 ns in the shift mode (run top-r4). The top's repair on the
+       routed layout pads every narrowly met hold endpoint once any endpoint
+       fails, which added 873 hold buffers for 13 endpoints 4 ps short.
    * - bank reset minimum
      - weakness
      - The RTL does not need the stated 100 ns. A shorter reset is caught
@@ -838,6 +840,21 @@ figures in ``signoff/pending``.
        sign-off does. Built with the bank's hand-off views they differ by
        0.028 ns at most, and the functional resets by 1.865 ns, where
        sign-off is the more pessimistic (run record *views-modes*).
+   * - pseudo-LRU hold case
+     - weakness (release 1.7)
+     - ``plru_held_fill`` sweeps a snoop's tag-write hold across the
+       ``FILL`` in 15 rounds, and with the present timing only round 7 puts
+       the hold on the ``FILL`` with the miss one cycle behind it. The bench
+       checks the victim at the ports only, so a change of timing that moved
+       the hold off every round would leave the case passing without that
+       coverage.
+   * - gated pseudo-LRU flops at a random start
+     - weakness (release 1.7)
+     - The pseudo-LRU bits are clocked by gated clocks, and in simulation
+       their asynchronous reset acts only on a falling edge of the reset. In
+       the random-start run the reset starts low, so sets not yet updated keep
+       their random start bits, which no port log showed. The layout resets
+       them on the level.
    * - survivor 26 in the bank
      - weakness
      - That the bank never pushes into a full outbound queue rests on the

@@ -143,28 +143,30 @@ the line ``clk_core skew 0.415 ns over 0.3 ns``. Release 1.4's top with
 Routed top
 ----------
 
-On the routed top of run ``top-p41`` the check passes:
+On the routed layouts of release 1.7 (run ``top-r4`` with bank ``bank-r2``) the
+check fails on the slow corner's skew alone:
 
 ==================================  ====================  ========
 Figure                              Value                 Limit
 ==================================  ====================  ========
-setup slack, func slow / fast       0.232 / 2.010 ns      0 ns
-hold slack, func slow / fast        0.171 / 0.015 ns      0 ns
-setup slack, shift slow / fast      15.773 / 18.083 ns    0 ns
-hold slack, shift slow / fast       0.164 / 0.015 ns      0 ns
-insertion delay of ``clk_core``     3.655 ns              5.1 ns
-skew of ``clk_core``                0.524 ns              0.8 ns
+setup slack, func slow / fast       0.206 / 2.100 ns      0 ns
+hold slack, func slow / fast        0.228 / 0.038 ns      0 ns
+setup slack, shift slow / fast      15.628 / 18.016 ns    0 ns
+hold slack, shift slow / fast       0.064 / 0.010 ns      0 ns
+insertion delay of ``clk_core``     4.314 / 1.831 ns      5.1 ns
+skew of ``clk_core``, slow / fast   **0.893** / 0.359 ns  0.8 ns
 ==================================  ====================  ========
-
-On release 1.4's layouts the clock figures of both corners are as follows (run
-record *gate-timescale*):
 
 ==========  ==============  ===========  ============  ==========================
 Corner      Insertion (ns)  Skew (ns)    Mean (ns)     Derated range (ns)
 ==========  ==============  ===========  ============  ==========================
-slow        3.947           0.710        3.570         3.075 to 4.144
-fast        1.686           0.301        1.531         1.316 to 1.770
+slow        4.314           0.893        3.749         3.249 to 4.530
+fast        1.831           0.359        1.602         1.398 to 1.923
 ==========  ==============  ===========  ============  ==========================
+
+The latest sinks are the ordering point's gated registers on the centre tap,
+and the earliest the register block's read data flops (run record
+*plru-repair-layout*).
 
 Run ``top-p36`` had a skew of 0.983 ns. The registers behind the top's 30 clock
 gates came up to 0.8 ns after the free registers of their taps, and each gate's

@@ -1018,6 +1018,11 @@ up for the gate and the tree behind it, so that its registers meet the tap's
 free registers (see ``doc/flat_timing.rst``). The feeds hang on branch buffers
 beside the tap, eight at most on each.
 
+The top's flow repairs timing once more after detailed routing, on its
+extracted parasitics scaled by corner as sign-off scales them, with the scan
+inputs 0.4 ns tighter, as the flow's constraints already hold the scan outputs.
+Only the nets whose pins or cells change are routed again.
+
 Modes and scan
 --------------
 
@@ -1030,7 +1035,9 @@ in all. The top's ``scan_in[39:0]`` and ``scan_out[39:0]`` carry chains 8\ *p* t
 joins the ``pclk`` and ``clk_core`` domains has a lockup latch. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable driven by ``scan_en``. The SRAMs are not
 in any chain, and their pin registers are. The chains are stitched by location
-after the first global placement, so the RTL ties ``scan_out`` to 0.
+after the first global placement, so the RTL ties ``scan_out`` to 0. A flop
+that alone feeds the next flop stays ahead of it, and the chains are cut
+between such units into lengths within 2 flops of each other.
 
 Resets
 ------

@@ -106,3 +106,10 @@ layout,top-s13,5a21b93,-0.094,-0.094,0.035,,0,,,,"as top-s12 without the bank st
 layout,top-s14,f3f21b9,0.076,0.000,0.035,,0,1343593,78033,,"top-s9's settings, committed; flat setup and fast hold as listed, flat skew 0.803 ns (open); 132 groups, 2,508 cells; worst distance 149.7 um"
 signoff,release-1.6,ca3e5ef,0.113,0.000,0.077,16965,0,1347610,78033,137.86,"clean clone; DEF files equal to bank-s6 and top-s14; bank PASS (19.43 mW, mutants 26 of 30), top FAIL on mutants only (25 of 30); flat setup +0.076 ns, fast hold +0.035 ns, insertion 4.095 ns, skew 0.803 ns (open) slow, 1.777 and 0.368 ns fast; IR 0.426%; each bank at its own activity 138.6 mW; spares 46 and 132 groups, reach 145.5 and 149.7 um"
 check,ci-19,ca3e5ef,,,,,,,,,"fresh clone, empty HOME: .ci/run passed in 1603 s beside the release runs at low priority"
+layout,bank-r1,a36f351,0.656,0.000,0.028,43,0,360548,16006,19.76,"repaired pseudo-LRU RTL, release 1.6's settings; sign-off passes but mutants (25 of 30, two survivors in the tree update) and record; chains of 466 to 469 flops fail the floorplan check"
+layout,top-r1,a36f351,-0.080,-0.106,0.077,17399,0,1342235,77779,,"bank-r1's views; sign-off setup misses at u_port0.rd_data_q[169]; flat setup -0.142 ns (scan_in[15] to bank1's chain head) and -0.128 ns, skew 0.829 ns"
+layout,top-r2,03b643c,0.245,0.000,-0.073,19174,,,,,"scan inputs 0.4 ns tighter in every stage of the flow; figures flat only: hold -0.053 ns slow and -0.073 ns fast, skew 0.989 ns; not kept"
+layout,top-r3,03b643c,0.079,0.000,0.077,17399,0,1342270,77780,,"top-r1's stages and the repair on the extracted routed layout (10 cells resized, 20 nets rerouted); flat setup +0.098 ns, fast hold +0.029 ns, skew 0.829 ns; DRC and LVS not judged, the bank's run having failed"
+layout,bank-r2,6b9259e,0.516,0.000,0.053,116,0,360514,15863,20.10,"chains cut ahead of an overshooting linked unit: 467 and 468 flops; SIGNOFF PASS (mutants 26 of 30 and 18 of 20); worst distance to a complete group 145.6 um"
+layout,top-r4,6b9259e,0.204,0.000,0.043,20461,0,1366287,81214,141.97,"bank-r2's views; route repair resized 1 cell and padded hold with 873 buffers; sign-off slack, clocks, IR, LVS and levels pass; flat setup +0.206 ns, fast hold +0.038 ns (shift +0.010 ns), skew 0.893 ns (open); worst distance 148.5 um"
+check,compare-plru,3abcba5,,,,,,,,,"repaired bank against release 1.3: 4 of 12 runs equal as built, 12 of 12 with the forwarding patch in the reference; each difference starts at a victim choice behind a FILL of its set"

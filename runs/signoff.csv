@@ -6,19 +6,19 @@ l2c_bank,bench_read_hit_latency_cycles,10
 l2c_bank,bench_transfer_width,128
 l2c_bank,bench_window_end_ns,113269
 l2c_bank,bench_window_start_ns,46609
-l2c_bank,cell_area_um2,356299
+l2c_bank,cell_area_um2,360514
 l2c_bank,core_area_um2,1.05056e+06
 l2c_bank,die_area_um2,1.08005e+06
 l2c_bank,excepted_endpoints,6
 l2c_bank,exceptions,4
-l2c_bank,hold_slack_ns,0.033098
+l2c_bank,hold_slack_ns,0.053208
 l2c_bank,max_delays_ns,6.666
 l2c_bank,period_ns,6.666
-l2c_bank,power_mw,19.4274
-l2c_bank,setup_slack_ns,0.15277
-l2c_bank,synth_cells,9755
+l2c_bank,power_mw,20.095
+l2c_bank,setup_slack_ns,0.515964
+l2c_bank,synth_cells,9837
 l2c_bank,timed_endpoints,18207
-l2c_bank,wire_length_um,1.27378e+06
+l2c_bank,wire_length_um,1.29828e+06
 l2c_top,bench_cycles,17032
 l2c_top,bench_intervention_latency_cycles,11
 l2c_top,bench_line_transfers_per_kcycle,1000
@@ -26,20 +26,20 @@ l2c_top,bench_read_hit_latency_cycles,10
 l2c_top,bench_transfer_width,128
 l2c_top,bench_window_end_ns,113269
 l2c_top,bench_window_start_ns,46609
-l2c_top,cell_area_um2,1.34761e+06
+l2c_top,cell_area_um2,1.36629e+06
 l2c_top,core_area_um2,6.68182e+06
 l2c_top,die_area_um2,6.72226e+06
 l2c_top,excepted_endpoints,428
 l2c_top,exceptions,11
-l2c_top,hold_slack_ns,0.077463
+l2c_top,hold_slack_ns,0.043456
 l2c_top,max_delays_ns,6.666
 l2c_top,period_ns,6.666
-l2c_top,power_mw,137.865
-l2c_top,setup_slack_ns,0.112672
+l2c_top,power_mw,141.973
+l2c_top,setup_slack_ns,0.203838
 l2c_top,synth_cells,55869
 l2c_top,throughput_margin,128000
-l2c_top,timed_endpoints,48594
-l2c_top,wire_length_um,7.80444e+06
+l2c_top,timed_endpoints,49444
+l2c_top,wire_length_um,8.06873e+06
 l2c_top_eco,bench_cycles,17032
 l2c_top_eco,bench_intervention_latency_cycles,11
 l2c_top_eco,bench_line_transfers_per_kcycle,1000
