@@ -59,10 +59,22 @@ def git(*arguments, binary=False):
     return result.stdout if binary else result.stdout.decode()
 
 
-def unpack_base(commit, folder):
+def unpack_base(commit, patches, folder):
     archive = git("archive", commit, "rtl", DESIGN, binary=True)
     folder.mkdir(parents=True)
     subprocess.run(["tar", "-x", "-C", str(folder)], input=archive, check=True)
+
+    # apply the working tree's patches of the base, in the order given
+    for name in patches:
+        path = ROOT / name
+        if not path.is_file():
+            raise SystemExit(f"lever-mutants: FAIL missing base patch {path}")
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-i", str(path)],
+                                cwd=folder, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise SystemExit(f"lever-mutants: FAIL base patch {name} does not apply: "
+                             f"{(result.stdout + result.stderr).strip()}")
+        log(f"base patched with {name}")
     return json.loads((folder / DESIGN).read_text())
 
 
@@ -740,6 +752,9 @@ def prove(job, settings, lib):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", default="c9cf43a", help="commit of the RTL before the levers")
+    parser.add_argument("--base-patch", action="append", default=[], metavar="PATCH",
+                        help="patch from the working tree applied to the base, for a change of function made "
+                             "after the levers; can be repeated")
     parser.add_argument("--source", default=str(ROOT), help="folder whose rtl/ holds the levers")
     parser.add_argument("--out", default="build/lever-mutants")
     parser.add_argument("--sim", required=True, help="four-state simulator command, reading -f FILES")
@@ -756,6 +771,7 @@ def main():
 
     out = ROOT / settings.out
     settings.out = out
+    settings.base_name = settings.base + "".join(f" with {name}" for name in settings.base_patch)
     settings.engines = settings.engines.split(",")
     settings.threads = max(1, settings.threads)
     shutil.rmtree(out, ignore_errors=True)
@@ -770,13 +786,13 @@ def main():
 
     # base and lever sources
     source = Path(settings.source).resolve()
-    base_design = unpack_base(settings.base, out / "base")
+    base_design = unpack_base(settings.base, settings.base_patch, out / "base")
     design = snapshot(source, out / "tree")
     bench = out / "tree"
     changes = changed_lines(out)
     listed = set(design["files"])
     log(f"{sum(len(lines) for lines in changes.values())} changed lines in {len(changes)} files of {source / 'rtl'}"
-        f" against {settings.base}")
+        f" against {settings.base_name}")
 
     # draw the mutants
     mutants = []
@@ -793,7 +809,7 @@ def main():
     modules = {mutant["module"]: mutant["path"] for mutant in mutants}
     unmutated = sorted(path for path in changes if path in listed and path not in modules.values())
     for path in unmutated:
-        log(f"{path} changed without a mutation site, so only the port logs against {settings.base} cover it")
+        log(f"{path} changed without a mutation site, so only the port logs against {settings.base_name} cover it")
     log(f"{len(mutants)} mutants on {len({m['group'] for m in mutants})} sites in {len(modules)} modules"
         + (f", {len(drawn)} drawn with seed {settings.seed}" if len(drawn) < len(mutants) else ""))
     for mutant in drawn:
@@ -994,7 +1010,7 @@ def main():
     # table
     rows = [("mutant", "file:line", "change", "result", "bench s", "proof s")]
     for module, (kind, text, seconds) in sorted(levers.items()):
-        rows.append(("lever", modules[module], f"{module} against {settings.base}", text, "", f"{seconds:.0f}"))
+        rows.append(("lever", modules[module], f"{module} against {settings.base_name}", text, "", f"{seconds:.0f}"))
     for mutant in drawn:
         kind, text, bench_seconds, proof_seconds = verdicts[mutant["number"]]
         rows.append((f"m{mutant['number']}", f"{mutant['path']}:{mutant['line']}", mutant["change"], text,
@@ -1011,8 +1027,8 @@ def main():
     verdict = "PASS" if not problems else "FAIL"
     head = [f"{verdict} {caught} caught, {equal} proved equal, {len(open_mutants)} open, of {len(drawn)} mutants"
             + (f" drawn from {len(mutants)}" if len(drawn) < len(mutants) else ""),
-            f"levers in {source / 'rtl'} against {settings.base}, {time.time() - started:.0f} s", ""]
-    notes = [f"{path}: changed without a mutation site, covered by the port logs against {settings.base} only"
+            f"levers in {source / 'rtl'} against {settings.base_name}, {time.time() - started:.0f} s", ""]
+    notes = [f"{path}: changed without a mutation site, covered by the port logs against {settings.base_name} only"
              for path in unmutated]
     arrays = {job["label"]: job["matched"] for job in jobs if job.get("matched")}
     notes.append(f"{sum(len(stems) for stems in arrays.values())} registers matched by word between packed and "
