@@ -788,17 +788,16 @@ figures in ``signoff/pending``.
    * - lever proofs at cuts
      - open
      - ``make lever-mutants`` judges at cuts of the top whatever differs at
-       its own module's ports. At release 1.5, 32 of 60 mutants are caught
-       by a bench run and 21 proved equal, m79 at the crossbar centre with
-       its readers. The centre's release 1.3 difference, whose data registers
-       load during reset, is proved harmless at that cut, and the banks are
-       proved to answer nothing in reset. The ordering point against its
-       release 1.3 form under that rule is undecided at the cut that compares
-       ``op_state`` only for a ``FILL``, and so are m118 and m119. m50 and
-       m54 need a rule of the ordering point that no job states. m106, m107
-       and m109 are proved equal after the release, under the rule that a
-       bank sends a line only after its answer, and the check on ``c9410f2``
-       leaves 4 mutants open (run record *mutant-proofs*).
+       its own module's ports. Its base takes the pseudo-LRU forwarding, which
+       is a change of function after the levers. After release 1.7 (run
+       lever-1625324), as at release 1.6, 32 of 60 mutants are caught by a
+       bench run and 24 proved equal. The crossbar centre's release 1.3
+       difference is proved harmless at its cut, and the banks are proved to
+       answer nothing in reset. The ordering point against its release 1.3
+       form under that rule is undecided at the cut that compares
+       ``op_state`` only for a ``FILL``, and so are m118 and m119. m50 and m54
+       need a rule of the ordering point that no job states (run record
+       *mutant-proofs*).
    * - SRAM power in sign-off
      - weakness
      - Sign-off prices each SRAM from its enables' duties, weighed as if

@@ -7,11 +7,15 @@ clusters, which meet it on its west and east edges, and has the memory
 controller to its north and the system bus to its south. The ports and
 registers are given in the Tapaculo-L2C interface document.
 
-The block is not signed off: the top misses its mutant bar, and every other
-check passes. Unless a figure names another run, it comes from ``make
-signoff`` on a clean checkout of commit ``22ba205``, on the top's layout of
-run top-p41 and the bank of run bank-p24. A figure marked open has not been
-recorded.
+The block is not signed off. In the release runs of release 1.7 the bank's
+layout (run bank-r2) gives SIGNOFF PASS, and the top's (run top-r4) passes
+every sign-off check but its mutant bar. Two of the project's own checks are
+open too: the mutants of the power levers and the flat clock skew, which is
+0.893 ns against 0.8 ns at the slow corner. They are listed under What was not
+checked. Unless a figure names another run, it comes from sign-off of bank-r2
+and top-r4, or from the flat timing of top-r4 with bank-r2, which the release
+runs rebuilt bit for bit (run record *release-1.7*). A figure marked open has
+not been recorded.
 
 Outline and pins
 ----------------
@@ -95,12 +99,12 @@ top of these shares.
      - run
    * - ``l2c_bank``
      - 1.5%
-     - 0.109% (1.3 mV)
-     - bank-p24
+     - 0.108% (1.3 mV)
+     - bank-r2
    * - ``l2c_top``
      - 1.5%
-     - 0.478% (5.7 mV)
-     - top-p41
+     - 0.422% (5.1 mV)
+     - top-r4
    * - your grid to the TopMetal2 pins
      - open
      - 
@@ -130,43 +134,43 @@ behind the ports are held close to the mean, as the table shows.
      - limit
      - run
    * - insertion delay over both levels (latest sink)
-     - 3.655 ns
+     - 4.314 ns
      - 5.1 ns
-     - top-p41, flat timing
+     - top-r4, flat timing
    * - skew over both levels
-     - 0.524 ns
+     - 0.893 ns, over the limit
      - 0.8 ns
-     - top-p41, flat timing
+     - top-r4, flat timing
    * - mean arrival over both levels
-     - 3.494 ns
+     - 3.749 ns
      -
-     - top-p41, flat timing
+     - top-r4, flat timing
    * - mean arrival of the top's registers
-     - 3.489 ns
+     - 3.837 ns
      -
-     - top-p41, sign-off
+     - top-r4, sign-off
    * - registers behind the ports, from the mean arrival
-     - 0.367 ns
+     - 0.309 ns
      - 0.5 ns
-     - top-p41, sign-off
+     - top-r4, sign-off
    * - mean arrival at the fast and typical corners
-     - 1.498 and 2.207 ns
+     - 1.638 and 2.423 ns
      -
-     - top-p41, sign-off
+     - top-r4, sign-off
    * - ``pclk`` mean arrival, slow, typical and fast
-     - 0.333, 0.213 and 0.146 ns
+     - 0.438, 0.276 and 0.187 ns
      -
-     - top-p41, sign-off
+     - top-r4, sign-off
    * - insertion delay and skew over both levels at the fast corner
-     - open
-     -
-     -
+     - 1.831 and 0.359 ns
+     - 5.1 and 0.8 ns
+     - top-r4, flat timing
 
 The flat figures take each sink midway between its early and late arrival
-with the 5% derates. The earliest sinks are registers of the AXI4 slice
-(3.09 ns) and the latest the crossbar's victim data registers (3.64 ns, run
-top-p39 in the run record *bank-p23 to top-p39: the outline from 62% and the
-flat clock*). The banks' SRAM clock pins lie within that range.
+with the 5% derates, which spread the sinks from 3.249 ns early to 4.530 ns
+late. The earliest sinks are the register block's read data flops (3.420 ns)
+and the latest the ordering point's gated registers (4.314 ns). The banks'
+SRAM clock pins lie within that range, at 3.500 to 3.727 ns.
 
 Memory clock phase
 ~~~~~~~~~~~~~~~~~~
@@ -265,11 +269,14 @@ Every top chain starts and ends on a ``clk_core`` flop.
      - flops in each
      - source
    * - 0 to 31, banks
-     - 456
-     - floorplan check, bank-p24
+     - 467 or 468
+     - floorplan check, bank-r2
    * - 32 to 39, top
-     - 1,301 or 1,302
-     - floorplan check, top-p41
+     - 1,334 or 1,335
+     - floorplan check, top-r4
+
+Each bank's chains hold 3,740 flops, 92 of them spare flops, and the top's
+chains 10,674, of which 264 are spare flops.
 
 The RTL ties ``scan_out`` to 0, but in the netlist each ``scan_out`` is
 driven by the last flop of its chain in every mode, so it changes in the
@@ -416,12 +423,12 @@ The top's views time the banks through the bank views that the top's
 sign-off reads. Built with the bank's own hand-off views instead, they agree
 within 0.028 ns but for the functional resets, which then read 1.865 ns more
 slack than sign-off, because sign-off takes the bank's shift-mode reset path
-in both modes.
+in both modes (run record *views-modes: timing views by mode*).
 
 Every port group of both levels' views agrees with sign-off's port slacks in
 both modes, at all three corners, in setup and hold, within 5% of the time
-that the budget leaves inside the level (run record *views-modes: timing
-views by mode*, on the layouts of release 1.1).
+that the budget leaves inside the level (``make views-correlation`` on
+bank-r2 and top-r4, run record *release-1.7*).
 
 .. list-table:: Views against sign-off, largest difference in ns
    :header-rows: 1
@@ -434,14 +441,14 @@ views by mode*, on the layouts of release 1.1).
      - hold, other
    * - ``l2c_bank``, 177 groups
      - 0.014
-     - 0.018
      - 0.014
-     - 0.013
+     - 0.010
+     - 0.011
    * - ``l2c_top``, 129 groups
+     - 0.034
+     - 0.028
+     - 0.021
      - 0.039
-     - 0.027
-     - 0.019
-     - 0.019
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -453,7 +460,8 @@ functional fix after tape-out on the metal masks alone. A group
 gate of their own, an antenna diode and its own tie cells. The bank's data
 corridors hold reduced sets (``spare_r*``) of the two flops, the gate, the mux,
 two NAND2, the diode and two ties. Every logic cell of either level has a
-complete group within 150 um. The groups, their cells and their placement are
+complete group within 150 um (at most 145.6 um in bank-r2 and 148.5 um in
+top-r4, by ``make spare-report``). The groups, their cells and their placement are
 described in the Tapaculo-L2C specification, section Spare cells (release 1.6).
 
 Every spare input sits on a tie net of its own group (``spare_<id>_lo0_net``
@@ -479,7 +487,7 @@ same clock domain:
    For a register with a load enable, cut ``GATE`` from ``hi0`` and drive it
    with the enable, which must meet the gate's setup.
 #. Route only the changed nets, with every other wire and the base layers
-   held. Apply the connection changes to a copy of release 1.6's routed and
+   held. Apply the connection changes to a copy of release 1.7's routed and
    filled DEF. In a scratch session of the router started from that DEF, make
    every other net special, with its wiring as special wires, route the changed
    nets, and splice their wiring back into the patched DEF. Then stream the GDS
@@ -487,7 +495,7 @@ same clock domain:
    finds its LEFs.
 #. Time the changed nets in both modes at both corners, prove the routed
    netlist equal to the changed RTL, and run sign-off with a ``[frozen]`` table
-   whose ``start`` is release 1.6's routed and filled DEF and whose ``keep`` is
+   whose ``start`` is release 1.7's routed and filled DEF and whose ``keep`` is
    ``["base_layers", "pins", "outline"]``. Any cell added, moved, resized or
    removed then fails, and so does any change of a pin shape or of the outline.
 
@@ -561,12 +569,21 @@ These need new masks below the metal:
 What was not checked
 --------------------
 
-* The top misses its mutant bar: the bench catches 25 of 30 mutants against
-  the 26 needed (``make signoff SIGNOFF_ARGS=--release`` at release 1.1).
-  Of the five survivors, 6 and 12 were proved equal to the frozen RTL from
-  reset, and 3, 8 and 26 stay undecided (run record *top-mutants*).
-* The flat timing covers the slow and fast corners with the slow corner's
-  clock figures only.
+* The top misses its mutant bar: sign-off's bench catches 25 of 30 mutants
+  against the 26 needed, and proves 2 more equivalent (release 1.7). The
+  check's own proofs run under a 20 s CPU limit and leave the survivors' logs
+  empty. No trace of the five survivors reaches a top port. Survivors 5 and 30
+  are proved equal at their bank's outbound queue and 7 at its cluster port,
+  under a rule that is not proved at its sources, while 3 and 8 differ at
+  every cut tried (run records *mutant-traces* and *mutant-proofs*).
+* The mutants of the power levers' lines (``make lever-mutants``) leave 4 of
+  60 open after release 1.7 (run lever-1625324: m50, m54, m118 and m119), and
+  the ordering point's difference from release 1.3 is undecided. None of them reaches a top port.
+* The flat clock skew of top-r4 is 0.893 ns against 0.8 ns at the slow
+  corner. The ordering point's registers on the centre tap come last, because
+  the tap's 11 delay stages take 1.546 ns routed against the 1.32 ns they were
+  sized for.
+* The flat timing covers the slow and fast corners only.
 * The flat timing was run with the bank's hand-off parasitics once (run
   record *views-modes*), and passes with the same clock figures.
 * No sky130 layout was made, the sky130 reference netlists were not timed for

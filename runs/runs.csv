@@ -113,3 +113,6 @@ layout,top-r3,03b643c,0.079,0.000,0.077,17399,0,1342270,77780,,"top-r1's stages 
 layout,bank-r2,6b9259e,0.516,0.000,0.053,116,0,360514,15863,20.10,"chains cut ahead of an overshooting linked unit: 467 and 468 flops; SIGNOFF PASS (mutants 26 of 30 and 18 of 20); worst distance to a complete group 145.6 um"
 layout,top-r4,6b9259e,0.204,0.000,0.043,20461,0,1366287,81214,141.97,"bank-r2's views; route repair resized 1 cell and padded hold with 873 buffers; sign-off slack, clocks, IR, LVS and levels pass; flat setup +0.206 ns, fast hold +0.038 ns (shift +0.010 ns), skew 0.893 ns (open); worst distance 148.5 um"
 check,compare-plru,3abcba5,,,,,,,,,"repaired bank against release 1.3: 4 of 12 runs equal as built, 12 of 12 with the forwarding patch in the reference; each difference starts at a victim choice behind a FILL of its set"
+signoff,release-1.7,6b384f8,0.204,0.000,0.043,20461,0,1366287,81214,141.97,"clean clone; DEF files equal to bank-r2 and top-r4; bank PASS (20.10 mW, mutants 26 of 30), top FAIL on mutants only (25 of 30); flat setup +0.206 ns, fast hold +0.038 ns (shift +0.010 ns), insertion 4.314 ns, skew 0.893 ns (open) slow, 1.831 and 0.359 ns fast; IR 0.422%; each bank at its own activity 142.7 mW; gate-level benches 24 of 24 at both levels"
+check,ci-20,6b384f8,,,,,,,,,"fresh clone, empty HOME: .ci/run passed in 2702 s at low priority beside the release runs"
+check,lever-1625324,1625324,,,,,,,,,"lever check with the pseudo-LRU forwarding in its base: 32 caught, 24 proved equal, 4 open (m50, m54, m118, m119) and the ordering point, as at release 1.6; against the bare base (release-1.7) 31 caught, 26 proved, 3 open plus the repair's own differences"
