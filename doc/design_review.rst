@@ -738,7 +738,7 @@ on metal alone.
 Open items and weaknesses
 -------------------------
 
-The items below stand at release 1.7. Open items are listed with their
+The items below stand at release 1.8. Open items are listed with their
 figures in ``signoff/pending``.
 
 .. list-table::
@@ -749,15 +749,23 @@ figures in ``signoff/pending``.
      - kind
      - state
    * - flat clock skew
-     - open (release 1.6)
-     - 0.893 ns at the slow corner against 0.8 ns at release 1.7 (0.803 ns at
-       release 1.6), with setup, hold and insertion met. The ordering point's
-       gated registers on the centre tap come last, because the tap's 11
-       delay stages, sized at the flow's 0.12 ns, take 1.546 ns routed. At
-       release 1.6 the spare flops were the latest sinks. Three attempts of
-       release 1.6 (a delay stage ahead of the banks' clock, spare gates
-       lifted up the tree with and without it) each gave a worse skew or
-       setup (run records *spares-layout* and *plru-repair-layout*).
+     - closed (release 1.8)
+     - 0.529 ns at the slow corner and 0.265 ns at the fast corner against
+       0.8 ns (run top-b4). Each tap's chain and each gate's feed are set
+       from the timed clock after the tree and again on the routed layout,
+       against the banks' mean register arrival (run record
+       *clock-balance-layout*). The balance sets each group's mean arrival
+       only, and the spread of the tree below a tap or a gate stays as the
+       tree builder leaves it.
+   * - top setup margin
+     - weakness
+     - The top's setup is +0.029 ns in sign-off and +0.078 ns in flat timing
+       (run top-b4), against +0.204 ns at release 1.7, since the balanced
+       taps no longer capture late. The worst path runs from a crossbar
+       output register to bank 2's input through size-1 gates on wires of
+       about 1,300 um. The repair on the routed layout works to 0.1 ns and
+       stopped at +0.078 ns by its own timing, and sign-off's extraction
+       reads those nets 2 to 5% heavier than the router's.
    * - spare gate enable tied high
      - weakness (release 1.6)
      - The plan tied the spare gates' functional enable low. Sign-off's timer
@@ -824,11 +832,11 @@ figures in ``signoff/pending``.
        the capacitance factor, which the estimate does not take.
    * - hold margins
      - weakness
-     - At release 1.7 the bank's hold is +0.053 ns and the top's +0.043 ns in
-       sign-off, and the flat fast hold +0.038 ns in the functional mode and
-       +0.010 ns in the shift mode (run top-r4). The top's repair on the
-       routed layout pads every narrowly met hold endpoint once any endpoint
-       fails, which added 873 hold buffers for 13 endpoints 4 ps short.
+     - At release 1.8 the bank's hold is +0.053 ns and the top's +0.074 ns in
+       sign-off, and the flat fast hold +0.049 ns in both modes (run top-b4).
+       The top's repair on the routed layout pads every narrowly met hold
+       endpoint once any endpoint fails, which added 1,042 hold buffers for
+       172 endpoints up to 0.030 ns short.
    * - bank reset minimum
      - weakness
      - The RTL does not need the stated 100 ns. A shorter reset is caught

@@ -143,36 +143,35 @@ the line ``clk_core skew 0.415 ns over 0.3 ns``. Release 1.4's top with
 Routed top
 ----------
 
-On the routed layouts of release 1.7 (run ``top-r4`` with bank ``bank-r2``) the
-check fails on the slow corner's skew alone:
+On the routed layouts of release 1.8 (run ``top-b4`` with bank ``bank-r2``) the
+check passes:
 
 ==================================  ====================  ========
 Figure                              Value                 Limit
 ==================================  ====================  ========
-setup slack, func slow / fast       0.206 / 2.100 ns      0 ns
-hold slack, func slow / fast        0.228 / 0.038 ns      0 ns
-setup slack, shift slow / fast      15.628 / 18.016 ns    0 ns
-hold slack, shift slow / fast       0.064 / 0.010 ns      0 ns
-insertion delay of ``clk_core``     4.314 / 1.831 ns      5.1 ns
-skew of ``clk_core``, slow / fast   **0.893** / 0.359 ns  0.8 ns
+setup slack, func slow / fast       0.078 / 2.000 ns      0 ns
+hold slack, func slow / fast        0.228 / 0.049 ns      0 ns
+setup slack, shift slow / fast      15.484 / 17.944 ns    0 ns
+hold slack, shift slow / fast       0.228 / 0.049 ns      0 ns
+insertion delay of ``clk_core``     3.902 / 1.700 ns      5.1 ns
+skew of ``clk_core``, slow / fast   0.529 / 0.265 ns      0.8 ns
 ==================================  ====================  ========
 
 ==========  ==============  ===========  ============  ==========================
 Corner      Insertion (ns)  Skew (ns)    Mean (ns)     Derated range (ns)
 ==========  ==============  ===========  ============  ==========================
-slow        4.314           0.893        3.749         3.249 to 4.530
-fast        1.831           0.359        1.602         1.398 to 1.923
+slow        3.902           0.529        3.603         3.204 to 4.097
+fast        1.700           0.265        1.545         1.363 to 1.785
 ==========  ==============  ===========  ============  ==========================
 
-The latest sinks are the ordering point's gated registers on the centre tap,
-and the earliest the register block's read data flops (run record
-*plru-repair-layout*).
+The latest sinks are spare flops on the taps, and the earliest the cluster
+port's line assembly registers. The same check fails on release 1.7's
+layouts, whose slow corner's skew is 0.893 ns.
 
-Run ``top-p36`` had a skew of 0.983 ns. The registers behind the top's 30 clock
-gates came up to 0.8 ns after the free registers of their taps, and each gate's
-feed now takes its tap's delay chain at the point that makes up that
-difference. The run record *bank-p23 to top-p39: the outline from 62% and the
-flat clock* gives the steps.
+The skew holds because the top's flow balances each tap's delay chain and each
+clock gate's feed on the timed clock, once the tree is built and again on the
+routed layout, against the banks' mean register arrival (*Tapaculo-L2C
+specification*, section Clocks, and run record *clock-balance-layout*).
 
 Estimates before routing
 ------------------------

@@ -1010,13 +1010,19 @@ are delayed to the banks' internal latency, taken from their timing views.
      - 0.8
 
 The flat budget is measured over both levels by the project's own flat timing
-script. On the routed top of release 1.3 (run ``top-p41``) the insertion is
-3.66 ns and the skew 0.52 ns, and with the 191 clock gates of release 1.4 (run
-``power-levers``) 4.08 ns and 0.78 ns. Each of the top's clock gates is fed
-from its tap's delay chain through a buffer of its own, at the point that makes
-up for the gate and the tree behind it, so that its registers meet the tap's
-free registers (see ``doc/flat_timing.rst``). The feeds hang on branch buffers
-beside the tap, eight at most on each.
+script. The top's sinks fall into five taps (the band's two ends, the centre
+and the spine's two ends), each fed from a node of the trunk or the H-tree
+through a chain of delay stages, and each of the top's 191 clock gates is fed
+through a buffer of its own from a branch buffer beside its tap, eight feeds
+at most on a branch. The chains are first sized at 0.12 ns a stage, but a
+routed stage's delay follows the branches and wires that it drives. A balance
+step (``flow/l2c_top/clock_balance.tcl``) therefore times the clock twice, once
+the tree is built (placement estimate) and again on the routed layout
+(extraction scaled as at sign-off), and brings each tap's registers and each
+gated group to the banks' mean register arrival. A tap's chain gains or loses
+whole stages, and each feed moves to the chain net that comes closest. The
+banks' mean register latency is written by the bank's view step, and only the
+clock nets that change are routed again, ahead of the last timing repair.
 
 The top's flow repairs timing once more after detailed routing, on its
 extracted parasitics scaled by corner as sign-off scales them, with the scan

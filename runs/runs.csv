@@ -116,3 +116,7 @@ check,compare-plru,3abcba5,,,,,,,,,"repaired bank against release 1.3: 4 of 12 r
 signoff,release-1.7,6b384f8,0.204,0.000,0.043,20461,0,1366287,81214,141.97,"clean clone; DEF files equal to bank-r2 and top-r4; bank PASS (20.10 mW, mutants 26 of 30), top FAIL on mutants only (25 of 30); flat setup +0.206 ns, fast hold +0.038 ns (shift +0.010 ns), insertion 4.314 ns, skew 0.893 ns (open) slow, 1.831 and 0.359 ns fast; IR 0.422%; each bank at its own activity 142.7 mW; gate-level benches 24 of 24 at both levels"
 check,ci-20,6b384f8,,,,,,,,,"fresh clone, empty HOME: .ci/run passed in 2702 s at low priority beside the release runs"
 check,lever-1625324,1625324,,,,,,,,,"lever check with the pseudo-LRU forwarding in its base: 32 caught, 24 proved equal, 4 open (m50, m54, m118, m119) and the ordering point, as at release 1.6; against the bare base (release-1.7) 31 caught, 26 proved, 3 open plus the repair's own differences"
+layout,top-b1,97ed250,,,0.016,20479,,,79354,,"clock balance once (feeds, taps, feeds) after the tree and on the routed layout; uncommitted; figures flat only: setup +0.112 ns, fast hold +0.016 ns, skew 0.546 ns slow and 0.275 ns fast, insertion 3.893 ns"
+layout,top-b2,97ed250,,,0.049,19269,,,78654,,"taps and feeds balanced in up to four turns; uncommitted; figures flat only: setup +0.108 ns, fast hold +0.049 ns, skew 0.521 and 0.261 ns; feeds of one branch traded places in every turn"
+layout,top-b3,97ed250,0.015,0.000,0.074,18834,,,79221,,"a tap shifts only for a clear gain, a feed moves after the first turn only when 0.12 ns off; uncommitted; sign-off slack, clocks and electrical pass (setup +0.015 ns); flat setup +0.043 ns, fast hold +0.049 ns, skew 0.530 and 0.264 ns; the same at 4 threads"
+layout,top-b4,97ed250,0.029,0.000,0.074,18834,,,79221,,"top-b3 with the routed repair's setup margin at 0.1 ns, the flow of release 1.8, then uncommitted; sign-off slack passes; flat setup +0.078 ns, fast hold +0.049 ns (shift +0.049 ns), insertion 3.902 and 1.700 ns, skew 0.529 and 0.265 ns"

@@ -109,7 +109,8 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile $(ORFS_OLD) DESIGN_CONFIG=$(LEVEL_CONFIG
 FLOW_INPUTS = $(SYNTH_NETLIST) $(LEVEL_CONFIG) $(ROOT)/flow/common/ihp.mk \
   $(sort $(wildcard $(ROOT)/flow/common/*.tcl $(ROOT)/flow/$(LEVEL)/*.tcl $(ROOT)/flow/$(LEVEL)/*.sdc)) \
   $(ROOT)/scripts/floorplan_bank.py $(ROOT)/scripts/floorplan_top.py $(sort $(wildcard $(ROOT)/constraints/$(LEVEL)*.sdc)) \
-  $(if $(filter l2c_top,$(LEVEL)),$(BANK_VIEWS)/l2c_bank.lef $(BANK_VIEWS)/l2c_bank_slow.lib $(BANK_VIEWS)/l2c_bank_fast.lib)
+  $(if $(filter l2c_top,$(LEVEL)),$(BANK_VIEWS)/l2c_bank.lef $(BANK_VIEWS)/l2c_bank_slow.lib $(BANK_VIEWS)/l2c_bank_fast.lib \
+    $(BANK_VIEWS)/l2c_bank_slow.clock)
 FLOW_STAMP = $(FLOW_BUILD)/orfs/$(FLOW_VARIANT).inputs
 
 .PHONY: $(LEVEL)-fresh

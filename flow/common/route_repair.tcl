@@ -28,16 +28,6 @@ proc read_scaled_parasitics {} {
 
 read_scaled_parasitics
 
-# level's own constraints for this repair
-if {[info exists ::env(ROUTE_REPAIR_SDC)]} {
-  uplevel #0 [list source $::env(ROUTE_REPAIR_SDC)]
-}
-
-puts "route repair: before"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-
 # note each net's pins and each cell's master and place
 proc net_pins {net} {
   set pins {}
@@ -50,16 +40,83 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set block [ord::get_db_block]
-set ::route_repair_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set ::route_repair_nets [$net getName] [net_pins $net]
+proc note_layout {} {
+  set block [ord::get_db_block]
+  set ::route_repair_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::route_repair_nets [$net getName] [net_pins $net]
+  }
+  set ::route_repair_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::route_repair_cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
 }
-set ::route_repair_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set ::route_repair_cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+
+# Legalize, take the wires off every net whose pins changed or whose cells moved or changed
+# master, so that the router draws them again, and route.
+proc route_changes {label} {
+  set block [ord::get_db_block]
+  detailed_placement
+  check_placement -verbose
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    if {[dict exists $::route_repair_cells $name] && [dict get $::route_repair_cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::route_repair_nets $name] || [dict get $::route_repair_nets $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  set rewired 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rewired
+    }
+  }
+  puts "$label: [dict size $touched] nets changed, $rewired of them lose their wires"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
+  }
 }
+
+# level's own balance of the clock on the routed layout, routed before the repair times it
+if {[info exists ::env(ROUTE_CLOCK_TCL)]} {
+  note_layout
+  global_route -start_incremental
+  uplevel #0 [list source $::env(ROUTE_CLOCK_TCL)]
+  route_changes "clock balance"
+  read_scaled_parasitics
+  clock_balance_report routed
+}
+
+# level's own constraints for this repair
+if {[info exists ::env(ROUTE_REPAIR_SDC)]} {
+  uplevel #0 [list source $::env(ROUTE_REPAIR_SDC)]
+}
+
+puts "route repair: before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+note_layout
 
 # Repair setup, then hold only where it now fails. A hold repair with hold met pads every
 # narrow endpoint as well, which took 461 buffers on the top.
@@ -68,46 +125,7 @@ repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
 }
-detailed_placement
-check_placement -verbose
-
-# Take the wires off every net whose pins changed or whose cells moved or changed master,
-# so that the router draws them again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-  if {[dict exists $::route_repair_cells $name] && [dict get $::route_repair_cells $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $::route_repair_nets $name] || [dict get $::route_repair_nets $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-set rewired 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-puts "route repair: [dict size $touched] nets changed, $rewired of them lose their wires"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
-}
+route_changes "route repair"
 
 # time the result on a new extraction
 read_scaled_parasitics

@@ -52,6 +52,17 @@ if {$::env(STAGE_NUMBER) >= 4} {
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Write each clock's mean register latency, which the top balances its own registers against.
+if {[info exists ::env(CLOCK_OUT)]} {
+  set file [open $::env(CLOCK_OUT) w]
+  foreach clock [all_clocks] {
+    set latency [mean_clock_arrival [get_name $clock]]
+    puts $file "[get_name $clock] [format %.4f $latency]"
+    puts "views: [get_name $clock] mean register latency [format %.4f $latency] ns"
+  }
+  close $file
+}
 write_timing_model -library_name $::env(LIBRARY) $::env(LIB_OUT)
 puts "views: wrote $::env(LIB_OUT)"
 

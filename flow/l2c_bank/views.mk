@@ -37,6 +37,7 @@ $(VIEWS_DIR)/l2c_bank.lef: $(VIEW_DB) $(FLOW_COMMON)/write_views.tcl
 $(VIEWS_DIR)/l2c_bank_%.lib: $(VIEW_DB) $(VIEWS_DIR)/l2c_bank.sdc $(FLOW_COMMON)/write_views.tcl $(FLOW_COMMON)/layer_rc.tcl
 	DB_IN=$(VIEW_DB) STAGE_NUMBER=$(VIEW_STAGE) LIBS="$(VIEW_LIBS_$*)" CAP_SCALE=$(VIEW_CAP_$*) \
 	  SDC_IN=$(VIEWS_DIR)/l2c_bank.sdc SCAN_INPUTS_FREE=1 SPEF_OUT=$(VIEWS_DIR)/l2c_bank_$*.spef \
+	  CLOCK_OUT=$(VIEWS_DIR)/l2c_bank_$*.clock \
 	  LIBRARY=l2c_bank_$* LIB_OUT=$@ $(LAYER_RC_l2c_bank) \
 	  $(ROUTER) $(FLOW_COMMON)/write_views.tcl > $(VIEWS_DIR)/l2c_bank_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/l2c_bank_$*.log; false)

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
   dict lappend groups [list [$net getName] $inverted] $inst
 }
 
-# Feed each gate through a buffer of its own, so that each can move up the chain on its own.
+# Feed each gate through a buffer of its own, so that each can move along the chain on its own.
 set feeds {}
 dict for {key gates} $groups {
   lassign $key net_name inverted
@@ -57,112 +57,13 @@ dict for {key gates} $groups {
 }
 puts "clock gates: [dict size $groups] taps feed [llength $feeds] gates"
 
-# Registers below a clock net, through the tree's buffers and inverters, and through clock gates
-# only when asked
-proc clock_registers {net through_gates} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*df* $master]} {
-      lappend found $inst
-      continue
-    }
-    if {[string match "*lgcp*" $master] && !$through_gates} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[clock_registers [$output getNet] $through_gates]
-      }
-    }
-  }
-  return $found
-}
-
-proc mean_arrival {insts} {
-  set total 0.0
-  foreach inst $insts {
-    set total [expr {$total + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
-  }
-  return [expr {$total / max(1, [llength $insts])}]
-}
-
-proc pin_arrival {inst pin} {
-  get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise
-}
-
-# Move each gate's feed up its tap's delay chain
-# A gate and the tree behind it came up to 0.6 ns after the free registers of its tap, and set
-# the flat skew (0.983 ns against 0.8, run top-p36). Each gate's feed now hangs on a branch
-# buffer at the tap, driven from the chain's net that comes earlier by that difference. The
-# branch keeps the feeds' long wires off the chain's small buffers, which they slowed by up to
-# 0.6 ns a stage.
+# Balance the taps' chains and hang each feed on a chain net, from the placement's estimate.
+# The routed layout is balanced again in the same way before its last repair.
 estimate_parasitics -placement
-set tap_means [dict create]
-set moves {}
-foreach entry $feeds {
-  lassign $entry feed gate tap_net
-  set tap_name [$tap_net getName]
-  if {![dict exists $tap_means $tap_name]} {
-    dict set tap_means $tap_name [mean_arrival [clock_registers $tap_net 0]]
-  }
-  set late [expr {[mean_arrival [clock_registers [[$gate findITerm GCLK] getNet] 1]] - [dict get $tap_means $tap_name]}]
-
-  # chain nets from the tap's input back to the H-tree node
-  set tap [[$tap_net getFirstOutput] getInst]
-  set input_net [[$tap findITerm A] getNet]
-  set input_arrival [pin_arrival $tap A]
-  set best $input_net
-  set best_error [expr {abs($late)}]
-  set net $input_net
-  while {$net ne "NULL"} {
-    set source [$net getFirstOutput]
-    if {$source eq "NULL"} break
-    set arrival [pin_arrival [$source getInst] [[$source getMTerm] getName]]
-    set error [expr {abs($input_arrival - $arrival - $late)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-    if {![string match clock_delay_* [[$source getInst] getName]]} break
-    set net [[[$source getInst] findITerm A] getNet]
-  }
-  lappend moves [list $feed $tap $best]
-  puts [format "clock gates: %s %.3f ns after its tap, fed from %s" [$gate getName] $late [$best getName]]
-}
-
-# Hang every feed on a branch buffer of the chain net that it takes, beside its tap, with at most
-# eight feeds a branch. A branch on the tap's own input comes out with the tap, so no feed loads
-# the tap's output. Liberty allows a fanout of 8, and one chain net fed 11 gates at the first
-# layout of the release 1.4 RTL.
-set branches [dict create]
-set branch_count 0
-foreach move $moves {
-  lassign $move feed tap net
-  set key [$net getName]
-  if {![dict exists $branches $key] || [lindex [dict get $branches $key] 1] >= 8} {
-    set index $branch_count
-    incr branch_count
-    set branch [odb::dbInst_create $block [$tap getMaster] "clock_gate_branch_$index"]
-    set branch_net [odb::dbNet_create $block "clock_gate_branch_net_$index"]
-    $branch_net setSigType CLOCK
-    [$branch findITerm A] connect $net
-    [$branch findITerm X] connect $branch_net
-    lassign [$tap getLocation] tap_x tap_y
-    $branch setLocation $tap_x $tap_y
-    $branch setPlacementStatus PLACED
-    set_dont_touch [get_cells clock_gate_branch_$index]
-    dict set branches $key [list $branch_net 0]
-  }
-  lassign [dict get $branches $key] branch_net loads
-  set input [$feed findITerm A]
-  $input disconnect
-  $input connect $branch_net
-  dict set branches $key [list $branch_net [expr {$loads + 1}]]
-  set_dont_touch [get_cells [$feed getName]]
-}
-puts "clock gates: $branch_count branch buffers on the delay chains"
+source $::env(TOP_FLOW)/clock_balance.tcl
 detailed_placement
+estimate_parasitics -placement
+clock_balance_report placed
 
 # Delay early registers of clk_core
 # Registers on a shallow branch of a tap came up to 0.7 ns before the mean arrival, among them

@@ -174,7 +174,8 @@ foreach iterm $top_sinks {
 # Give each group a tap, fed from the nearest H-tree node through a delay chain.
 # The chain stands for the banks' internal latency, less the tree that the tree
 # builder adds below the tap, so that the top's registers and the banks'
-# registers are clocked together.
+# registers are clocked together. This sizing is an estimate, which the
+# balance step corrects by whole stages once the tree can be timed.
 set tap_nets {}
 set stage_delay $::env(CLOCK_DELAY_STAGE)
 set subtree_delay $::env(CLOCK_SUBTREE_DELAY)

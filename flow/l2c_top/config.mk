@@ -136,6 +136,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export CLOCK_GATE_TCL = $(TOP_FLOW)/clock_gates.tcl
 export PROJECT_SDC = $(SDC_FILE)
+# clock_balance.tcl then shifts each tap by whole chain stages and hangs each gate feed on a chain
+# net, so that every group meets the banks' mean register arrival, which the bank's views step
+# writes. It runs once the tree is built and again on the routed layout.
+export BANK_CLOCK_FILE = $(BANK_VIEWS)/l2c_bank_slow.clock
 
 # routing
 # Global routing may end with a little congestion, which the detailed router clears (about
@@ -147,7 +151,10 @@ export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
 # route_repair.sdc adds the scan inputs' margin at this repair only. Given to every stage (run
 # top-r2), it changed the whole layout, and flat skew rose to 0.989 ns.
 export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/route_repair.tcl
-export ROUTE_REPAIR_SETUP_MARGIN = 0.05
+export ROUTE_CLOCK_TCL = $(TOP_FLOW)/clock_balance.tcl
+# At a margin of 0.05 ns, sign-off read the worst path 28 ps below the repair's own timing
+# (+0.015 ns, run top-b3).
+export ROUTE_REPAIR_SETUP_MARGIN = 0.1
 export ROUTE_REPAIR_HOLD_MARGIN = 0.02
 export ROUTE_REPAIR_SDC = $(TOP_FLOW)/route_repair.sdc
 
