@@ -102,8 +102,25 @@ hold, shift fast              +0.010           +0.049
 ============================  ===============  ===============
 
 The latest sinks are now spare flops on the taps (3.902 ns) and the earliest
-the cluster port's line assembly registers (3.372 ns). top-b4 is the layout
-of release 1.8.
+the cluster port's line assembly registers (3.372 ns).
+
+Routing check
+-------------
+
+The first release run of top-b4 (commit ``e7e9f03``) failed sign-off's routing
+check on one net, which the router's own check had passed::
+
+    FAIL  routing      5 of 6 items passed
+          fail rules/Metal_Spacing/Metal1: 2 in .../routing/violations.txt:
+          clknet_leaf_3__001047_ at 373.920 1245.463 um, clknet_leaf_3__001047_ at 374.847 1245.450 um
+
+The net left its driver, an ``inv_16`` leaf of the tree builder, on a Metal1
+wire with four patch rectangles above it, two of them 0.16 um apart. Nothing
+near it had changed since global routing. The routed repair hook now routes
+the nets that the level names again at its end (``ROUTE_AGAIN_NETS``), and
+top-b5 names this one. The router took it on Metal3, and sign-off's routing
+check passes (6 of 6). Flat timing and the balance are top-b4's to the
+picosecond. top-b5 is the layout of release 1.8.
 
 Setup margin
 ------------

@@ -127,6 +127,21 @@ if {[sta::worst_slack_cmd min] < 0} {
 }
 route_changes "route repair"
 
+# Route again the nets that the level names. Sign-off's routing check can flag shapes that the
+# router's own check passes, such as Metal1 patches 0.16 um apart beside a pin.
+if {[info exists ::env(ROUTE_AGAIN_NETS)] && [llength $::env(ROUTE_AGAIN_NETS)]} {
+  note_layout
+  global_route -start_incremental
+  foreach name $::env(ROUTE_AGAIN_NETS) {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "route repair: no net $name to route again"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  route_changes "route again"
+}
+
 # time the result on a new extraction
 read_scaled_parasitics
 puts "route repair: after"

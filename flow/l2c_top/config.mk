@@ -157,6 +157,9 @@ export ROUTE_CLOCK_TCL = $(TOP_FLOW)/clock_balance.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 0.1
 export ROUTE_REPAIR_HOLD_MARGIN = 0.02
 export ROUTE_REPAIR_SDC = $(TOP_FLOW)/route_repair.sdc
+# Sign-off's routing check found Metal1 patches 0.16 um apart on this net beside its driver's
+# pin, which the router's check passed (run top-b4, release 1.8's first release run).
+export ROUTE_AGAIN_NETS = clknet_leaf_3__001047_
 
 # finishing
 # Fill cells only, because the decap cells break rule M1.b.
