@@ -751,7 +751,7 @@ figures in ``signoff/pending``.
    * - flat clock skew
      - closed (release 1.8)
      - 0.529 ns at the slow corner and 0.265 ns at the fast corner against
-       0.8 ns (run top-b4). Each tap's chain and each gate's feed are set
+       0.8 ns (run top-b5). Each tap's chain and each gate's feed are set
        from the timed clock after the tree and again on the routed layout,
        against the banks' mean register arrival (run record
        *clock-balance-layout*). The balance sets each group's mean arrival
@@ -760,7 +760,7 @@ figures in ``signoff/pending``.
    * - top setup margin
      - weakness
      - The top's setup is +0.029 ns in sign-off and +0.078 ns in flat timing
-       (run top-b4), against +0.204 ns at release 1.7, since the balanced
+       (run top-b5), against +0.204 ns at release 1.7, since the balanced
        taps no longer capture late. The worst path runs from a crossbar
        output register to bank 2's input through size-1 gates on wires of
        about 1,300 um. The repair on the routed layout works to 0.1 ns and
@@ -779,8 +779,8 @@ figures in ``signoff/pending``.
      - The edges of the band, the spine and the bank's strip need 64 groups
        more than the area alone, so the spares take 3.4% of the top's placed
        cell area and 3.8% of the bank's, against the plan's 2%. The top's
-       worst logic cell, a hold buffer at the east die edge, is 148.5 um from
-       its nearest complete group at release 1.7 (149.7 um at release 1.6).
+       worst logic cell, a hold buffer at the east die edge, is 149.0 um from
+       its nearest complete group at release 1.8 (148.5 um at release 1.7).
    * - top mutant bar
      - open
      - 25 of 30 caught at release 1.5, 26 needed, with 2 proved equivalent.
@@ -797,9 +797,9 @@ figures in ``signoff/pending``.
      - open
      - ``make lever-mutants`` judges at cuts of the top whatever differs at
        its own module's ports. Its base takes the pseudo-LRU forwarding, which
-       is a change of function after the levers. After release 1.7 (run
-       lever-1625324), as at release 1.6, 32 of 60 mutants are caught by a
-       bench run and 24 proved equal. The crossbar centre's release 1.3
+       is a change of function after the levers. At release 1.8 (run
+       release-1.8), as at release 1.6 and after release 1.7, 32 of 60
+       mutants are caught by a bench run and 24 proved equal. The crossbar centre's release 1.3
        difference is proved harmless at its cut, and the banks are proved to
        answer nothing in reset. The ordering point against its release 1.3
        form under that rule is undecided at the cut that compares
@@ -833,7 +833,7 @@ figures in ``signoff/pending``.
    * - hold margins
      - weakness
      - At release 1.8 the bank's hold is +0.053 ns and the top's +0.074 ns in
-       sign-off, and the flat fast hold +0.049 ns in both modes (run top-b4).
+       sign-off, and the flat fast hold +0.049 ns in both modes (run top-b5).
        The top's repair on the routed layout pads every narrowly met hold
        endpoint once any endpoint fails, which added 1,042 hold buffers for
        172 endpoints up to 0.030 ns short.

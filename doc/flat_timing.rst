@@ -143,7 +143,7 @@ the line ``clk_core skew 0.415 ns over 0.3 ns``. Release 1.4's top with
 Routed top
 ----------
 
-On the routed layouts of release 1.8 (run ``top-b4`` with bank ``bank-r2``) the
+On the routed layouts of release 1.8 (run ``top-b5`` with bank ``bank-r2``) the
 check passes:
 
 ==================================  ====================  ========

@@ -7,14 +7,13 @@ clusters, which meet it on its west and east edges, and has the memory
 controller to its north and the system bus to its south. The ports and
 registers are given in the Tapaculo-L2C interface document.
 
-The block is not signed off. In the release runs of release 1.7 the bank's
-layout (run bank-r2) gives SIGNOFF PASS, and the top's (run top-r4) passes
-every sign-off check but its mutant bar. Two of the project's own checks are
-open too: the mutants of the power levers and the flat clock skew, which is
-0.893 ns against 0.8 ns at the slow corner. They are listed under What was not
+The block is not signed off. In the release runs of release 1.8 the bank's
+layout (run bank-r2) gives SIGNOFF PASS, and the top's (run top-b5) passes
+every sign-off check but its mutant bar. One of the project's own checks is
+open too, the mutants of the power levers. They are listed under What was not
 checked. Unless a figure names another run, it comes from sign-off of bank-r2
-and top-r4, or from the flat timing of top-r4 with bank-r2, which the release
-runs rebuilt bit for bit (run record *release-1.7*). A figure marked open has
+and top-b5, or from the flat timing of top-b5 with bank-r2, which the release
+runs rebuilt bit for bit (run record *release-1.8*). A figure marked open has
 not been recorded.
 
 Outline and pins
@@ -103,8 +102,8 @@ top of these shares.
      - bank-r2
    * - ``l2c_top``
      - 1.5%
-     - 0.422% (5.1 mV)
-     - top-r4
+     - 0.267% (3.2 mV)
+     - top-b5
    * - your grid to the TopMetal2 pins
      - open
      - 
@@ -134,43 +133,44 @@ behind the ports are held close to the mean, as the table shows.
      - limit
      - run
    * - insertion delay over both levels (latest sink)
-     - 4.314 ns
+     - 3.902 ns
      - 5.1 ns
-     - top-r4, flat timing
+     - top-b5, flat timing
    * - skew over both levels
-     - 0.893 ns, over the limit
+     - 0.529 ns
      - 0.8 ns
-     - top-r4, flat timing
+     - top-b5, flat timing
    * - mean arrival over both levels
-     - 3.749 ns
+     - 3.603 ns
      -
-     - top-r4, flat timing
+     - top-b5, flat timing
    * - mean arrival of the top's registers
-     - 3.837 ns
+     - 3.563 ns
      -
-     - top-r4, sign-off
+     - top-b5, sign-off
    * - registers behind the ports, from the mean arrival
-     - 0.309 ns
-     - 0.5 ns
-     - top-r4, sign-off
+     - 0.163 ns (shift mode 0.220 ns)
+     - 0.5 ns (1.2 ns)
+     - top-b5, sign-off
    * - mean arrival at the fast and typical corners
-     - 1.638 and 2.423 ns
+     - 1.526 and 2.257 ns
      -
-     - top-r4, sign-off
+     - top-b5, sign-off
    * - ``pclk`` mean arrival, slow, typical and fast
      - 0.438, 0.276 and 0.187 ns
      -
-     - top-r4, sign-off
+     - top-b5, sign-off
    * - insertion delay and skew over both levels at the fast corner
-     - 1.831 and 0.359 ns
+     - 1.700 and 0.265 ns
      - 5.1 and 0.8 ns
-     - top-r4, flat timing
+     - top-b5, flat timing
 
 The flat figures take each sink midway between its early and late arrival
-with the 5% derates, which spread the sinks from 3.249 ns early to 4.530 ns
-late. The earliest sinks are the register block's read data flops (3.420 ns)
-and the latest the ordering point's gated registers (4.314 ns). The banks'
-SRAM clock pins lie within that range, at 3.500 to 3.727 ns.
+with the 5% derates, which spread the sinks from 3.204 ns early to 4.097 ns
+late. The earliest sinks are the cluster port's line assembly registers
+(3.372 ns) and the latest spare flops on the taps (3.902 ns). The top's flow
+brings each of its taps and gated groups to the banks' mean register arrival,
+so no group of the top's registers stands apart from the banks.
 
 Memory clock phase
 ~~~~~~~~~~~~~~~~~~
@@ -273,7 +273,7 @@ Every top chain starts and ends on a ``clk_core`` flop.
      - floorplan check, bank-r2
    * - 32 to 39, top
      - 1,334 or 1,335
-     - floorplan check, top-r4
+     - floorplan check, top-b5
 
 Each bank's chains hold 3,740 flops, 92 of them spare flops, and the top's
 chains 10,674, of which 264 are spare flops.
@@ -428,7 +428,7 @@ in both modes (run record *views-modes: timing views by mode*).
 Every port group of both levels' views agrees with sign-off's port slacks in
 both modes, at all three corners, in setup and hold, within 5% of the time
 that the budget leaves inside the level (``make views-correlation`` on
-bank-r2 and top-r4, run record *release-1.7*).
+bank-r2 and top-b5, run record *release-1.8*).
 
 .. list-table:: Views against sign-off, largest difference in ns
    :header-rows: 1
@@ -446,9 +446,9 @@ bank-r2 and top-r4, run record *release-1.7*).
      - 0.011
    * - ``l2c_top``, 129 groups
      - 0.034
-     - 0.028
      - 0.021
-     - 0.039
+     - 0.005
+     - 0.017
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -460,8 +460,8 @@ functional fix after tape-out on the metal masks alone. A group
 gate of their own, an antenna diode and its own tie cells. The bank's data
 corridors hold reduced sets (``spare_r*``) of the two flops, the gate, the mux,
 two NAND2, the diode and two ties. Every logic cell of either level has a
-complete group within 150 um (at most 145.6 um in bank-r2 and 148.5 um in
-top-r4, by ``make spare-report``). The groups, their cells and their placement are
+complete group within 150 um (at most 145.6 um in bank-r2 and 149.0 um in
+top-b5, by ``make spare-report``). The groups, their cells and their placement are
 described in the Tapaculo-L2C specification, section Spare cells (release 1.6).
 
 Every spare input sits on a tie net of its own group (``spare_<id>_lo0_net``
@@ -487,7 +487,7 @@ same clock domain:
    For a register with a load enable, cut ``GATE`` from ``hi0`` and drive it
    with the enable, which must meet the gate's setup.
 #. Route only the changed nets, with every other wire and the base layers
-   held. Apply the connection changes to a copy of release 1.7's routed and
+   held. Apply the connection changes to a copy of release 1.8's routed and
    filled DEF. In a scratch session of the router started from that DEF, make
    every other net special, with its wiring as special wires, route the changed
    nets, and splice their wiring back into the patched DEF. Then stream the GDS
@@ -495,7 +495,7 @@ same clock domain:
    finds its LEFs.
 #. Time the changed nets in both modes at both corners, prove the routed
    netlist equal to the changed RTL, and run sign-off with a ``[frozen]`` table
-   whose ``start`` is release 1.7's routed and filled DEF and whose ``keep`` is
+   whose ``start`` is release 1.8's routed and filled DEF and whose ``keep`` is
    ``["base_layers", "pins", "outline"]``. Any cell added, moved, resized or
    removed then fails, and so does any change of a pin shape or of the outline.
 
@@ -570,19 +570,18 @@ What was not checked
 --------------------
 
 * The top misses its mutant bar: sign-off's bench catches 25 of 30 mutants
-  against the 26 needed, and proves 2 more equivalent (release 1.7). The
+  against the 26 needed, and proves 2 more equivalent (release 1.8). The
   check's own proofs run under a 20 s CPU limit and leave the survivors' logs
   empty. No trace of the five survivors reaches a top port. Survivors 5 and 30
   are proved equal at their bank's outbound queue and 7 at its cluster port,
   under a rule that is not proved at its sources, while 3 and 8 differ at
   every cut tried (run records *mutant-traces* and *mutant-proofs*).
 * The mutants of the power levers' lines (``make lever-mutants``) leave 4 of
-  60 open after release 1.7 (run lever-1625324: m50, m54, m118 and m119), and
+  60 open at release 1.8 (run release-1.8: m50, m54, m118 and m119), and
   the ordering point's difference from release 1.3 is undecided. None of them reaches a top port.
-* The flat clock skew of top-r4 is 0.893 ns against 0.8 ns at the slow
-  corner. The ordering point's registers on the centre tap come last, because
-  the tap's 11 delay stages take 1.546 ns routed against the 1.32 ns they were
-  sized for.
+* The top's setup slack is +0.029 ns in sign-off and +0.078 ns in flat
+  timing. The worst path runs from a crossbar output register to bank 2's
+  input through size-1 gates on wires of about 1,300 um.
 * The flat timing covers the slow and fast corners only.
 * The flat timing was run with the bank's hand-off parasitics once (run
   record *views-modes*), and passes with the same clock figures.

@@ -120,4 +120,7 @@ layout,top-b1,97ed250,,,0.016,20479,,,79354,,"clock balance once (feeds, taps, f
 layout,top-b2,97ed250,,,0.049,19269,,,78654,,"taps and feeds balanced in up to four turns; uncommitted; figures flat only: setup +0.108 ns, fast hold +0.049 ns, skew 0.521 and 0.261 ns; feeds of one branch traded places in every turn"
 layout,top-b3,97ed250,0.015,0.000,0.074,18834,,,79221,,"a tap shifts only for a clear gain, a feed moves after the first turn only when 0.12 ns off; uncommitted; sign-off slack, clocks and electrical pass (setup +0.015 ns); flat setup +0.043 ns, fast hold +0.049 ns, skew 0.530 and 0.264 ns; the same at 4 threads"
 layout,top-b4,97ed250,0.029,0.000,0.074,18834,,,79221,,"top-b3 with the routed repair's setup margin at 0.1 ns, the flow of release 1.8, then uncommitted; sign-off slack passes; flat setup +0.078 ns, fast hold +0.049 ns (shift +0.049 ns), insertion 3.902 and 1.700 ns, skew 0.529 and 0.265 ns"
-layout,top-b5,e7e9f03,,,,18834,0,,79221,,"top-b4 with clknet_leaf_3__001047_ routed again at the end of the routed repair, since sign-off's routing check found two Metal1 patches 0.16 um apart on it in the release run of e7e9f03; routing check passes; flat figures equal to top-b4"
+layout,top-b5,65dfeba,,,,18834,0,,79221,,"top-b4 with clknet_leaf_3__001047_ routed again at the end of the routed repair, since sign-off's routing check found two Metal1 patches 0.16 um apart on it in the release run of e7e9f03; routing check passes; flat figures equal to top-b4"
+signoff,release-1.8,65dfeba,0.029,0.000,0.074,18834,0,1346882,79221,141.61,"clean clone; DEF files equal to bank-r2 and top-b5; bank PASS (20.10 mW, mutants 26 of 30), top FAIL on mutants (25 of 30) and on record, which held release 1.7's setup slack; flat setup +0.078 ns, fast hold +0.049 ns (shift +0.049 ns), insertion 3.902 ns, skew 0.529 ns slow, 1.700 and 0.265 ns fast (pass); IR 0.267%; each bank at its own activity 142.3 mW; lever check, bank gate-level bench, sky130 and kit logs on e7e9f03"
+check,ci-21,65dfeba,,,,,,,,,"fresh clone, empty HOME: .ci/run passed in 2466 s at low priority beside the release runs"
+check,record-1.8,65dfeba,0.029,0.000,0.074,,,1346882,79221,141.61,"signoff --record on the release clone beside its passing bank run: 13 checks passed, 20 figures written to runs/signoff.csv"

@@ -26,20 +26,20 @@ l2c_top,bench_read_hit_latency_cycles,10
 l2c_top,bench_transfer_width,128
 l2c_top,bench_window_end_ns,113269
 l2c_top,bench_window_start_ns,46609
-l2c_top,cell_area_um2,1.36629e+06
+l2c_top,cell_area_um2,1.34688e+06
 l2c_top,core_area_um2,6.68182e+06
 l2c_top,die_area_um2,6.72226e+06
 l2c_top,excepted_endpoints,428
 l2c_top,exceptions,11
-l2c_top,hold_slack_ns,0.043456
+l2c_top,hold_slack_ns,0.074146
 l2c_top,max_delays_ns,6.666
 l2c_top,period_ns,6.666
-l2c_top,power_mw,141.973
-l2c_top,setup_slack_ns,0.203838
+l2c_top,power_mw,141.613
+l2c_top,setup_slack_ns,0.028636
 l2c_top,synth_cells,55869
 l2c_top,throughput_margin,128000
 l2c_top,timed_endpoints,49444
-l2c_top,wire_length_um,8.06873e+06
+l2c_top,wire_length_um,8.00988e+06
 l2c_top_eco,bench_cycles,17032
 l2c_top_eco,bench_intervention_latency_cycles,11
 l2c_top_eco,bench_line_transfers_per_kcycle,1000
