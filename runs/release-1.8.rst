@@ -60,7 +60,8 @@ LOCK PASS.
     make power-instances                     u_bank0 20.0950, u_bank1 20.4244, u_bank2 20.4583,
                                              u_bank3 20.1258 mW (706 s); 142.34 mW in all with the
                                              top's own 61.233 mW
-    make bench-netlist-top                   running when this record was written
+    make bench-netlist-top                   24 passed, 0 failed (6,749 s on three threads, of which
+                                             2,693 s the Verilator build)
 
     on e7e9f03:
     make lever-mutants                       FAIL 32 caught, 24 proved equal, 4 open, of 60 drawn
